@@ -159,18 +159,18 @@ result (value and null flag) back to its entry and clears the restarted flag. Th
 following table defines each operator. ``prev`` is the entry's value (0 when restarted)
 and ``item`` the decoded item.
 
-=========== ========= ====================================== ========== ==============
-Operator    Present   Output                                  Flagged    Clears poison
-=========== ========= ====================================== ========== ==============
-none        always    item                                    no         yes
-copy        yes       item                                    no         yes
-copy        no        prev (NULL if the entry is null)        if poison  no
-default     yes       item                                    no         yes
-default     no        the descriptor's default                no         yes
-increment   yes       item                                    no         yes
-increment   no        prev + 1, or NULL if the entry is null  if poison  no
-delta       always    prev + item (prev of a null entry is 0) if poison  no
-=========== ========= ====================================== ========== ==============
+=========== ========= ========================================== ========== ==============
+Operator    Present   Output                                     Flagged    Clears poison
+=========== ========= ========================================== ========== ==============
+none        always    item                                       no         yes
+copy        yes       item                                       no         yes
+copy        no        prev (NULL if the entry is null)           if poison  no
+default     yes       item                                       no         yes
+default     no        the descriptor's default                   no         yes
+increment   yes       item                                       no         yes
+increment   no        prev + 1, or NULL if the entry is null     if poison  no
+delta       always    prev + item (prev of a null entry is 0)    if poison  no
+=========== ========= ========================================== ========== ==============
 
 A delta item is always read as signed 64 bits (nullable rules as for s64), whatever the
 field type. A NULL delta gives a NULL output, is not flagged, and leaves the entry

@@ -1,0 +1,212 @@
+.. ===========================================================================
+.. design_review.rst  --  review findings, fixes and their tests
+.. ===========================================================================
+
+===========================
+FAST Decoder Design Review
+===========================
+
+1 Result
+========
+
+The architecture of ``fast_decoder`` was reviewed against the requirements before
+design work, with nothing but the requirements and the architecture to go on. The
+review worked concrete cases through it step by step and recomputed its budgets, and
+it reports only faults shown by a failing case. Findings R1 to R12 came from the first
+set of cases, and S1 to S6 from a second set worked on the fixed architecture. Every
+fix is folded into the FAST Decoder Specification and the FAST Decoder Interface
+Datasheet, whose sections are named below.
+
+The following table gives each finding with its failing case, its severity, the fix,
+and the test or run that covers it. Where the last column names a case rather than a
+run, the case belongs to one of the testbench's runs (specification, section 11.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 30 7 25 18
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Snapshot applied on arrival, not at its place in the channel's stream
+     - Channel 5 has a gap at packet 1000, and packets 1001 to 1003 (deltas on slot
+       2) still wait in the lane when snapshot 1003 lands. Packet 1001 then decodes
+       from the value after 1003, unflagged. A stale snapshot can overwrite newer
+       values, and a late header can move the expected sequence back.
+     - high
+     - Headers take a gap-table slot and are accepted by fixed rules, so the expected
+       sequence never moves back. An in-band marker applies the records at the
+       header's place in the lane's stream (specification 4.3, interface 4.5).
+     - message model; cases with the header before and after a racing packet, a
+       stale snapshot and a repeated snapshot
+   * - R2
+     - Re-seed writes bypass the forwarding network
+     - A record writes slot 3 beside a decode of slot 2, and the next field is a delta
+       on slot 3. Its read returns the old value and the bypass, which compares only
+       decode writes, misses the record, or the decode's write-back overwrites it.
+     - high
+     - Records pass through execute as writes, in order with decodes, and are
+       forwarded like any write (specification 3.1).
+     - pipeline model; case with a record followed at once by a delta and an
+       increment on its entry
+   * - R3
+     - Gap-table read-modify-write overlapped by headers, APB and the reset sweep
+     - A packet reads channel 5's row, a header writes the row in the next cycle, and
+       the packet's write-back then restores the old row. An APB write is lost the same
+       way with an OKAY response.
+     - high
+     - One sequencer runs every gap-table operation as a whole slot, and slots never
+       overlap. The reset sweep is replaced by known and awaiting flags in flops, so
+       no access waits after a reset (specification 4.1).
+     - message model; cases with an APB write and a header on the row of a packet in
+       flight, and an access in the first cycle after a core reset
+   * - R4
+     - Core reset in mid-packet takes a beat and misreads the next
+     - ``core_rst_n`` falls while beat 3 of 5 is offered, and the ready flop still
+       takes it. After the reset, beat 4 is read as a first beat with a garbage
+       channel and decodes as valid, unflagged fields.
+     - high
+     - A start-of-packet bit on ``ing_tuser[39]``; ingress discards beats until a
+       start of packet for each lane, re-seed until a header. Ready and valid outputs
+       are gated by the reset (timing as in S6).
+     - reset cases: each reset alone in mid-packet, an access in the first cycle after
+       each reset ends
+   * - R5
+     - One packet holds the ingress for every lane
+     - 1,400-byte packets for each lane in turn: a packet for a full lane holds the
+       ingress while the other lanes run dry, about 0.28 fields per lane per cycle
+       against 0.98.
+     - high
+     - An 8-beat input FIFO per lane, and the stated limit of 64 bytes for packets
+       sent whole (specification 3.3). S2 adds beat interleaving.
+     - ``test=peak_workload`` (64-byte packets); case with 1,400-byte packets sent
+       whole, rate recorded
+   * - R6
+     - The message header costs a field slot
+     - An 8-field message is 10 items. Taking two items a cycle, and only at a message
+       start, gives 9 cycles a message (0.89 fields per cycle), and a one-field message
+       needs three items at once.
+     - high
+     - The tokenizer fills a 4-entry item queue at two items a cycle, and the
+       sequencer takes up to three items at a boundary and prefetches descriptors
+       (specification 3.1). Full rate holds from three fields a message.
+     - ``test=peak_workload`` (8-field messages); case measuring 1-, 2- and 3-field
+       messages
+   * - R7
+     - The egress packer gives each lane one credit
+     - With one slot a lane, each field waits for its credit to return across the
+       strip and through two registers, so a lane sends one field in 3 to 4 cycles.
+     - high
+     - A 4-entry queue per lane at the packer, which covers the credit round trip.
+     - ``test=peak_workload``; case with ``egr_tready`` held low and high in bursts,
+       no field lost or reordered
+   * - R8
+     - VSS IR drop does not close at the strip's ends
+     - The VSS bumps at x = 75 and 275 um each feed a 75 um end segment from one side.
+       With half of M8 for VSS the far end drops 10.5 mV on M8 alone, with 3 to 8 mV
+       of spreading at the bump still to come, against 16.8 mV for all levels.
+     - high
+     - M8 split unevenly (VSS takes three quarters in the end segments), budget by
+       level of 12, 3 and 1.8 mV, grid in the first floorplan (specification 9).
+     - early IR run on the first placed design; sign-off drop check; IR map at 1.25
+       times peak
+   * - R9
+     - Cell count over 50,000 at ``LANES = 4``
+     - 51,900 cells before scan and tree, plus 500 tree cells, 2,600 to 4,200 repair
+       cells and 1,000 to 1,500 hold cells, gives 56,000 to 58,000 placed.
+     - high
+     - ``LANES`` is set at the first synthesis to the count nearest 50,000, and the
+       outline is sized from the growth measured at the first full pass
+       (specification 2.2, 6.1).
+     - first synthesis count and placed count in runs/
+   * - R10
+     - A 64-bit template entry cannot hold a 64-bit default
+     - A descriptor needs 10 control bits, which leaves 54 bits, so a default such as
+       -2^63 cannot be stored.
+     - medium
+     - Defaults are 54 bits, sign- or zero-extended by type (interface 3.3).
+     - cases at the 54-bit limits of signed and unsigned fields
+   * - R11
+     - A sequence restart looks like a duplicate
+     - With expected at 1,000,001 and a feed that restarts at 1, a duplicate window of
+       2^31 drops the channel's packets for a million packets, with no flag.
+     - medium
+     - A duplicate is 1 to 65,536 behind expected, and any other sequence is a gap
+       (interface 4.3).
+     - cases at 65,536 and 65,537 behind expected and across the 2^32 wrap
+   * - R12
+     - The peak workload cannot be supplied as first written
+     - If the A and B lines carry the same packets, one line's payload gives at most
+       0.60 fields per lane per cycle, so the run cannot show the full rate.
+     - medium
+     - The peak workload drives distinct channels on A and B, spread evenly over the
+       lanes, in 64-byte packets back to back.
+     - definition of ``test=peak_workload`` (specification 11.1)
+   * - S1
+     - A busy channel is never re-seeded
+     - A channel with a packet every 13 cycles has a gap. The host's snapshot arrives
+       hundreds of packets later, its sequence is behind the expected one, and it is
+       rejected, as is every later one, so the channel stays poisoned under live
+       traffic.
+     - high
+     - Additive re-seed: a gap at packet G stores A = G - 1 and restarts the
+       channel's entries from zero, and a snapshot for A, whenever it arrives, adds
+       its values to entries still poisoned and clears their poison (interface 4.3,
+       4.5).
+     - message model; case with a gap under live traffic and a late snapshot for A,
+       values against the reference model
+   * - S2
+     - Long packets leave one lane working
+     - With the limit of R5 alone, packets longer than 64 bytes sent whole keep one
+       lane busy at a time, so a feed of long packets decodes at about one lane's rate.
+     - high
+     - Every ingress beat carries its channel, beats for different lanes may
+       interleave, and ``ing_lane_ready`` shows which lanes have room (interface
+       5.1).
+     - case with 1,400-byte packets interleaved by ``ing_lane_ready`` at full rate
+   * - S3
+     - NULL values can be neither stored nor reported
+     - A nullable field sent as NULL leaves egress as 0 with no mark. A later absent
+       copy of that entry gives 0 where NULL is due, and a snapshot cannot restore a
+       NULL entry.
+     - high
+     - A null bit per egress field (``egr_tuser`` from 72 to 76 bits), per re-seed
+       record (``rsd_tuser`` from 11 to 12 bits) and per dictionary entry (interface
+       3.1, 4.2, 5.2, 5.3).
+     - cases with a present NULL, an absent copy and increment of a null entry, a
+       NULL delta and a NULL record
+   * - S4
+     - A channel poisoned by a decode error rejects every snapshot
+     - A decode error poisons channel 7 while it is in order and not awaiting a
+       snapshot. Every snapshot header is then rejected, and the channel stays
+       poisoned until its next gap.
+     - high
+     - Lanes report decode errors to the gap tracker, which in a slot of its own sets
+       awaiting with A = s (interface 4.4, specification 4.2).
+     - message model; case with a decode error followed by a snapshot for its packet's
+       sequence
+   * - S5
+     - After an APB reset an old access can complete the new one
+     - ``apb_rst_n`` asserts while a request is high and not yet acknowledged. The
+       core, still busy, sees the next access's request and acknowledges it with the
+       old access's outcome, so a read returns wrong data or a write lands wrongly.
+     - medium
+     - The core captures address, data and direction when it takes a request. If the
+       request falls before the acknowledge, it finishes the access without
+       acknowledging and only then takes a new request (interface 8).
+     - reset case with an APB reset during an access, then an access in the first
+       cycle after the reset ends
+   * - S6
+     - Asynchronous reset assertion reaches running neighbours and logic untimed
+     - ``core_rst_n`` falls just before a ``core_clk`` edge. ``ing_tready``, gated by
+       the raw reset, falls inside the UDP offload's setup window, so a beat can count
+       as sent but not taken, and flops change on paths that no check times.
+     - high
+     - Assertion and release are both synchronized by two flops in each domain
+       (bypassed in test mode), and the ready and valid gates use the synchronized
+       reset, so every change happens on one timed clock edge (interface 8).
+     - reset cases; four-state reset simulation; sign-off crossing and timing checks

@@ -1,0 +1,212 @@
+.. ===========================================================================
+.. power.rst  --  peak power for the IR analysis, and the Vt plan
+.. ===========================================================================
+
+=======================================
+FAST Decoder Power and Threshold Plan
+=======================================
+
+1 Peak Power
+============
+
+The power grid of ``fast_decoder`` is sized for the peak workload and checked at 1.25
+times its power. The peak workload is the testbench run ``test=peak_workload``
+(FAST Decoder Specification, section 11.1). It offers back-to-back one-byte delta and
+increment fields in 8-field messages, on distinct channels of the A and B lines spread
+evenly over the lanes, in 64-byte packets back to back, with a snapshot re-seed in
+progress, so that every lane decodes each cycle.
+
+Power is taken at ``core_clk`` = 1.0 GHz and at the typical corner (TT, 0.7 V, 25 C),
+at which the sign-off power and drop checks run. Each part is the sum of dynamic and
+leakage power, ``P = a C V^2 f + V I_off`` (CMOS Low Power Cell Library for Digital
+Design, section 3.1). Short-circuit power, the third component listed in section 2 of
+that paper, is contained in the cells' internal-power tables.
+
+Until the peak workload has been simulated on the final netlist, the standard-cell
+figure is an estimate. The sign-off power check then runs that workload at the typical
+corner, with the activity of at least 95% of the pins from the simulation. Its
+standard-cell figure is its total less its macro figure (``power_mw`` less
+``macro_power_mw``), and it replaces the estimate of section 2.
+
+2 Standard Cells
+================
+
+The following table builds the standard-cell estimate at ``LANES = 3`` from the size
+estimate (17,750 flip-flops and 46,150 other cells, FAST Decoder Specification,
+sections 2.2 and 6.1) and the kit's TT Liberty. It is an estimate.
+
+======================== ============================================================ ========
+Part                     Basis                                                        Power
+======================== ============================================================ ========
+clock at flip-flops      17,750 flops x 0.9 fJ a cycle (0.24 fJ on the clock pin and  12.0 mW
+                         0.65 fJ internal, SDFHx1), 75% of flops clocked at peak
+clock tree               about 4 pF (19 mm of wire at 0.145 fF/um and 1 pF of buffer  2.5 mW
+                         inputs) switched every cycle, and the buffers' own power
+logic and flop outputs   64,000 nets x 0.15 transitions a cycle x 0.95 fJ a           9.1 mW
+                         transition (2.2 fF at 0.7 V, and internal power)
+long buses               input buses busy about one cycle in 13 per lane, egress      1.0 mW
+                         fields every cycle
+leakage                  TT, at the SLVT limit (section 5.3)                          0.2 mW
+total                                                                                 25 mW
+======================== ============================================================ ========
+
+A quarter of the flops is not clocked at peak, because the input FIFOs take a beat only
+about every 13 cycles and their clock gates stay off in between. The activity of 0.15
+transitions a net a cycle is ten times the average that section 2 of Impact of Scaling
+on the Effectiveness of Dynamic Power Reduction Schemes assumes for a processor with
+clock gating, because the peak workload keeps every lane busy. The clock takes nearly
+60% of the dynamic power, above the third to half that the section Clock gating of
+Taking a Bite out of Power: Techniques for Low-Power-ASIC Design gives, because more
+than a quarter of the cells are flops.
+
+The estimate rests on assumed activity and wire loads. The grid is therefore sized for
+30 mW, the middle of a range of 25 to 35 mW.
+
+3 SRAM Macros
+=============
+
+SRAM power for the IR analysis is fixed by the specification at 3.0 mW for each
+two-port and 2.0 mW for each single-port macro, taken as accessed every cycle. The
+following table gives the totals.
+
+============================ ======= ========= ========= ========= =========
+Macro                        Each    Count at  Power at  Count at  Power at
+                                     LANES = 3 LANES = 3 LANES = 4 LANES = 4
+============================ ======= ========= ========= ========= =========
+two-port fakeregfile_128x64  3.0 mW  9         27.0 mW   8         24.0 mW
+single-port fakeram7_128x64  2.0 mW  4         8.0 mW    5         10.0 mW
+total                                13        35.0 mW   13        34.0 mW
+============================ ======= ========= ========= ========= =========
+
+These figures are counted once. The kit's Liberty for these abstract macros carries
+placeholder power: 1.345 pJ for each edge on each clock pin, and a leakage of 0.129 mW
+for the single-port macro. At 1.0 GHz that would add about 5.4 mW to each two-port
+macro (whose two clock pins share ``core_clk``) and 2.8 mW to each single-port macro,
+about 60 mW in all at ``LANES = 3``, nearly doubling the peak. The power analysis must
+therefore not count the Liberty's macro tables, and its macro figure must equal the
+total above (35.0 mW at ``LANES = 3``).
+
+4 Peak Total and Rail Current
+=============================
+
+The following table combines the parts and derives the current in each rail at the
+0.7 V supply. The current per um is given for the 350 um strip of the specification's
+derivations.
+
+=========================================== ===================== ==================
+Quantity                                    Value                 Range
+=========================================== ===================== ==================
+SRAM macros                                 35.0 mW
+standard cells (estimate)                   30 mW                 25 to 35 mW
+peak power P                                65 mW                 60 to 70 mW
+1.25 P                                      81 mW                 75 to 88 mW
+current in each rail at P                   93 mA                 86 to 100 mA
+current per um of strip at P                0.27 mA/um            0.24 to 0.29 mA/um
+current in each rail at 1.25 P              116 mA                107 to 125 mA
+drop limit at P (3% at 1.25 P)              2.4%, 16.8 mV
+=========================================== ===================== ==================
+
+The grid derivation of the specification (section 9) spreads this current evenly along
+the strip. The SRAM current, more than half of the total, is drawn at the macros in the
+lane zones and the west zone, and the sign-off drop check uses the placed design.
+Static drop is linear in current, so every level's drop changes in proportion to the
+peak power. At the upper end of the range (100 mA) the VSS drop on M8 at the die ends
+rises from 7.8 to 8.4 mV, still inside its share of the budget.
+
+5 Threshold Voltages
+====================
+
+5.1 Mix
+-------
+
+The ASAP7 flavours used are LVT and SLVT, which share footprints and pins. The
+specification's limit is SLVT at most 28% of the cells, with LVT unrestricted. Flops,
+clock gates and clock buffers are LVT, because LVT is the first library that synthesis
+and the tree builder are given. RVT is not used, since the leakage it would save is
+under 1 mW at SS (section 5.3) and the 1.0 GHz target at SS needs the speed.
+
+The share is counted by the project's own script on the routed design, as SLVT cells
+over the placed cells without fill, decap and tap cells.
+
+5.2 Assignment by slack
+-----------------------
+
+Timing comes first, and the fast cells are then swapped back where slack allows, in
+the manner that the section Multithreshold design of Taking a Bite out of Power:
+Techniques for Low-Power-ASIC Design describes. Raising the threshold cuts leakage
+steeply for a delay cost that grows about linearly (Impact of Scaling on the
+Effectiveness of Dynamic Power Reduction Schemes, section 4.2). In the kit's SS
+Liberty an SLVT cell is 15 to 19% faster than its LVT twin, as the following table
+shows at 20 ps input slew.
+
+=========================== =========== =========== =========
+Cell (load)                 LVT         SLVT        SLVT/LVT
+=========================== =========== =========== =========
+INVx1 (2.9 fF)              23.7 ps     20.0 ps     0.84
+NAND2xp5 (1.4 fF)           22.0 ps     18.8 ps     0.85
+AO21x1 (2.9 fF)             32.7 ps     26.6 ps     0.81
+XOR2xp5 (1.4 fF)            35.6 ps     28.9 ps     0.81
+SDFHx1 to QN (2.9 fF)       72.9 ps     59.1 ps     0.81
+=========================== =========== =========== =========
+
+Assignment runs after the clock tree and again after routing, in these steps:
+
+1. Synthesis and timing repair may use both flavours.
+2. An SLVT cell is a candidate for LVT when the worst setup slack through it, at SS
+   with 5% OCV, exceeds 20% of its SLVT delay at its own load and slew plus 10 ps. The
+   10 ps covers the slower slew that the swap passes on to the next cells.
+3. Candidates are swapped in order of falling slack, in batches, with timing updated
+   after each batch. A cell whose slack has fallen below its bar is skipped.
+4. Hold is checked again at FF. An LVT cell is slower, so hold can only gain.
+5. The script fails when SLVT exceeds 28%. The cure then lies in the logic of the
+   paths that need the speed, not in the limit.
+
+A swap changes no placement and no routing, since the flavours share footprints and
+pins, and only the GDS is written again.
+
+5.3 Leakage at SS and TT
+------------------------
+
+The following table gives leakage from the kit's Liberty, as the mean of each cell's
+state-dependent values, at SS (0.63 V, 100 C) and TT (0.7 V, 25 C). The logic mix is
+the mean of INVx1, NAND2xp5, NOR2xp33, AO21x1, AOI22xp5, XOR2xp5 and BUFx2. The block
+totals take 17,750 LVT flops and 46,150 other cells.
+
+=============================== ========== ========== ========== ==========
+Cell or block                   LVT TT     LVT SS     SLVT TT    SLVT SS
+=============================== ========== ========== ========== ==========
+INVx1                           0.5 nW     4.8 nW     5.1 nW     30.7 nW
+NAND2xp5                        0.5 nW     4.1 nW     4.7 nW     26.4 nW
+AO21x1                          1.2 nW     11.0 nW    11.9 nW    70.1 nW
+XOR2xp5                         1.3 nW     12.7 nW    13.3 nW    81.1 nW
+SDFHx1                          2.6 nW     25.3 nW    26.4 nW    161.6 nW
+logic mix                       0.84 nW    8.07 nW    8.53 nW    51.4 nW
+block, all LVT                  0.09 mW    0.82 mW
+block, 28% SLVT                 0.22 mW    1.60 mW
+=============================== ========== ========== ========== ==========
+
+Leakage at SS is about 10 times that at TT for LVT and 6 times for SLVT, mostly
+because of the temperature, on which leakage depends strongly (Impact of Scaling on
+the Effectiveness of Dynamic Power Reduction Schemes, sections 2 and 4). An SLVT cell
+leaks about 10 times as much as its LVT twin at TT and 6 times at SS. Even at the SLVT
+limit and at SS, leakage stays under 3% of the peak power, so the IR budget does not
+depend on the Vt mix.
+
+The block is not power-gated. It runs whenever the feeds run, and its leakage is
+small, so the switches, isolation and retention that power gating needs (Power Gating:
+Circuits, Design Methodologies, and Best Practice for Standard-Cell VLSI Designs,
+abstract) would save nothing worth their cost.
+
+6 References
+============
+
+The following documents are cited by title and section.
+
+* CMOS Low Power Cell Library for Digital Design. International Journal of VLSI Design
+  and Communication Systems, Vol. 4, No. 3, 2013.
+* Impact of Scaling on the Effectiveness of Dynamic Power Reduction Schemes.
+  Proceedings of the 20th International Conference on Computer Design, 2002.
+* Power Gating: Circuits, Design Methodologies, and Best Practice for Standard-Cell
+  VLSI Designs. ACM Transactions on Design Automation of Electronic Systems, Vol. 15,
+  No. 4, 2010.
+* Taking a Bite out of Power: Techniques for Low-Power-ASIC Design. 2007.
