@@ -485,7 +485,7 @@ module dictionary_unit #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  credit_check : assert property (@(posedge clk) disable iff (rst)
+  credit_check : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credits <= 3'd4);
 
 endmodule

@@ -339,11 +339,11 @@ module distributor #(
     // ------------------------------------------------------------------------
 
     // The re-seed stage holds one snapshot, so one marker at most is pending.
-    assert property (@(posedge clk) disable iff (rst) marker_create |-> ~marker_pending);
-    assert property (@(posedge clk) disable iff (rst) (to_lane_beat & to_lane_marker) == '0);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) marker_create |-> ~marker_pending);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (to_lane_beat & to_lane_marker) == '0);
 
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_credit_check
-        assert property (@(posedge clk) disable iff (rst) credit[lane] <= 4'(CREDITS));
+        assert property (@(posedge clk) disable iff (rst !== 1'b0) credit[lane] <= 4'(CREDITS));
     end
 
 endmodule

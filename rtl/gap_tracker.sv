@@ -387,8 +387,8 @@ module gap_tracker #(
 
     // Requesters drop their request in the cycle after the answer, so no
     // slot is ever issued twice for one request.
-    assert property (@(posedge clk) disable iff (rst) gt_done |=> ~gt_request);
-    assert property (@(posedge clk) disable iff (rst) header_done |=> ~header_request);
-    assert property (@(posedge clk) disable iff (rst) (err_ready & err_valid) == err_ready);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) gt_done |=> ~gt_request);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) header_done |=> ~header_request);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (err_ready & err_valid) == err_ready);
 
 endmodule

@@ -160,6 +160,6 @@ module ingress_stage #(
     // Assertions
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (rst) head_ready |-> head_valid);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) head_ready |-> head_valid);
 
 endmodule

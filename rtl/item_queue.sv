@@ -169,7 +169,7 @@ module item_queue (
   // Checks
   // ---------------------------------------------------------------------------
 
-  fill_check : assert property (@(posedge clk) disable iff (rst)
+  fill_check : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (count + pushed <= 3'(DEPTH)) && ({1'b0, pop_count} <= count));
 
 endmodule

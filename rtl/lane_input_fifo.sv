@@ -179,7 +179,7 @@ module lane_input_fifo (
   // ---------------------------------------------------------------------------
 
   // The distributor holds one credit per free entry.
-  overflow_check : assert property (@(posedge clk) disable iff (rst)
+  overflow_check : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(push && !pop && count == 4'(DEPTH)));
 
 endmodule

@@ -202,7 +202,7 @@ module reseed_stage #(
     // Assertions
     // ------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (rst) beat_valid |-> ~busy);
-    assert property (@(posedge clk) disable iff (rst) header_done |-> header_request);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> ~busy);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) header_done |-> header_request);
 
 endmodule

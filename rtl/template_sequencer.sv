@@ -482,7 +482,7 @@ module template_sequencer #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  record_check : assert property (@(posedge clk) disable iff (rst)
+  record_check : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     transfer |-> (state == STATE_RECORD) && !freeze);
 
 endmodule
