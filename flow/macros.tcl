@@ -1,0 +1,199 @@
+# =============================================================================
+# macros.tcl : SRAM placement by lane zone
+# =============================================================================
+
+set block   [ord::get_db_block]
+set core    [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+# -----------------------------------------------------------------------------
+# Find the macros by name
+# -----------------------------------------------------------------------------
+
+set gap_table {}
+set banks     [dict create]
+set templates [dict create]
+foreach inst [block_instances] {
+    set name   [plain_name $inst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {gen_lane\[(\d+)\]\.u_lane\.gen_bank\[(\d+)\]\.u_bank\.u_macro$} $name -> lane bank]} {
+        if {$master ne $two_port_master} {
+            error "$name is a $master, not a $two_port_master"
+        }
+        dict set banks $lane $bank $inst
+    } elseif {[regexp {gen_lane\[(\d+)\]\.u_lane\.u_template_store\.u_macro$} $name -> lane]} {
+        if {$master ne $single_port_master} {
+            error "$name is a $master, not a $single_port_master"
+        }
+        dict set templates $lane $inst
+    } elseif {[regexp {^u_gap_tracker\.u_gap_table\.u_macro$} $name]} {
+        set gap_table $inst
+    } else {
+        error "macro $name has no place in the floorplan"
+    }
+}
+
+set lanes [dict size $templates]
+if {$lanes == 0 || $gap_table eq "" || [dict size $banks] != $lanes} {
+    error "expected a gap table and, per lane, a template store and banks"
+}
+
+set lane_width [expr {($core_x1 - $core_x0 - $west_zone_um - $east_zone_um) / $lanes}]
+set gap        [expr {2.0 * $macro_halo}]
+
+proc lane_centre {lane} {
+    expr {$::core_x0 + $::west_zone_um + ($lane + 0.5) * $::lane_width}
+}
+
+proc other_banks {lane} {
+    set found {}
+    foreach bank [lsort -integer [dict keys [dict get $::banks $lane]]] {
+        if {$bank > 0} {
+            lappend found [dict get $::banks $lane $bank]
+        }
+    }
+    return $found
+}
+
+# =============================================================================
+# Turned macros: long side east-west
+# =============================================================================
+
+if {$macro_style eq "turned"} {
+
+    proc span {inst}   { microns [[$inst getMaster] getHeight] }
+    proc height {inst} { microns [[$inst getMaster] getWidth] }
+
+    # Turned, the M4 pins lie along the macro's edge across the M5 tracks. The
+    # macro moves west by less than a track so that its first pin sits on one.
+    set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set m5_origin [microns [lindex [$m5_grid getGridX] 0]]
+    set m5_pitch  [microns [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+
+    proc on_track {inst x orient} {
+        set master [$inst getMaster]
+        set pin [lindex [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getGeometry] 0]
+        set along [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        if {$orient eq "R90"} {
+            set along [expr {[microns [$master getHeight]] - $along}]
+        }
+        set track [expr {floor(($x + $along - $::m5_origin) / $::m5_pitch)}]
+        return [expr {$::m5_origin + $track * $::m5_pitch - $along}]
+    }
+
+    # North macros are R90 and south macros R270, so the pin edge of each
+    # faces the centre band.
+    proc place_north {inst x} {
+        set y [expr {$::core_y1 - [height $inst]}]
+        place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R90] $y] \
+            -orientation R90 -exact
+    }
+
+    proc place_south {inst x} {
+        place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R270] $::core_y0] \
+            -orientation R270 -exact
+    }
+
+    # Bank 0 sits on the north edge over the middle of the zone, with the
+    # template store west of it. The other banks sit side by side on the
+    # south edge, centred on the same x, so execute lies between all banks.
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set bank0    [dict get $banks $lane 0]
+        set template [dict get $templates $lane]
+        set bank0_x  [expr {[lane_centre $lane] - [span $bank0] / 2.0}]
+        set template_x [expr {$bank0_x - $gap - [span $template]}]
+        place_north $bank0 $bank0_x
+        place_north $template $template_x
+        if {$lane == 0} {
+            set template0_x $template_x
+        }
+
+        set south_width [expr {-$gap}]
+        foreach inst [other_banks $lane] {
+            set south_width [expr {$south_width + $gap + [span $inst]}]
+        }
+        set x [expr {[lane_centre $lane] - $south_width / 2.0}]
+        foreach inst [other_banks $lane] {
+            place_south $inst $x
+            set x [expr {$x + [span $inst] + $gap}]
+        }
+    }
+
+    # The gap table abuts lane 0's template store, halo to halo, so no short
+    # row piece is left between them.
+    place_north $gap_table [expr {$template0_x - $gap - [span $gap_table]}]
+}
+
+# =============================================================================
+# Upright macros: long side north-south
+# =============================================================================
+
+if {$macro_style eq "upright"} {
+
+    proc span {inst}   { microns [[$inst getMaster] getWidth] }
+    proc height {inst} { microns [[$inst getMaster] getHeight] }
+
+    # R0 has the pins on the west edge and MY on the east edge. The M4 pins
+    # are reached along their tracks, so each macro moves in from its core
+    # edge by less than a track until its first pin sits on one.
+    set m4_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set m4_origin [microns [lindex [$m4_grid getGridY] 0]]
+    set m4_pitch  [microns [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]]
+
+    proc place_upright {inst x edge pins} {
+        set pin [lindex [[lindex [[lindex [[$inst getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
+        set along [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        if {$edge eq "north"} {
+            set y [expr {$::core_y1 - [height $inst]}]
+            set track [expr {floor(($y + $along - $::m4_origin) / $::m4_pitch)}]
+        } else {
+            set y $::core_y0
+            set track [expr {ceil(($y + $along - $::m4_origin) / $::m4_pitch)}]
+        }
+        set y [expr {$::m4_origin + $track * $::m4_pitch - $along}]
+        set orient [expr {$pins eq "west" ? "R0" : "MY"}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    }
+
+    # The banks stand side by side on the south edge, the template store on
+    # the north edge west of them. Channels between the banks are wide
+    # enough for tapped rows, and the banks' pins face into them.
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set template [dict get $templates $lane]
+        set order [concat [lindex [other_banks $lane] 0] [dict get $banks $lane 0] \
+                          [lrange [other_banks $lane] 1 end]]
+        set group [expr {[span $template] + $bank_channel}]
+        foreach inst $order {
+            set group [expr {$group + [span $inst]}]
+        }
+        set group [expr {$group + ([llength $order] - 1) * $bank_channel}]
+
+        set x [expr {[lane_centre $lane] - $group / 2.0}]
+        place_upright $template $x north east
+        if {$lane == 0} {
+            set template0_x $x
+        }
+        set x [expr {$x + [span $template] + $bank_channel}]
+        set index 0
+        foreach inst $order {
+            place_upright $inst $x south [expr {$index % 2 ? "west" : "east"}]
+            set x [expr {$x + [span $inst] + $bank_channel}]
+            incr index
+        }
+    }
+
+    place_upright $gap_table [expr {$template0_x - $bank_channel - [span $gap_table]}] north east
+}
+
+# -----------------------------------------------------------------------------
+# Fix in place
+# -----------------------------------------------------------------------------
+
+foreach inst [block_instances] {
+    $inst setPlacementStatus FIRM
+    puts [format "Macro %-55s %-5s at %8.3f %7.3f" [plain_name $inst] [$inst getOrient] \
+              [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
+}
