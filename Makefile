@@ -20,6 +20,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
 include tools/tools.mk
+include checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place check-place early-ir macro-pins picture check-floorplan \
