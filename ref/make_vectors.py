@@ -53,6 +53,7 @@ FIGURES = [
     "fields_per_lane_cycle_1field",
     "fields_per_lane_cycle_bursts",
     "fields_per_lane_cycle_mixed",
+    "fields_per_lane_cycle_3field_items",
 ]
 
 WIDTHS = {"ing": 48, "rsd": 22, "apb": 40, "ctl": 16, "exp": 28}
@@ -92,7 +93,7 @@ class Run:
     calls must come in the order in which the sequence table and the lanes
     will see them; syncs and barriers make the testbench keep that order."""
 
-    def __init__(self, name, watchdog=200000):
+    def __init__(self, name, watchdog=50000):
         self.name = name
         self.model = FastDecoder(LANES)
         self.streams = {key: [] for key in WIDTHS}
@@ -157,7 +158,8 @@ class Run:
             self.lane_fields[field.lane] += 1
 
     def beats(self, channel, seq, payload, ended=True, tag=0, empty_tail=False,
-              post_first=None, post_beat=None):
+              post_first=None, post_beat=None, stale=b""):
+        """stale fills the last beat's data past its ing_tkeep bytes."""
         chunks = [payload[position:position + 16] for position in range(0, len(payload), 16)]
         if not chunks or empty_tail:
             chunks.append(b"")
@@ -166,7 +168,10 @@ class Run:
                 raise ValueError("only the last beat of a packet may be short")
             user = int(index == 0) << 39 | channel << 32 | seq
             last = ended and index == len(chunks) - 1
-            self.ing(ing_word(ING_BEAT, int.from_bytes(chunk, "little"), len(chunk), user,
+            data = chunk
+            if index == len(chunks) - 1:
+                data = (chunk + stale[len(chunk):16])[:16]
+            self.ing(ing_word(ING_BEAT, int.from_bytes(data, "little"), len(chunk), user,
                               last, tag if index == 0 else 0))
             if index == 0 and post_first:
                 self.ing_post(post_first)
@@ -344,8 +349,8 @@ class Run:
     def measure_start(self):
         self.ctl(CTL_MEASURE_START)
 
-    def measure_stop(self, figure, minimum=0.0):
-        self.ctl(CTL_MEASURE_STOP, FIGURES.index(figure), round(minimum * 1000))
+    def measure_stop(self, figure, minimum=0.0, each_lane=False):
+        self.ctl(CTL_MEASURE_STOP, FIGURES.index(figure), round(minimum * 1000), int(each_lane))
 
     def latency(self, maximum):
         self.ctl(CTL_LATENCY, maximum)
@@ -353,10 +358,11 @@ class Run:
     def apb_busy(self, cycles):
         self.ctl(CTL_APB_BUSY, cycles)
 
-    def core_reset(self, hold, at_assert=0, at_release=0):
+    def core_reset(self, hold, at_assert=0, at_release=0, test_mode=False):
         """hold is in apb_clk cycles. The syncs are posted as the pin falls
-        and as it rises, at an apb_clk falling edge."""
-        self.ctl(CTL_CORE_RESET, hold, at_assert, at_release)
+        and as it rises, at an apb_clk falling edge. In test mode scan_mode
+        is high around the pulse, and the pin moves between core_clk edges."""
+        self.ctl(CTL_CORE_RESET, hold | int(test_mode) << 31, at_assert, at_release)
         self.model.core_reset()
         self.epoch += 1
 
@@ -395,6 +401,7 @@ THREE = [d(DELTA, S64, 0), d(INCREMENT, U64, 1), d(DELTA, S64, 2, True)]
 WIDE = [d(NONE, U64, 0), d(DELTA, S64, 1), d(NONE, U64, 2), d(DELTA, S64, 3),
         d(NONE, U64, 4), d(DELTA, S64, 5), d(NONE, U64, 6), d(DELTA, S64, 7, True)]
 MIXED = [d(DELTA, S64, 0), d(COPY, U64, 1), d(INCREMENT, U64, 2), d(DELTA, S64, 3, True)]
+TRIPLE = [d(NONE, U64, 0), d(NONE, U64, 1), d(NONE, U64, 2, True)]
 
 
 def peak_message(rng, template, turn):
@@ -711,6 +718,28 @@ def core_reset():
     run.read_counters()
     for channel in (6, 11, 12):
         run.read_row(channel)
+    run.barrier()
+
+    # A reset in test mode, where the reset synchronizer is bypassed
+    asserted, released = run.new_sync(), run.new_sync()
+    run.core_reset(6, asserted, released, test_mode=True)
+    run.apb_wait(released)
+    run.read(ID_ADDR, ERROR_ALLOWED)
+    run.write(expected_addr(21), 40, RETRY)
+    run.ing_wait(released)
+    run.ing_idle(10)
+    for channel in range(6):
+        run.packet(channel, 20, split_peak(rng, 0, 2), expect_verdict="gap")
+    run.rsd_wait(released)
+    run.rsd_idle(10)
+    run.snapshot(13, 70, seed_records(rng, [0, 3]), "absolute")
+    run.drain()
+    run.packet(13, 71, delta_messages(rng, 3, THREE, 3), expect_verdict="in order")
+    run.packet(21, 40, encode_message(1, ONE, [2]) * 2, expect_verdict="in order")
+    run.drain()
+    run.read_counters()
+    for channel in (0, 6, 12, 13, 21):
+        run.read_row(channel)
     return run
 
 
@@ -866,6 +895,8 @@ SIGNED = [d(NONE, S64, 0, nullable=True), d(COPY, S32, 1, nullable=True),
           d(INCREMENT, U32, 2, nullable=True), d(DEFAULT, S64, 3, True, nullable=True,
                                                     default=-5)]
 VALUE_TEMPLATES = [DEFAULTS, NULLS, LIMITS, SHARED, COPIES, SIGNED]
+ENTRIES = [d(COPY if slot % 2 == 0 else INCREMENT, (U64, S64, S32, U32)[slot // 2], slot,
+             slot == 7, nullable=True) for slot in range(8)]
 
 
 def random_value(rng, descriptor):
@@ -987,6 +1018,32 @@ def values():
                                for _ in range(rng.randrange(1, 9)))
             run.packet(channel, 1 + number // 6, payload)
     run.drain()
+
+    # Every entry of every channel holds a value and then NULL, or the other
+    # way round, and is read back by absent copies and increments
+    run.load_template(6, ENTRIES)
+    run.barrier()
+
+    def entry_value(slot):
+        kind = ENTRIES[slot].kind
+        if kind in (S32, S64):
+            return rng.randrange(-60, 60)
+        return rng.randrange(120)
+
+    for channel in range(128):
+        first = [None if (channel + slot) % 2 else entry_value(slot) for slot in range(8)]
+        second = [entry_value(slot) if value is None else None for slot, value in enumerate(first)]
+        payload = b"".join(encode_message(6, ENTRIES, values)
+                           for values in (first, [ABSENT] * 8, second, [ABSENT] * 8))
+        row = run.model.rows[channel]
+        run.packet(channel, row.expected if row.known else 3000 + channel, payload)
+    run.drain()
+
+    # After a gap the entries read as 0, whether they held NULL or a value
+    for channel in range(0, 128, 4):
+        seq = (run.model.rows[channel].expected + 5) & MASK32
+        run.packet(channel, seq, encode_message(6, ENTRIES, [ABSENT] * 8), expect_verdict="gap")
+    run.drain()
     run.read_counters()
     for entry in (0, 7, 9, 18, 28, 43):
         run.read(template_lo(entry))
@@ -1081,6 +1138,7 @@ def sequence():
 SLOT2 = [d(DELTA, S64, 2, True)]
 RECORD_THEN_USE = [d(DELTA, S64, 3), d(INCREMENT, U64, 3), d(COPY, U64, 3), d(DELTA, S64, 4, True)]
 COPY_CHECK = [d(COPY, U64, 0), d(COPY, U64, 1), d(COPY, U64, 2), d(COPY, U64, 3, True)]
+ADDS = [d(DELTA, S64, slot, slot == 3) for slot in range(4)]
 
 
 def snapshots():
@@ -1250,6 +1308,29 @@ def snapshots():
                encode_message(2, RECORD_THEN_USE, [1, ABSENT, ABSENT, 1]),
                expect_verdict="in order")
     run.drain()
+
+    # Additive records are added once, also when the next snapshot, for
+    # another lane, follows at once
+    run.load_template(4, ADDS)
+    run.barrier()
+    run.packet(27, 50, encode_message(4, ADDS, [5, -6, 7, -8]) * 2, expect_verdict="gap")
+    done = run.new_sync()
+    run.wait_state(27)
+    run.apb_post(done)
+    run.rsd_wait(done)
+    run.snapshot(27, 49, [(0, 100, False), (1, 200, False), (2, 300, False), (3, 0, True)],
+                 "additive")
+    run.snapshot(28, 3, [(0, 11, False), (1, 12, False)], "absolute")
+    done = run.new_sync()
+    run.wait_state(28)
+    run.apb_post(done)
+    run.ing_wait(done)
+    run.ing_idle(20)
+    check = encode_message(3, COPY_CHECK, [ABSENT] * 4)
+    run.packet(27, 51, check * 2, expect_verdict="in order")
+    run.packet(28, 4, check, expect_verdict="in order")
+    run.drain()
+    assert [entry.value for entry in run.model.entries[27][:4]] == [110, 188, 314, MASK64 & -16]
 
     # Additive mode on a channel that is not known leaves it unknown
     run.write(awaited_addr(25), 7)
@@ -1544,6 +1625,39 @@ def errors():
     run.read_counters()
     for channel in (40, 49, 50, 53):
         run.read_row(channel)
+    run.barrier()
+
+    # Errors back to back on each lane. A long packet keeps the lane busy,
+    # so the broken packets behind it wait in the lane and each error meets
+    # the previous one's report still pending.
+    bad_operator = encode_message(2, BAD_OPERATOR[:3], [1, 2, 3]) + bytes(1)
+    broken = [
+        good + encode_presence_and_id(16),
+        encode_presence_and_id(17) + good * 2,
+        good + eleven + good,
+        good + encode_presence_and_id(0) + b"\x01",
+        good + b"\x80",
+        good + bad_operator + good,
+        encode_presence_and_id(16) + good,
+        good * 2 + encode_presence_and_id(18) + good,
+    ]
+    burst = {}
+    for lane in range(LANES):
+        channels = [channel for channel in range(54, 90) if channel % LANES == lane]
+        burst[lane] = channels[:len(broken) + 1]
+    for lane in range(LANES):
+        busy, *targets = burst[lane]
+        run.packet(busy, 10, split_peak(rng, 4, 4))
+        for channel, payload in zip(targets, broken):
+            run.packet(channel, 10, payload, expect_error=True)
+        run.packet(busy, 11, good * 3, expect_verdict="in order")
+    run.drain()
+    for lane in range(LANES):
+        for channel in burst[lane]:
+            run.packet(channel, run.model.rows[channel].expected, good * 2)
+            run.read_row(channel)
+    run.drain()
+    run.read_counters()
     return run
 
 
@@ -1568,6 +1682,28 @@ def wide_packet(rng, template, size):
             values.append(rng.randrange(-(1 << (bits - 1)), 1 << (bits - 1)))
     payload += encode_message(template, WIDE, values, lengths)
     assert len(payload) == size
+    return payload
+
+
+SINGLE = [d(NONE, U64, 0, True)]
+
+
+def item_lengths(rng, count):
+    """Runs of one to three one-byte items, each followed by a longer one."""
+    lengths = []
+    while len(lengths) < count:
+        lengths += [1] * rng.randrange(1, 4) + [rng.randrange(2, 11)]
+    return lengths
+
+
+def item_messages(rng, lengths):
+    """Lays the item lengths out as one-field messages, with the presence
+    map and the template ID as two of every three items."""
+    payload = b""
+    for position in range(0, len(lengths), 3):
+        presence, template, length = (lengths[position:position + 3] + [1, 1])[:3]
+        payload += encode_message(5, SINGLE, [rng.randrange(1 << min(7 * length, 64))], [length],
+                                  presence_length=presence, template_length=template)
     return payload
 
 
@@ -1596,7 +1732,25 @@ def long_packets():
     run.fields_all(max(start) + 30)
     run.measure_start()
     run.fields_any(min(start) + per_lane - 30)
-    run.measure_stop("fields_per_lane_cycle_1400_interleaved", 0.98)
+    run.measure_stop("fields_per_lane_cycle_1400_interleaved", 0.98, each_lane=True)
+    run.drain()
+
+    # Items of one to ten bytes in every mix, each packet met by an idle lane
+    run.load_template(5, SINGLE)
+    run.barrier()
+    for round_ in range(16):
+        for channel in range(9, 12):
+            run.packet(channel, 1 + round_, item_messages(rng, item_lengths(rng, 18)))
+        run.drain()
+
+    # Last beats of every length, with stop bits in the bytes past ing_tkeep
+    by_size = {}
+    while len(by_size) < 16:
+        payload = item_messages(rng, item_lengths(rng, rng.randrange(4, 16)))
+        by_size.setdefault(len(payload) % 16 or 16, payload)
+    for size, payload in sorted(by_size.items()):
+        stale = bytes(rng.randrange(256) | (0x80 if rng.random() < 0.7 else 0) for _ in range(16))
+        run.packet(12 + size % 6, 1 + size, payload, stale=stale)
     run.drain()
     run.read_counters()
     return run
@@ -1614,6 +1768,7 @@ def short_messages():
     run.load_template(3, THREE)
     run.load_template(5, TWO)
     run.load_template(6, THREE)
+    run.load_template(7, TRIPLE)
     run.barrier()
 
     def one_field():
@@ -1629,10 +1784,22 @@ def short_messages():
         return b"".join(delta_messages(rng, 6, THREE, 1) + delta_messages(rng, 1, ONE, 1)
                         for _ in range(8))
 
+    # Eleven bytes a message, split among its five items at random
+    def three_items():
+        payload = b""
+        for _ in range(5):
+            cuts = sorted(rng.sample(range(1, 11), 4))
+            lengths = [high - low for low, high in zip([0] + cuts, cuts + [11])]
+            values = [rng.randrange(1 << (7 * length)) for length in lengths[2:]]
+            payload += encode_message(7, TRIPLE, values, lengths[2:], presence_length=lengths[0],
+                                      template_length=lengths[1])
+        return payload
+
     phases = [(three_fields, 4, "fields_per_lane_cycle_3field", 0.98),
               (two_fields, 3, "fields_per_lane_cycle_2field", 0.98 * 2 / 3),
               (one_field, 3, "fields_per_lane_cycle_1field", 0.98 / 3),
-              (mixed, 3, "fields_per_lane_cycle_mixed", 0.98 * 2 / 3)]
+              (mixed, 3, "fields_per_lane_cycle_mixed", 0.98 * 2 / 3),
+              (three_items, 3, "fields_per_lane_cycle_3field_items", 0.98)]
     seq = 1
     for make, rounds, figure, minimum in phases:
         start = list(run.lane_fields)
@@ -1645,7 +1812,7 @@ def short_messages():
         run.fields_all(max(start) + margin)
         run.measure_start()
         run.fields_any(min(start) + per_lane - margin)
-        run.measure_stop(figure, minimum)
+        run.measure_stop(figure, minimum, each_lane=True)
         run.drain()
     run.read_counters()
     return run

@@ -119,6 +119,7 @@ module fast_decoder_tb;
     wire  [75:0]         egr_tuser;
     wire                 egr_tvalid;
     logic                egr_tready = 1'b1;
+    logic                scan_mode  = 1'b0;
     logic [63:0]         rsd_tdata  = '0;
     logic [11:0]         rsd_tuser  = '0;
     logic                rsd_tlast  = 1'b0;
@@ -146,7 +147,7 @@ module fast_decoder_tb;
         .apb_pready     (apb_pready),
         .apb_pslverr    (apb_pslverr),
         .scan_en        (1'b0),
-        .scan_mode      (1'b0),
+        .scan_mode      (scan_mode),
         .scan_in        (8'h00),
         .scan_out       (scan_out),
         .egr_tdata      (egr_tdata),
@@ -178,8 +179,9 @@ module fast_decoder_tb;
     int lane_head  [LANES];
     int received   [LANES];
 
-    bit posted   [SYNCS];
-    int arrivals [SYNCS];
+    bit      posted    [SYNCS];
+    realtime posted_at [SYNCS];
+    int      arrivals  [SYNCS];
 
     longint unsigned cycle = 0;
     longint unsigned accept_cycle [TAGS];
@@ -234,6 +236,7 @@ module fast_decoder_tb;
             5:       return "fields_per_lane_cycle_1field";
             6:       return "fields_per_lane_cycle_bursts";
             7:       return "fields_per_lane_cycle_mixed";
+            8:       return "fields_per_lane_cycle_3field_items";
             default: return "fields_per_lane_cycle_unknown";
         endcase
     endfunction
@@ -263,14 +266,26 @@ module fast_decoder_tb;
         return 1 + int'(lfsr[15:0]) % (limit < 1 ? 1 : limit);
     endfunction
 
+    // The control stream changes the mode at falling edges, so the mode is
+    // taken at the rising edge before it is applied.
+    int egress_mode_taken = EGRESS_HIGH;
+    int burst_low_taken   = 1;
+    int burst_high_taken  = 1;
+
+    always @(posedge core_clk) begin
+        egress_mode_taken <= egress_mode;
+        burst_low_taken   <= burst_low;
+        burst_high_taken  <= burst_high;
+    end
+
     always @(negedge core_clk) begin
-        case (egress_mode)
+        case (egress_mode_taken)
             EGRESS_HIGH: egr_tready <= 1'b1;
             EGRESS_LOW:  egr_tready <= 1'b0;
             default: begin
                 if (burst_left <= 1) begin
                     egr_tready <= ~egr_tready;
-                    burst_left <= draw(egr_tready ? burst_low : burst_high);
+                    burst_left <= draw(egr_tready ? burst_low_taken : burst_high_taken);
                 end else begin
                     burst_left <= burst_left - 1;
                 end
@@ -373,7 +388,9 @@ module fast_decoder_tb;
     // ------------------------------------------------------------------------
 
     // Ready and valid outputs are low from the second core_clk edge after the
-    // pin falls to the second edge after it rises.
+    // pin falls to the second edge after it rises. In test mode the reset
+    // acts at once, so the ready outputs are low at the first edge and every
+    // output at the second, and nothing is held low after the pin rises.
     int core_low_edges  = 0;
     int core_high_edges = 100;
 
@@ -389,7 +406,14 @@ module fast_decoder_tb;
                 core_high_edges++;
         end
 
-        if ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2)) begin
+        if (scan_mode) begin
+            if (!core_rst_n && core_low_edges >= 1 && (ing_tready !== 1'b0 || rsd_tready !== 1'b0))
+                fail($sformatf("core reset in test mode: ing_tready %b rsd_tready %b at edge %0d",
+                               ing_tready, rsd_tready, core_low_edges));
+            if (!core_rst_n && core_low_edges >= 2 && (ing_lane_ready !== '0 || egr_tvalid !== 1'b0))
+                fail($sformatf("core reset in test mode: ing_lane_ready %b egr_tvalid %b",
+                               ing_lane_ready, egr_tvalid));
+        end else if ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2)) begin
             if (ing_tready !== 1'b0 || ing_lane_ready !== '0 || rsd_tready !== 1'b0 ||
                 egr_tvalid !== 1'b0)
                 fail($sformatf("core reset: ing_tready %b ing_lane_ready %b rsd_tready %b egr_tvalid %b",
@@ -411,6 +435,12 @@ module fast_decoder_tb;
     // ------------------------------------------------------------------------
     // Common steps
     // ------------------------------------------------------------------------
+
+    function automatic void post(int number);
+        if (!posted[number])
+            posted_at[number] = $realtime;
+        posted[number] = 1'b1;
+    endfunction
 
     task automatic arrive(int number);
         arrivals[number]++;
@@ -515,7 +545,7 @@ module fast_decoder_tb;
                     wait (posted[word[9:0]]);
                 end
                 ING_POST:
-                    posted[word[9:0]] = 1'b1;
+                    post(int'(word[9:0]));
                 ING_BARRIER: begin
                     ing_quiet();
                     arrive(int'(word[9:0]));
@@ -570,7 +600,7 @@ module fast_decoder_tb;
                     wait (posted[word[9:0]]);
                 end
                 RSD_POST:
-                    posted[word[9:0]] = 1'b1;
+                    post(int'(word[9:0]));
                 RSD_BARRIER: begin
                     rsd_quiet();
                     arrive(int'(word[9:0]));
@@ -709,7 +739,7 @@ module fast_decoder_tb;
                 APB_POLL:    apb_poll(word);
                 APB_IDLE:    repeat (int'(word[63:32])) @(negedge apb_clk);
                 APB_WAIT:    wait (posted[word[41:32]]);
-                APB_POST:    posted[word[41:32]] = 1'b1;
+                APB_POST:    post(int'(word[41:32]));
                 APB_BARRIER: arrive(int'(word[41:32]));
                 default:     running = 1'b0;
             endcase
@@ -721,33 +751,62 @@ module fast_decoder_tb;
     // Control player
     // ------------------------------------------------------------------------
 
-    task automatic core_reset_pulse(int hold, int at_assert, int at_release);
+    // In test mode the pin moves a quarter cycle after a falling edge, and the
+    // ready outputs are judged an eighth of a cycle later, before any edge.
+    task automatic ready_at_once(bit level, string when);
+        #(period_ns / 8.0);
+        if (ing_tready !== level || rsd_tready !== level)
+            fail($sformatf("test mode, %s: ing_tready %b rsd_tready %b", when, ing_tready,
+                           rsd_tready));
+    endtask
+
+    task automatic core_reset_pulse(int hold, int at_assert, int at_release, bit test);
+        if (test) begin
+            @(negedge core_clk);
+            scan_mode = 1'b1;
+            repeat (4) @(negedge core_clk);
+            #(period_ns / 4.0);
+            ready_at_once(1'b1, "before the pulse");
+        end
         core_rst_n = 1'b0;
         if (at_assert != 0)
-            posted[at_assert] = 1'b1;
+            post(at_assert);
+        if (test)
+            ready_at_once(1'b0, "as the pin falls");
         repeat (3) @(posedge core_clk);
         epoch++;
         drop_discarded();
         repeat (hold) @(negedge apb_clk);
+        if (test) begin
+            @(negedge core_clk);
+            #(period_ns / 4.0);
+        end
         core_rst_n = 1'b1;
         if (at_release != 0)
-            posted[at_release] = 1'b1;
+            post(at_release);
+        if (test) begin
+            ready_at_once(1'b1, "as the pin rises");
+            repeat (4) @(negedge core_clk);
+            scan_mode = 1'b0;
+        end
     endtask
 
     task automatic apb_reset_pulse(int hold, int at_assert, int at_release);
         @(negedge apb_clk);
         apb_rst_n = 1'b0;
         if (at_assert != 0)
-            posted[at_assert] = 1'b1;
+            post(at_assert);
         repeat (hold) @(negedge apb_clk);
         apb_rst_n = 1'b1;
         if (at_release != 0)
-            posted[at_release] = 1'b1;
+            post(at_release);
     endtask
 
-    task automatic measure_stop(int figure, int minimum);
+    // With each_lane set, the minimum holds for every lane's own rate too.
+    task automatic measure_stop(int figure, int minimum, bit each_lane);
         longint unsigned fields;
         real             rate;
+        real             lane_rate;
 
         fields = 0;
         for (int lane = 0; lane < LANES; lane++)
@@ -758,6 +817,16 @@ module fast_decoder_tb;
         if (minimum > 0 && rate * 1000.0 < real'(minimum))
             fail($sformatf("%s is %0.4f, below %0.3f", figure_name(figure), rate,
                            real'(minimum) / 1000.0));
+        if (each_lane) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                lane_rate = real'(received[lane] - measure_counts[lane]) /
+                            real'(cycle - measure_cycle);
+                $display("lane %0d: %0.4f fields a cycle", lane, lane_rate);
+                if (lane_rate * 1000.0 < real'(minimum))
+                    fail($sformatf("%s of lane %0d is %0.4f, below %0.3f", figure_name(figure),
+                                   lane, lane_rate, real'(minimum) / 1000.0));
+            end
+        end
     endtask
 
     task automatic ctl_player();
@@ -767,6 +836,7 @@ module fast_decoder_tb;
         int          arg3;
         bit          running;
         bit          reached;
+        realtime     now;
 
         running = 1'b1;
         ctl_at  = 0;
@@ -779,14 +849,21 @@ module fast_decoder_tb;
             case (word[63:60])
                 CTL_IDLE:       repeat (arg) @(negedge core_clk);
                 CTL_WAIT: begin
-                    if (arg2 == 0)
+                    if (arg2 == 0) begin
                         wait (posted[arg]);
-                    else if (posted[arg])
-                        fail($sformatf("sync %0d was posted too early", arg));
+                    end else begin
+                        // Judged at the next edge, so that a post in this
+                        // time step counts whatever order the streams run in
+                        now = $realtime;
+                        @(posedge core_clk);
+                        if (posted[arg] && posted_at[arg] <= now)
+                            fail($sformatf("sync %0d was posted too early", arg));
+                        @(negedge core_clk);
+                    end
                 end
-                CTL_POST:       posted[arg] = 1'b1;
+                CTL_POST:       post(arg);
                 CTL_BARRIER:    arrive(arg);
-                CTL_CORE_RESET: core_reset_pulse(arg, arg2, arg3);
+                CTL_CORE_RESET: core_reset_pulse(int'(word[30:0]), arg2, arg3, word[31]);
                 CTL_APB_RESET:  apb_reset_pulse(arg, arg2, arg3);
                 CTL_EGRESS: begin
                     egress_mode = arg;
@@ -823,7 +900,7 @@ module fast_decoder_tb;
                         measure_counts[lane] = received[lane];
                 end
                 CTL_MEASURE_STOP:
-                    measure_stop(arg, arg2);
+                    measure_stop(arg, arg2, word[48]);
                 CTL_LATENCY: begin
                     $display("FIGURE latency_cycles %0d", max_latency);
                     if (latency_samples == 0)
@@ -871,8 +948,9 @@ module fast_decoder_tb;
             measure_counts[lane] = 0;
         end
         for (int number = 0; number < SYNCS; number++) begin
-            posted[number]   = 1'b0;
-            arrivals[number] = 0;
+            posted[number]    = 1'b0;
+            posted_at[number] = 0.0;
+            arrivals[number]  = 0;
         end
         for (int tag = 0; tag < TAGS; tag++)
             accept_cycle[tag] = 0;
@@ -890,8 +968,6 @@ module fast_decoder_tb;
         apb_rst_n  = 1'b1;
         @(negedge core_clk);
 
-        // The players are separate initial blocks and not a fork, because one
-        // simulator loses the join when its output is split into many functions.
         // join_none and a count, because one simulator loses a plain join
         // when its output is split into many functions
         fork

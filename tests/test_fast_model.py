@@ -120,6 +120,19 @@ def test_restarted_entry_reads_zero_not_null():
     assert values(result) == [(0, True, False), (1, True, False)]
 
 
+def test_null_entry_after_gap_reads_zero():
+    model = FastDecoder()
+    descriptors = [field(COPY, U64, 4, nullable=True),
+                   field(INCREMENT, S32, 5, nullable=True, last=True)]
+    load(model, 3, descriptors)
+    result = model.packet(36, 1, encode_message(3, descriptors, [None, None]) +
+                          encode_message(3, descriptors, [ABSENT, ABSENT]))
+    assert values(result) == [(0, False, True)] * 4
+    result = model.packet(36, 9, encode_message(3, descriptors, [ABSENT, ABSENT]))
+    assert result.verdict == "gap"
+    assert values(result) == [(0, True, False), (1, True, False)]
+
+
 def test_default_54_bit_boundaries():
     model = FastDecoder()
     descriptors = [
@@ -241,6 +254,35 @@ def test_error_report_keeps_later_awaited():
     model.apb_write(awaited_addr(40), 5)
     model.packet(40, 11, b"\x80\x90")
     assert model.apb_read(awaited_addr(40)) == (11, False)
+
+
+def test_errors_back_to_back():
+    model = FastDecoder()
+    descriptors = [field(NONE, U64, 0, last=True)]
+    load(model, 0, descriptors)
+    good = encode_message(0, descriptors, [3])
+    first = model.packet(54, 10, good + encode_unsigned(0) + encode_unsigned(16))
+    second = model.packet(57, 10, encode_unsigned(0) + encode_unsigned(17) + good * 2)
+    assert first.error == "template ID 16" and len(first.fields) == 1
+    assert second.error == "template ID 17" and second.fields == []
+    assert model.counters["errors"] == 2
+    for channel in (54, 57):
+        assert model.apb_read(state_addr(channel)) == (3, False)
+        assert model.apb_read(awaited_addr(channel)) == (10, False)
+    result = model.packet(57, 11, good)
+    assert result.verdict == "in order"
+    assert values(result) == [(3, False, False)]
+
+
+def test_additive_null_record_adds_zero():
+    model = FastDecoder()
+    descriptors = [field(DELTA, S64, slot, last=slot == 1) for slot in range(2)]
+    load(model, 4, descriptors)
+    model.packet(27, 50, encode_message(4, descriptors, [5, -6]))
+    assert model.snapshot(27, 49, [(0, 100, False), (1, 0, True)]) == "additive"
+    entries = model.entries[27]
+    assert (entries[0].value, entries[0].poison) == (105, False)
+    assert (entries[1].value, entries[1].null, entries[1].poison) == ((-6) & MASK64, False, False)
 
 
 def test_invalid_operator_only_when_reached():
