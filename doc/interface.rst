@@ -180,10 +180,10 @@ unchanged. A NULL output has the value 0 and its null bit set.
 ----------------------------------
 
 The sequence table holds, for each channel, the expected sequence number ``E``, the
-awaited snapshot sequence number ``A`` and two flags, known and awaiting. A core reset
-clears both flags for every channel. Sequence arithmetic is modulo 2^32. ``x`` is
-behind ``y`` by ``d`` when ``d = (y - x) mod 2^32``, and ``x`` is after ``y`` when
-``(x - y) mod 2^32`` lies between 1 and 2^31 - 1.
+awaited snapshot sequence number ``A`` and three flags: known, awaiting and restart
+pending. A core reset clears the flags for every channel. Sequence arithmetic is modulo
+2^32. ``x`` is behind ``y`` by ``d`` when ``d = (y - x) mod 2^32``, and ``x`` is after
+``y`` when ``(x - y) mod 2^32`` lies between 1 and 2^31 - 1.
 
 Every packet is checked against the table once, at its first beat, with the sequence
 number ``s`` from that beat. The following table gives the verdicts.
@@ -198,10 +198,16 @@ any other ``s``                   gap          decoded
 ================================= ============ ==========================================
 
 For every decoded packet ``E`` becomes ``s + 1`` and the channel becomes known. A gap
-also sets awaiting, sets ``A`` to ``s - 1`` and counts a gap. At a gap the lane poisons
-all 8 entries of the channel and marks them restarted, ahead of the packet's first
-field. The packet and the ones after it therefore decode offsets from the unknown state
-after packet ``s - 1``, and every field that uses a previous value is flagged.
+also sets awaiting, sets ``A`` to ``s - 1`` and counts a gap. A decoded packet that is a
+gap, or that finds a restart pending, restarts the channel: the lane poisons all 8
+entries of the channel and marks them restarted, ahead of the packet's first field, and
+the restart pending flag is cleared. The packet and the ones after it therefore decode
+offsets from the unknown state after packet ``s - 1``, and every field that uses a
+previous value is flagged.
+
+The feed is assumed to restart its sequence, if ever, by more than the duplicate window,
+and the host sends no snapshot from before such a restart once it has happened. A
+snapshot for ``S`` holds the dictionary as it stands after packet ``S``.
 
 4.4 Decode errors
 -----------------
@@ -215,9 +221,12 @@ The following conditions stop a packet:
 
 The rest of the packet is discarded, and fields already sent stay sent (the message
 then has no last field). At the point of the error the lane poisons all 8 entries of the
-channel and marks them restarted, counts the error, and reports it with the packet's
-sequence number ``s`` to the sequence table. Unless the channel is awaiting a snapshot
-with ``A`` after ``s``, the report sets awaiting and sets ``A`` to ``s``.
+channel, without marking them restarted, counts the error, and reports the channel to
+the sequence table. The report takes a slot of its own, in which awaiting is set, ``A``
+becomes ``E - 1`` and a restart becomes pending. The channel's entries are restarted at
+the next packet or snapshot of the channel that takes a slot after the report, so a
+snapshot for ``A`` restores the channel whenever it arrives. Packets between the error
+and that point decode flagged.
 
 4.5 Snapshots
 -------------
@@ -236,19 +245,25 @@ snapshot is accepted or rejected by the following rules, taken in order:
 ``E`` therefore never moves back. An accepted snapshot with records enters its lane's
 stream exactly at its place in the sequence table's order. Packets of the channel that
 were checked before the header decode before the records are applied, and packets
-checked after it decode after them. The lane applies the records one a cycle, in order
-with decoding, as writes to the entries:
+checked after it decode after them. An absolute snapshot, and an additive one that finds
+a restart pending, first restarts the channel's 8 entries as at a gap. The lane then
+applies the records one a cycle, in order with decoding, as writes to the entries:
 
-* absolute mode: the entry takes the record's value and null flag, and its poison and
+* entry restarted: the entry takes the record's value and null flag, and its poison and
   restarted flags are cleared;
-* additive mode, entry poisoned and restarted: as in absolute mode;
-* additive mode, entry poisoned and not restarted: the record's value (0 for a NULL
-  record) is added to the entry, and poison is cleared;
-* additive mode, entry not poisoned: the entry is unchanged.
+* entry poisoned and not restarted (additive mode): the record's value is added to the
+  entry, or the entry becomes NULL for a NULL record, and poison is cleared;
+* entry not poisoned (additive mode): the entry is unchanged.
 
-An entry without a record keeps its state. Additive mode lets a snapshot for the
-sequence number just before a gap restore the channel while later packets keep
-arriving, since the entries then hold offsets from that snapshot's values.
+An entry without a record keeps its state, which after a restart is poisoned. Additive
+mode lets a snapshot for the sequence number just before a gap restore the channel while
+later packets keep arriving, since the entries then hold offsets from that snapshot's
+values. The offsets are right for copy, increment and delta, provided the feed sends no
+delta on a NULL previous value.
+
+An additive snapshot whose records reach the lane after a decode error of the channel
+and before the channel's next restart is dropped there, and stays counted as accepted.
+The error's own report makes the channel await a snapshot again.
 
 A record with a slot that an earlier record of the same snapshot used is applied again.
 A snapshot with more than 8 records is rejected whole. A header beat that arrives while
@@ -347,14 +362,16 @@ Address           Name           Type Description
 0x1004 + 8e       TEMPLATE_HI    RW   template entry e, bits [63:32]
 0x2000 + 16c      EXPECTED       RW   channel c, expected sequence ``E``
 0x2004 + 16c      AWAITED        RW   channel c, awaited sequence ``A``
-0x2008 + 16c      CHANNEL_STATE  RO   channel c, [0] known, [1] awaiting
+0x2008 + 16c      CHANNEL_STATE  RO   channel c, [0] known, [1] awaiting,
+                                      [2] restart pending
 ================= ============== ==== ==================================================
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset. A write to
 TEMPLATE_LO is held in a register. A write to TEMPLATE_HI writes the held low word and
 the new high word to entry ``e`` of every lane's store. A read of either word returns
 that word of lane 0's entry. A write to EXPECTED sets ``E`` and makes the channel known.
-A write to AWAITED sets ``A`` and sets awaiting.
+A write to AWAITED sets ``A`` and sets awaiting. These two writes serve bring-up and
+test, and neither poisons nor restarts the channel's entries.
 
 An access takes about 8 ``apb_clk`` cycles because its request and its acknowledge are
 synchronized across the clocks.
