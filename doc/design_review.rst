@@ -185,9 +185,11 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
        snapshot. Every snapshot header is then rejected, and the channel stays
        poisoned until its next gap.
      - high
-     - Lanes report decode errors to the gap tracker, which in a slot of its own sets
-       awaiting with A = s (interface 4.4, specification 4.2).
-     - message model; case with a decode error followed by a snapshot for its packet's
+     - Lanes report decode errors to the gap tracker. The report's slot sets awaiting
+       with A = E - 1 and leaves a restart pending, which the channel's next packet or
+       snapshot carries to the lane (interface 4.4). The first form of this fix (A = s,
+       restart at the error) failed in the message model, see M1 and M2.
+     - message model; errors run: decode error followed by a snapshot for the awaited
        sequence
    * - S5
      - After an APB reset an old access can complete the new one
@@ -210,3 +212,55 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
        (bypassed in test mode), and the ready and valid gates use the synchronized
        reset, so every change happens on one timed clock edge (interface 8).
      - reset cases; four-state reset simulation; sign-off crossing and timing checks
+
+2 Findings of the Protocol Models
+=================================
+
+The Murphi models of the message protocol and the lane pipeline were run on the
+rules as first settled, before the gap tracker and dictionary RTL were final. They
+found the following faults, each with a counterexample trace (``make
+model-traces``) and a testbench case (tests/cases/murphi_counterexamples.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 7 28
+
+   * - ID
+     - Failing case
+     - Fix
+     - Severity
+     - Covered by
+   * - M1
+     - A snapshot header for a gap's awaited sequence is accepted between a packet's
+       check and that packet's decode-error report. The error restarts the entries,
+       and the marker behind the packet then writes the state from before the packet
+       as valid.
+     - The error only poisons the channel, the report restarts it at the next slotted
+       item, and an additive snapshot that meets an unrestarted error is dropped in
+       the lane (interface 4.4, 4.5).
+     - high
+     - message model; snapshots and errors runs
+   * - M2
+     - A decode-error report compares sequence numbers after a feed restart, so the
+       snapshot for the error's packet is added to entries restarted at a later gap.
+     - As M1: the report sets A = E - 1 and needs no comparison.
+     - medium
+     - message model; errors run
+   * - M3
+     - An absolute snapshot without a record for a slot leaves that slot unpoisoned
+       with a value from before lost packets.
+     - An absolute snapshot restarts the channel's entries before its records, so a
+       slot without a record stays poisoned (interface 4.5).
+     - high
+     - message model; snapshots run
+   * - M4
+     - An additive NULL record adds 0 to an entry that increments after the gap moved
+       away from NULL, and clears its poison.
+     - A NULL additive record makes the entry NULL (interface 4.5), on the stated
+       assumption that the feed sends no delta on a NULL previous value.
+     - medium
+     - message model; snapshots run
+
+A fifth trace, a feed restart inside the duplicate window, is the limit of R11 and is
+stated as an assumption on the feed (interface 4.3).
+
