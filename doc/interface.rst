@@ -78,8 +78,8 @@ unused and ``scan_out`` is driven low.
 A packet's payload is a sequence of whole messages, and each message is a sequence of
 stop-bit encoded items. An item is a run of bytes that ends with the first byte whose
 bit 7 is set. Its value bits are the low 7 bits of each byte, most significant byte
-first. An item is at most 10 bytes long. An eleventh byte without a stop bit is a
-decode error (section 4.4).
+first. An item is at most 10 bytes long. Ten bytes without a stop bit are a decode
+error (section 4.4), found as soon as the tenth byte is seen.
 
 The raw value of an item is the concatenation of its 7-bit groups, of which the low 64
 bits are kept. The following table gives how the raw value is read for each field type.
@@ -89,7 +89,8 @@ bits are kept. The following table gives how the raw value is read for each fiel
 Type        Value
 =========== ===========================================================================
 u32, u64    raw value, zero-extended
-s32, s64    raw value sign-extended from bit 7n-1 (bit 6 of the first byte)
+s32, s64    raw value sign-extended from bit 7n-1 (bit 6 of the first byte), or
+            the low 64 bits as they are for a 10-byte item
 =========== ===========================================================================
 
 For a nullable field the raw value 0 is NULL. Otherwise an unsigned nullable value is
@@ -132,7 +133,9 @@ Bits    Name       Meaning
 53:0    default    default value, sign-extended (s32, s64) or zero-extended (u32, u64)
 ======= ========== ===================================================================
 
-A template ID of 16 or more, or a descriptor with an invalid operator, is a decode error.
+A template has at most 8 fields, so field 7 is its last field whatever its last bit
+says. A template ID of 16 or more, or a descriptor with an invalid operator, is a
+decode error.
 Software marks an unused template by writing operator 7 into its first descriptor.
 The template store is not cleared by any reset, so every template must be written, or
 marked unused, before traffic starts. A default value is never NULL.
@@ -216,8 +219,9 @@ The following conditions stop a packet:
 
 * an item longer than 10 bytes,
 * a template ID of 16 or more, or an invalid operator in a descriptor that is reached,
-* a packet that ends inside a message, including a start-of-packet beat for a lane
-  whose previous packet has not ended.
+* a packet that ends inside a message,
+* a start-of-packet beat for a lane whose previous packet has had no last beat, which
+  is an error of the previous packet even at a message boundary.
 
 The rest of the packet is discarded, and fields already sent stay sent (the message
 then has no last field). At the point of the error the lane poisons all 8 entries of the
@@ -238,7 +242,8 @@ snapshot is accepted or rejected by the following rules, taken in order:
 1. The channel is awaiting and ``S = A``: accepted in additive mode. Awaiting is cleared.
 2. The channel is not known: accepted in absolute mode. The channel becomes known and
    ``E`` becomes ``S + 1``.
-3. The channel is awaiting and ``S`` is not behind ``E - 1``: accepted in absolute mode.
+3. The channel is awaiting and ``S`` is not behind ``E - 1``, that is
+   ``(S - (E - 1)) mod 2^32`` lies between 0 and 2^31 - 1: accepted in absolute mode.
    Awaiting is cleared and ``E`` becomes ``S + 1``.
 4. Otherwise the snapshot is rejected, dropped and counted.
 
@@ -266,8 +271,9 @@ and before the channel's next restart is dropped there, and stays counted as acc
 The error's own report makes the channel await a snapshot again.
 
 A record with a slot that an earlier record of the same snapshot used is applied again.
-A snapshot with more than 8 records is rejected whole. A header beat that arrives while
-a snapshot is partly received discards the partial snapshot.
+A snapshot with more than 8 records takes a slot, changes nothing and is counted as
+rejected. A header beat that arrives while a snapshot is partly received discards the
+partial snapshot, which is not counted. A NULL record carries the value 0.
 
 5 Streams
 =========
@@ -287,7 +293,9 @@ in which it sees ``ing_lane_ready[l]`` high is never stalled by a full lane. A b
 a full lane holds ``ing_tready`` low until the lane has room.
 
 A beat without the start-of-packet bit for a lane that is not inside a packet is
-discarded. This happens after a core reset, when the source may be in mid-packet.
+discarded. This happens after a core reset, when the source may be in mid-packet. A
+packet without bytes is still checked, and still restarts its channel when it is a
+gap.
 
 The sequence table takes one packet check every 3 cycles, so a new packet can start
 every third cycle at most.
@@ -313,7 +321,10 @@ Bits     Name     Meaning
 ======== ======== ===================================================================
 
 Each lane has 4 entries of buffering at the egress. While ``egr_tready`` is low, the
-lanes stop when those are full, and no field is lost or reordered.
+lanes stop when those are full, and no field is lost or reordered. A beat that is
+offered stays unchanged until it is taken, and fields that arrive meanwhile go into
+later beats. The data and user bits of a slot whose valid bit is 0 are undefined,
+except that slot 3 is all zero at ``LANES = 3``.
 
 5.3 Re-seed
 -----------
@@ -322,7 +333,9 @@ A snapshot is a header beat (``rsd_tuser[0]`` set) and up to 8 record beats, wit
 ``rsd_tlast`` on its final beat. A record beat gives the slot in ``rsd_tuser[4:2]``,
 the null flag in ``rsd_tuser[1]`` and the value in ``rsd_tdata``. The block holds one
 snapshot at a time. ``rsd_tready`` stays low from the end of a snapshot until it has
-been rejected, or accepted and its records applied. A beat other than a header is
+been rejected, or accepted and its records applied. The records wait, and
+``rsd_tready`` stays low, while the snapshot's lane is inside a packet that has not
+ended. A beat other than a header is
 discarded when no snapshot has started, as after a core reset.
 
 5.4 Throughput and latency
@@ -336,17 +349,18 @@ packets one after the other keeps every lane busy for packets of up to 64 bytes.
 packets are then accepted at a lower rate, because a packet for a full lane blocks the
 ingress until the lane drains.
 
-The latency from the cycle in which the first beat of a packet is accepted at ingress to
-the cycle in which the packet's first field is offered at egress is at most 13 cycles,
-when the block is otherwise idle and ``egr_tready`` is high.
+The latency is the number of ``core_clk`` edges from the edge at which the first beat
+of a packet is accepted at ingress to the first edge at which the packet's first field
+is offered at egress. It is at most 13 cycles when the block is otherwise idle and
+``egr_tready`` is high.
 
 6 Registers
 ===========
 
 APB addresses are byte addresses of 32-bit registers, and ``apb_paddr[1:0]`` is ignored.
 An access to an unmapped address, a write to a read-only register, and any access while
-the core is in reset end with ``apb_pslverr`` set. A read that ends in an error returns
-0. The following table gives the register map.
+the core is in reset end with ``apb_pslverr`` set. ``apb_prdata`` is 0 for writes and
+for accesses that end in an error. The following table gives the register map.
 
 ================= ============== ==== ==================================================
 Address           Name           Type Description
@@ -368,13 +382,17 @@ Address           Name           Type Description
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset. A write to
 TEMPLATE_LO is held in a register. A write to TEMPLATE_HI writes the held low word and
-the new high word to entry ``e`` of every lane's store. A read of either word returns
+the new high word to entry ``e`` of every lane's store. The one holding register
+serves every entry, and no reset clears it. A read of either word returns
 that word of lane 0's entry. A write to EXPECTED sets ``E`` and makes the channel known.
 A write to AWAITED sets ``A`` and sets awaiting. These two writes serve bring-up and
 test, and neither poisons nor restarts the channel's entries.
 
-An access takes about 8 ``apb_clk`` cycles because its request and its acknowledge are
-synchronized across the clocks.
+An access to an idle core takes 5 ``apb_clk`` cycles (setup and 4 access cycles),
+because its request and its acknowledge are synchronized across the clocks, and the
+next access can start about 2 cycles later. The words of the sequence table are not
+cleared by any reset, so EXPECTED and AWAITED read undefined values for a channel that
+has never been written.
 
 7 Shared Resources
 ==================
@@ -422,12 +440,13 @@ A core reset alone has the following effects, from the second ``core_clk`` edge 
 * the template stores keep their contents;
 * an APB access ends at once with ``apb_pslverr`` from at most 3 ``apb_clk`` cycles after
   the reset asserts until at most 3 cycles after it is released. An access that is in
-  flight when the reset asserts either ends with ``apb_pslverr`` or is carried out after
-  the reset and ends normally.
+  flight when the reset asserts ends with ``apb_pslverr``. A write that ends so may
+  already have taken effect.
 
 After a core reset, ingress discards beats until a start-of-packet beat for each lane,
 and re-seed discards beats until a header.
 
-An APB reset alone resets the bridge. An access in flight is abandoned on the APB side.
-The core finishes it without acknowledging it and only then takes a new request, so the
-first access after the reset is carried out correctly.
+An APB reset alone resets the bridge, and ``apb_pready`` is low while it lasts. An
+access in flight is abandoned on the APB side, and a write so cut may or may not take
+effect. The core finishes it without acknowledging it and only then takes a new
+request, so the first access after the reset is carried out correctly.
