@@ -254,8 +254,8 @@ checked after it decode after them. An absolute snapshot, and an additive one th
 a restart pending, first restarts the channel's 8 entries as at a gap. The lane then
 applies the records one a cycle, in order with decoding, as writes to the entries:
 
-* entry restarted: the entry takes the record's value and null flag, and its poison and
-  restarted flags are cleared;
+* absolute mode, or entry restarted: the entry takes the record's value and null flag,
+  and its poison and restarted flags are cleared;
 * entry poisoned and not restarted (additive mode): the record's value is added to the
   entry, or the entry becomes NULL for a NULL record, and poison is cleared;
 * entry not poisoned (additive mode): the entry is unchanged.
@@ -265,6 +265,10 @@ mode lets a snapshot for the sequence number just before a gap restore the chann
 later packets keep arriving, since the entries then hold offsets from that snapshot's
 values. The offsets are right for copy, increment and delta, provided the feed sends no
 delta on a NULL previous value.
+
+A snapshot without records sends nothing to the lane. The restart it calls for is made
+when the channel's next packet or snapshot reaches the lane, before which nothing of the
+channel executes, and CHANNEL_STATE does not show it as pending.
 
 An additive snapshot whose records reach the lane after a decode error of the channel
 and before the channel's next restart is dropped there, and stays counted as accepted.
