@@ -18,7 +18,6 @@ module decode_lane #(
   input  logic         lane_in_last,
   input  logic         lane_in_gap,
   input  logic [6:0]   lane_in_channel,
-  input  logic [31:0]  lane_in_sequence,
   input  logic         lane_in_additive,
   output logic         lane_in_credit,
 
@@ -32,7 +31,6 @@ module decode_lane #(
 
   output logic         err_valid,
   output logic [6:0]   err_channel,
-  output logic [31:0]  err_sequence,
   input  logic         err_ready,
 
   input  logic         tpl_write,
@@ -61,8 +59,8 @@ module decode_lane #(
   logic         head_sop;
   logic         head_last;
   logic         head_flag;
+  logic         head_additive;
   logic [6:0]   head_channel;
-  logic [31:0]  head_sequence;
   logic         head_take;
 
   lane_input_fifo u_input_fifo (
@@ -77,7 +75,6 @@ module decode_lane #(
     .in_last       (lane_in_last),
     .in_gap        (lane_in_gap),
     .in_channel    (lane_in_channel),
-    .in_sequence   (lane_in_sequence),
     .in_additive   (lane_in_additive),
     .credit        (lane_in_credit),
     .head_valid    (head_valid),
@@ -87,8 +84,8 @@ module decode_lane #(
     .head_sop      (head_sop),
     .head_last     (head_last),
     .head_flag     (head_flag),
+    .head_additive (head_additive),
     .head_channel  (head_channel),
-    .head_sequence (head_sequence),
     .head_take     (head_take)
   );
 
@@ -111,8 +108,8 @@ module decode_lane #(
   logic [3:0]  second_length;
   logic [6:0]  entry_channel;
   logic [5:0]  entry_local;
-  logic [31:0] entry_sequence;
   logic        entry_flag;
+  logic        entry_additive;
 
   tokenizer #(
     .LANES (LANES)
@@ -127,8 +124,8 @@ module decode_lane #(
     .head_sop       (head_sop),
     .head_last      (head_last),
     .head_flag      (head_flag),
+    .head_additive  (head_additive),
     .head_channel   (head_channel),
-    .head_sequence  (head_sequence),
     .head_take      (head_take),
     .queue_count    (queue_count),
     .push_first     (push_first),
@@ -145,8 +142,8 @@ module decode_lane #(
     .second_length  (second_length),
     .entry_channel  (entry_channel),
     .entry_local    (entry_local),
-    .entry_sequence (entry_sequence),
-    .entry_flag     (entry_flag)
+    .entry_flag     (entry_flag),
+    .entry_additive (entry_additive)
   );
 
   logic [1:0]       pop_count;
@@ -157,42 +154,42 @@ module decode_lane #(
   logic [1:0][7:0]  queue_lead;
   logic [1:0][6:0]  queue_channel;
   logic [1:0][5:0]  queue_local;
-  logic [1:0][31:0] queue_sequence;
   logic [1:0]       queue_flag;
+  logic             queue_additive;
   logic [3:0]       queue_length;
 
   item_queue u_item_queue (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .push_first      (push_first),
-    .push_second     (push_second),
-    .first_kind      (first_kind),
-    .first_sop       (first_sop),
-    .first_eop       (first_eop),
-    .first_value     (first_value),
-    .first_lead      (first_lead),
-    .first_length    (first_length),
-    .second_eop      (second_eop),
-    .second_value    (second_value),
-    .second_lead     (second_lead),
-    .second_length   (second_length),
-    .in_channel      (entry_channel),
-    .in_local        (entry_local),
-    .in_sequence     (entry_sequence),
-    .in_flag         (entry_flag),
-    .pop_count       (pop_count),
-    .count           (queue_count),
-    .kind            (queue_kind),
-    .sop             (queue_sop),
-    .eop             (queue_eop),
-    .value           (queue_value),
-    .lead            (queue_lead),
-    .length          (queue_length),
-    .channel         (queue_channel),
-    .local_channel   (queue_local),
-    .sequence_number (queue_sequence),
-    .flag            (queue_flag)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .push_first    (push_first),
+    .push_second   (push_second),
+    .first_kind    (first_kind),
+    .first_sop     (first_sop),
+    .first_eop     (first_eop),
+    .first_value   (first_value),
+    .first_lead    (first_lead),
+    .first_length  (first_length),
+    .second_eop    (second_eop),
+    .second_value  (second_value),
+    .second_lead   (second_lead),
+    .second_length (second_length),
+    .in_channel    (entry_channel),
+    .in_local      (entry_local),
+    .in_flag       (entry_flag),
+    .in_additive   (entry_additive),
+    .pop_count     (pop_count),
+    .count         (queue_count),
+    .kind          (queue_kind),
+    .sop           (queue_sop),
+    .eop           (queue_eop),
+    .value         (queue_value),
+    .lead          (queue_lead),
+    .length        (queue_length),
+    .channel       (queue_channel),
+    .local_channel (queue_local),
+    .flag          (queue_flag),
+    .additive      (queue_additive)
   );
 
   // ---------------------------------------------------------------------------
@@ -253,6 +250,7 @@ module decode_lane #(
   logic        operation_field;
   logic        operation_record;
   logic        operation_restart;
+  logic        operation_poison;
   logic [5:0]  operation_local;
   logic [2:0]  operation_slot;
   logic [6:0]  operation_row_base;
@@ -285,8 +283,8 @@ module decode_lane #(
     .queue_length              (queue_length),
     .queue_channel             (queue_channel),
     .queue_local               (queue_local),
-    .queue_sequence            (queue_sequence),
     .queue_flag                (queue_flag),
+    .queue_additive            (queue_additive),
     .pop_count                 (pop_count),
     .store_read                (store_read),
     .store_address             (store_address),
@@ -304,12 +302,12 @@ module decode_lane #(
     .rec_ready                 (rec_ready),
     .err_valid                 (err_valid),
     .err_channel               (err_channel),
-    .err_sequence              (err_sequence),
     .err_ready                 (err_ready),
     .operation_valid           (operation_valid),
     .operation_field           (operation_field),
     .operation_record          (operation_record),
     .operation_restart         (operation_restart),
+    .operation_poison          (operation_poison),
     .operation_local           (operation_local),
     .operation_slot            (operation_slot),
     .operation_row_base        (operation_row_base),
@@ -374,6 +372,7 @@ module decode_lane #(
     .operation_field           (operation_field),
     .operation_record          (operation_record),
     .operation_restart         (operation_restart),
+    .operation_poison          (operation_poison),
     .operation_local           (operation_local),
     .operation_slot            (operation_slot),
     .operation_row_base        (operation_row_base),

@@ -15,6 +15,7 @@ module dictionary_unit #(
   input  logic                   operation_field,
   input  logic                   operation_record,
   input  logic                   operation_restart,
+  input  logic                   operation_poison,
   input  logic [5:0]             operation_local,
   input  logic [2:0]             operation_slot,
   input  logic [6:0]             operation_row_base,
@@ -177,7 +178,8 @@ module dictionary_unit #(
 
   // Flags change at the end of execute, so a read stage reading them in the
   // same cycle takes the executing operation's flags from the result
-  // register. A restart takes effect as its operation enters execute.
+  // register. A restart or poison takes effect as its operation enters
+  // execute, after the write of the operation ahead of it.
   logic [LOCAL_CHANNELS*8-1:0] flag_poison;
   logic [LOCAL_CHANNELS*8-1:0] flag_null;
   logic [LOCAL_CHANNELS*8-1:0] flag_restarted;
@@ -210,6 +212,7 @@ module dictionary_unit #(
 
   for (genvar c = 0; c < LOCAL_CHANNELS; c++) begin : gen_flags
     logic       restart_hit;
+    logic       poison_hit;
     logic       write_hit;
     logic       flag_clock;
     logic [7:0] poison;
@@ -217,11 +220,12 @@ module dictionary_unit #(
     logic [7:0] restarted;
 
     assign restart_hit = advance && operation_valid && operation_restart && (operation_local == 6'(c));
+    assign poison_hit  = advance && operation_valid && operation_poison && (operation_local == 6'(c));
     assign write_hit   = advance && execute_valid && execute_writes && (execute_local == 6'(c));
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (rst || restart_hit || write_hit),
+      .enable      (rst || restart_hit || poison_hit || write_hit),
       .test_enable (scan_en),
       .gated_clk   (flag_clock)
     );
@@ -232,10 +236,12 @@ module dictionary_unit #(
           poison[s]     <= 1'b1;
           null_value[s] <= 1'b0;
           restarted[s]  <= 1'b1;
-        end else if (execute_slot == 3'(s)) begin
-          poison[s]     <= result_poison_next;
+        end else if (write_hit && (execute_slot == 3'(s))) begin
+          poison[s]     <= result_poison_next || poison_hit;
           null_value[s] <= result_null_next;
           restarted[s]  <= result_restarted_next;
+        end else if (poison_hit) begin
+          poison[s]     <= 1'b1;
         end
       end
     end
@@ -361,7 +367,7 @@ module dictionary_unit #(
         result_null_next = execute_record_null;
       end else if (record_adds) begin
         result_value_next = sum;
-        result_null_next  = flags_null_in;
+        result_null_next  = flags_null_in || execute_record_null;
       end else begin
         result_value_next     = previous;
         result_null_next      = flags_null_in;

@@ -14,7 +14,6 @@ module distributor #(
     input  logic                    head_sop,
     input  logic                    head_last,
     input  logic [6:0]              head_channel,
-    input  logic [31:0]             head_sequence,
     input  logic [1:0]              head_lane,
     output logic                    head_ready,
     input  logic [LANES-1:0][1:0]   held_count,
@@ -27,6 +26,7 @@ module distributor #(
     input  logic                    marker_create,
     input  logic [6:0]              marker_channel,
     input  logic                    marker_additive,
+    input  logic                    marker_restart,
 
     output logic [LANES-1:0]        lane_in_valid,
     output logic [LANES-1:0]        lane_in_kind,
@@ -36,7 +36,6 @@ module distributor #(
     output logic [LANES-1:0]        lane_in_last,
     output logic [LANES-1:0]        lane_in_gap,
     output logic [LANES-1:0][6:0]   lane_in_channel,
-    output logic [LANES-1:0][31:0]  lane_in_sequence,
     output logic [LANES-1:0]        lane_in_additive,
     input  logic [LANES-1:0]        lane_in_credit,
 
@@ -91,7 +90,6 @@ module distributor #(
     logic         stage_sop;
     logic         stage_last;
     logic [6:0]   stage_channel;
-    logic [31:0]  stage_sequence;
     logic [1:0]   stage_lane;
     logic         stage_gap;
     logic         stage_duplicate;
@@ -105,7 +103,6 @@ module distributor #(
             stage_sop       <= head_sop;
             stage_last      <= head_last;
             stage_channel   <= head_channel;
-            stage_sequence  <= head_sequence;
             stage_lane      <= head_lane;
             stage_gap       <= evaluating ? verdict_gap : held_gap;
             stage_duplicate <= evaluating ? verdict_duplicate : held_duplicate;
@@ -141,6 +138,7 @@ module distributor #(
     logic [1:0]            marker_lane;
     logic [6:0]            marker_channel_held;
     logic                  marker_additive_held;
+    logic                  marker_restart_held;
     logic [1:0]            marker_ahead;
 
     always_comb begin
@@ -187,26 +185,25 @@ module distributor #(
 
     // Fields of a packet beat are shared by all lanes, because one beat at
     // most leaves in a cycle. Each lane samples them only with its valid.
+    // The restart bit is a lane's own, since a marker can leave for another
+    // lane in the same cycle.
     logic [127:0] beat_data;
     logic [15:0]  beat_keep;
     logic         beat_sop;
     logic         beat_last;
-    logic         beat_gap;
-    logic [31:0]  beat_sequence;
 
     always_ff @(posedge clk) begin
-        beat_data     <= stage_data;
-        beat_keep     <= stage_keep;
-        beat_sop      <= stage_sop;
-        beat_last     <= stage_last;
-        beat_gap      <= stage_gap;
-        beat_sequence <= stage_sequence;
+        beat_data <= stage_data;
+        beat_keep <= stage_keep;
+        beat_sop  <= stage_sop;
+        beat_last <= stage_last;
     end
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
             lane_in_kind[lane]    <= to_lane_marker[lane];
             lane_in_channel[lane] <= to_lane_marker[lane] ? marker_channel_held : stage_channel;
+            lane_in_gap[lane]     <= to_lane_marker[lane] ? marker_restart_held : stage_gap;
         end
     end
 
@@ -225,8 +222,6 @@ module distributor #(
             lane_in_keep[lane]     = beat_keep;
             lane_in_sop[lane]      = beat_sop;
             lane_in_last[lane]     = beat_last;
-            lane_in_gap[lane]      = beat_gap;
-            lane_in_sequence[lane] = beat_sequence;
             lane_in_additive[lane] = marker_additive_held;
         end
     end
@@ -276,6 +271,7 @@ module distributor #(
             marker_lane          <= marker_create_lane;
             marker_channel_held  <= marker_channel;
             marker_additive_held <= marker_additive;
+            marker_restart_held  <= marker_restart;
         end
     end
 

@@ -101,6 +101,7 @@ module fast_decoder #(
     logic                    marker_create;
     logic [6:0]              marker_channel;
     logic                    marker_additive;
+    logic                    marker_restart;
 
     // distributor to lanes
     logic [LANES-1:0]        lane_in_valid;
@@ -111,7 +112,6 @@ module fast_decoder #(
     logic [LANES-1:0]        lane_in_last;
     logic [LANES-1:0]        lane_in_gap;
     logic [LANES-1:0][6:0]   lane_in_channel;
-    logic [LANES-1:0][31:0]  lane_in_sequence;
     logic [LANES-1:0]        lane_in_additive;
     logic [LANES-1:0]        lane_in_credit;
 
@@ -127,7 +127,6 @@ module fast_decoder #(
     // decode-error reports
     logic [LANES-1:0]        err_valid;
     logic [LANES-1:0][6:0]   err_channel;
-    logic [LANES-1:0][31:0]  err_sequence;
     logic [LANES-1:0]        err_ready;
 
     // lanes to egress
@@ -220,9 +219,9 @@ module fast_decoder #(
         .marker_create           (marker_create),
         .marker_channel          (marker_channel),
         .marker_additive         (marker_additive),
+        .marker_restart          (marker_restart),
         .err_valid               (err_valid),
         .err_channel             (err_channel),
-        .err_sequence            (err_sequence),
         .err_ready               (err_ready),
         .gt_request              (gt_request),
         .gt_write                (gt_write),
@@ -249,7 +248,6 @@ module fast_decoder #(
         .head_sop          (head_sop),
         .head_last         (head_last),
         .head_channel      (head_channel),
-        .head_sequence     (head_sequence),
         .head_lane         (head_lane),
         .head_ready        (head_ready),
         .held_count        (held_count),
@@ -260,6 +258,7 @@ module fast_decoder #(
         .marker_create     (marker_create),
         .marker_channel    (marker_channel),
         .marker_additive   (marker_additive),
+        .marker_restart    (marker_restart),
         .lane_in_valid     (lane_in_valid),
         .lane_in_kind      (lane_in_kind),
         .lane_in_data      (lane_in_data),
@@ -268,7 +267,6 @@ module fast_decoder #(
         .lane_in_last      (lane_in_last),
         .lane_in_gap       (lane_in_gap),
         .lane_in_channel   (lane_in_channel),
-        .lane_in_sequence  (lane_in_sequence),
         .lane_in_additive  (lane_in_additive),
         .lane_in_credit    (lane_in_credit),
         .ing_lane_ready    (ing_lane_ready)
@@ -304,7 +302,6 @@ module fast_decoder #(
             .lane_in_last     (lane_in_last[i]),
             .lane_in_gap      (lane_in_gap[i]),
             .lane_in_channel  (lane_in_channel[i]),
-            .lane_in_sequence (lane_in_sequence[i]),
             .lane_in_additive (lane_in_additive[i]),
             .lane_in_credit   (lane_in_credit[i]),
             .rec_valid        (rec_valid),
@@ -316,7 +313,6 @@ module fast_decoder #(
             .rec_ready        (rec_ready[i]),
             .err_valid        (err_valid[i]),
             .err_channel      (err_channel[i]),
-            .err_sequence     (err_sequence[i]),
             .err_ready        (err_ready[i]),
             .tpl_write        (tpl_write),
             .tpl_address      (tpl_address),

@@ -26,10 +26,10 @@ module gap_tracker #(
     output logic                   marker_create,
     output logic [6:0]             marker_channel,
     output logic                   marker_additive,
+    output logic                   marker_restart,
 
     input  logic [LANES-1:0]       err_valid,
     input  logic [LANES-1:0][6:0]  err_channel,
-    input  logic [LANES-1:0][31:0] err_sequence,
     output logic [LANES-1:0]       err_ready,
 
     input  logic                   gt_request,
@@ -100,11 +100,9 @@ module gap_tracker #(
         if (any_error) begin
             issue_operation = OP_ERROR;
             issue_channel   = '0;
-            issue_value     = '0;
             for (int lane = 0; lane < LANES; lane++) begin
                 if (error_pick[lane]) begin
                     issue_channel = err_channel[lane];
-                    issue_value   = err_sequence[lane];
                 end
             end
         end
@@ -166,8 +164,12 @@ module gap_tracker #(
     logic         commit_write;
     logic         commit_known;
     logic         commit_awaiting;
+    logic         commit_pending;
+    logic         commit_deferred;
     logic [127:0] known;
     logic [127:0] awaiting;
+    logic [127:0] pending;
+    logic [127:0] deferred;
 
     // Reads are issued from the selected request, and the write of a slot
     // lands in its commit cycle, when no read can be issued.
@@ -184,10 +186,14 @@ module gap_tracker #(
         if (rst) begin
             known    <= '0;
             awaiting <= '0;
+            pending  <= '0;
+            deferred <= '0;
         end
         else if (commit) begin
             known[slot_channel]    <= commit_known;
             awaiting[slot_channel] <= commit_awaiting;
+            pending[slot_channel]  <= commit_pending;
+            deferred[slot_channel] <= commit_deferred;
         end
     end
 
@@ -199,45 +205,55 @@ module gap_tracker #(
     logic [31:0] awaited;
     logic        known_now;
     logic        awaiting_now;
+    logic        pending_now;
+    logic        deferred_now;
+    logic        restart_now;
     logic [31:0] value_next;
     logic [31:0] value_previous;
+    logic [31:0] expected_previous;
     logic [31:0] expected_lead;
-    logic [31:0] awaited_lead;
     logic        in_order;
     logic        duplicate;
     logic        not_behind;
     logic        additive;
-    logic        awaited_after;
 
     assign expected       = row_read[31:0];
     assign awaited        = row_read[63:32];
     assign known_now      = known[slot_channel];
     assign awaiting_now   = awaiting[slot_channel];
+    assign pending_now    = pending[slot_channel];
+    assign deferred_now   = deferred[slot_channel];
+    assign restart_now    = pending_now | deferred_now;
     assign value_next     = slot_value + 32'd1;
     assign value_previous = slot_value - 32'd1;
+
+    assign expected_previous = expected - 32'd1;
 
     // E - x - 1, which is below 65,536 exactly when x is 1 to 65,536 behind E,
     // and zero or above 2^31 exactly when x is not behind E - 1.
     assign expected_lead = expected + ~slot_value;
-    assign awaited_lead  = awaited - slot_value;
 
     assign in_order      = known_now & (slot_value == expected);
     assign duplicate     = known_now & (expected_lead[31:16] == 16'd0);
     assign not_behind    = (expected_lead == 32'd0) | (expected_lead[31] & (expected_lead[30:0] != 31'd0));
     assign additive      = awaiting_now & (slot_value == awaited);
-    assign awaited_after = awaiting_now & (awaited_lead != 32'd0) & ~awaited_lead[31];
 
-    assign verdict_gap       = ~in_order & ~duplicate;
+    // A restart that is due goes to the lane as a gap, which restarts the
+    // channel ahead of the packet in the same way.
+    assign verdict_gap       = (~in_order | restart_now) & ~duplicate;
     assign verdict_duplicate = duplicate;
 
-    // Row data depends on the read only through the in-order compare. The
+    // Row data depends on the read only through the in-order compare and the
+    // error slot's E - 1, which the registered operation selects. The
     // serial-number decisions reach just the write enable and the flags, to
-    // keep the adders off the 64-bit row register.
+    // keep the wide adders off the 64-bit row register.
     logic [31:0] row_expected;
     logic [31:0] row_awaited;
     logic        next_write;
     logic        next_known;
     logic        next_awaiting;
+    logic        next_pending;
+    logic        next_deferred;
     logic        accept;
     logic        gap;
     logic [31:0] read_word;
@@ -246,7 +262,7 @@ module gap_tracker #(
         case (slot_word)
             2'd0:    read_word = expected;
             2'd1:    read_word = awaited;
-            2'd2:    read_word = {30'd0, awaiting_now, known_now};
+            2'd2:    read_word = {29'd0, pending_now, awaiting_now, known_now};
             default: read_word = 32'd0;
         endcase
     end
@@ -267,7 +283,7 @@ module gap_tracker #(
             end
 
             OP_ERROR: begin
-                row_awaited = slot_value;
+                row_awaited = expected_previous;
             end
 
             default: begin
@@ -288,13 +304,17 @@ module gap_tracker #(
         next_write    = 1'b0;
         next_known    = known_now;
         next_awaiting = awaiting_now;
+        next_pending  = pending_now;
+        next_deferred = deferred_now;
         accept        = 1'b0;
         gap           = 1'b0;
         case (slot_operation)
             OP_CHECK: begin
                 if (!duplicate) begin
-                    next_write = 1'b1;
-                    next_known = 1'b1;
+                    next_write    = 1'b1;
+                    next_known    = 1'b1;
+                    next_pending  = 1'b0;
+                    next_deferred = 1'b0;
                 end
                 if (!duplicate && !in_order) begin
                     next_awaiting = 1'b1;
@@ -302,28 +322,37 @@ module gap_tracker #(
                 end
             end
 
+            // A snapshot without records makes no marker, so the restart it
+            // owes the lane is deferred to the channel's next packet or
+            // marker. Nothing of the channel executes in between, and the
+            // pending flag reads as the register map says.
             OP_HEADER: begin
                 if (!slot_oversize && additive) begin
                     next_awaiting = 1'b0;
+                    next_pending  = 1'b0;
+                    next_deferred = ~slot_records & restart_now;
                     accept        = 1'b1;
                 end
                 else if (!slot_oversize && !known_now) begin
-                    next_write = 1'b1;
-                    next_known = 1'b1;
-                    accept     = 1'b1;
+                    next_write    = 1'b1;
+                    next_known    = 1'b1;
+                    next_pending  = 1'b0;
+                    next_deferred = ~slot_records;
+                    accept        = 1'b1;
                 end
                 else if (!slot_oversize && awaiting_now && not_behind) begin
                     next_write    = 1'b1;
                     next_awaiting = 1'b0;
+                    next_pending  = 1'b0;
+                    next_deferred = ~slot_records;
                     accept        = 1'b1;
                 end
             end
 
             OP_ERROR: begin
-                if (!awaited_after) begin
-                    next_write    = 1'b1;
-                    next_awaiting = 1'b1;
-                end
+                next_write    = 1'b1;
+                next_awaiting = 1'b1;
+                next_pending  = 1'b1;
             end
 
             default: begin
@@ -349,8 +378,11 @@ module gap_tracker #(
         row_write        <= {row_awaited, row_expected};
         commit_known     <= next_known;
         commit_awaiting  <= next_awaiting;
+        commit_pending   <= next_pending;
+        commit_deferred  <= next_deferred;
         header_accepted  <= accept;
         marker_additive  <= additive;
+        marker_restart   <= restart_now;
     end
 
     assign gt_read_data   = row_write[31:0];

@@ -21,8 +21,8 @@ module item_queue (
   input  logic [3:0]        second_length,
   input  logic [6:0]        in_channel,
   input  logic [5:0]        in_local,
-  input  logic [31:0]       in_sequence,
   input  logic              in_flag,
+  input  logic              in_additive,
 
   input  logic [1:0]        pop_count,
   output logic [2:0]        count,
@@ -33,8 +33,8 @@ module item_queue (
   output logic [1:0][7:0]   lead,
   output logic [1:0][6:0]   channel,
   output logic [1:0][5:0]   local_channel,
-  output logic [1:0][31:0]  sequence_number,
   output logic [1:0]        flag,
+  output logic              additive,
   output logic [3:0]        length
 );
 
@@ -53,8 +53,8 @@ module item_queue (
   logic [DEPTH-1:0][3:0]  entry_length;
   logic [DEPTH-1:0][6:0]  entry_channel;
   logic [DEPTH-1:0][5:0]  entry_local;
-  logic [DEPTH-1:0][31:0] entry_sequence;
   logic [DEPTH-1:0]       entry_flag;
+  logic [DEPTH-1:0]       entry_additive;
 
   logic [1:0] head;
   logic [1:0] tail;
@@ -85,14 +85,14 @@ module item_queue (
     logic [3:0]  length_stored;
     logic [6:0]  channel_stored;
     logic [5:0]  local_stored;
-    logic [31:0] sequence_stored;
     logic        flag_stored;
+    logic        additive_stored;
 
     always_ff @(posedge entry_clock) begin
       channel_stored  <= in_channel;
       local_stored    <= in_local;
-      sequence_stored <= in_sequence;
       flag_stored     <= in_flag;
+      additive_stored <= in_additive;
       if (write_second) begin
         kind_stored   <= KIND_ITEM;
         sop_stored    <= 1'b0;
@@ -118,8 +118,8 @@ module item_queue (
     assign entry_length[e]   = length_stored;
     assign entry_channel[e]  = channel_stored;
     assign entry_local[e]    = local_stored;
-    assign entry_sequence[e] = sequence_stored;
     assign entry_flag[e]     = flag_stored;
+    assign entry_additive[e] = additive_stored;
   end
 
   // ---------------------------------------------------------------------------
@@ -154,16 +154,16 @@ module item_queue (
     assign eop[r]   = entry_eop[index];
     assign value[r] = entry_value[index];
     if (r < 2) begin : gen_start
-      assign sop[r]             = entry_sop[index];
-      assign lead[r]            = entry_lead[index];
-      assign channel[r]         = entry_channel[index];
-      assign local_channel[r]   = entry_local[index];
-      assign sequence_number[r] = entry_sequence[index];
-      assign flag[r]            = entry_flag[index];
+      assign sop[r]           = entry_sop[index];
+      assign lead[r]          = entry_lead[index];
+      assign channel[r]       = entry_channel[index];
+      assign local_channel[r] = entry_local[index];
+      assign flag[r]          = entry_flag[index];
     end
   end
 
-  assign length = entry_length[head];
+  assign additive = entry_additive[head];
+  assign length   = entry_length[head];
 
   // ---------------------------------------------------------------------------
   // Checks

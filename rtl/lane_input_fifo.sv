@@ -15,7 +15,6 @@ module lane_input_fifo (
   input  logic         in_last,
   input  logic         in_gap,
   input  logic [6:0]   in_channel,
-  input  logic [31:0]  in_sequence,
   input  logic         in_additive,
   output logic         credit,
 
@@ -26,8 +25,8 @@ module lane_input_fifo (
   output logic         head_sop,
   output logic         head_last,
   output logic         head_flag,
+  output logic         head_additive,
   output logic [6:0]   head_channel,
-  output logic [31:0]  head_sequence,
   input  logic         head_take
 );
 
@@ -44,8 +43,8 @@ module lane_input_fifo (
   logic [DEPTH-1:0]        entry_sop;
   logic [DEPTH-1:0]        entry_last;
   logic [DEPTH-1:0]        entry_flag;
+  logic [DEPTH-1:0]        entry_additive;
   logic [DEPTH-1:0][6:0]   entry_channel;
-  logic [DEPTH-1:0][31:0]  entry_sequence;
 
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
@@ -86,8 +85,8 @@ module lane_input_fifo (
     logic         sop;
     logic         last;
     logic         flag;
+    logic         additive;
     logic [6:0]   channel;
-    logic [31:0]  sequence_number;
 
     assign entry_write[e] = in_valid && (write_pointer == 3'(e));
 
@@ -99,14 +98,14 @@ module lane_input_fifo (
     );
 
     always_ff @(posedge entry_clock[e]) begin
-      data            <= in_data;
-      bytes           <= in_bytes;
-      kind            <= in_kind;
-      sop             <= in_sop;
-      last            <= in_last;
-      flag            <= in_kind ? in_additive : in_gap;
-      channel         <= in_channel;
-      sequence_number <= in_sequence;
+      data     <= in_data;
+      bytes    <= in_bytes;
+      kind     <= in_kind;
+      sop      <= in_sop;
+      last     <= in_last;
+      flag     <= in_gap;
+      additive <= in_additive;
+      channel  <= in_channel;
     end
 
     assign entry_data[e]     = data;
@@ -115,8 +114,8 @@ module lane_input_fifo (
     assign entry_sop[e]      = sop;
     assign entry_last[e]     = last;
     assign entry_flag[e]     = flag;
+    assign entry_additive[e] = additive;
     assign entry_channel[e]  = channel;
-    assign entry_sequence[e] = sequence_number;
   end
 
   // ---------------------------------------------------------------------------
@@ -157,8 +156,8 @@ module lane_input_fifo (
       head_sop      = entry_sop[read_pointer];
       head_last     = entry_last[read_pointer];
       head_flag     = entry_flag[read_pointer];
+      head_additive = entry_additive[read_pointer];
       head_channel  = entry_channel[read_pointer];
-      head_sequence = entry_sequence[read_pointer];
       for (int k = 0; k < 16; k++) begin
         head_keep[k] = (5'(k) < stored_bytes);
       end
@@ -168,9 +167,9 @@ module lane_input_fifo (
       head_keep     = in_keep;
       head_sop      = in_sop;
       head_last     = in_last;
-      head_flag     = in_kind ? in_additive : in_gap;
+      head_flag     = in_gap;
+      head_additive = in_additive;
       head_channel  = in_channel;
-      head_sequence = in_sequence;
     end
   end
 

@@ -18,8 +18,8 @@ module template_sequencer #(
   input  logic [1:0][7:0]   queue_lead,
   input  logic [1:0][6:0]   queue_channel,
   input  logic [1:0][5:0]   queue_local,
-  input  logic [1:0][31:0]  queue_sequence,
   input  logic [1:0]        queue_flag,
+  input  logic              queue_additive,
   input  logic [3:0]        queue_length,
   output logic [1:0]        pop_count,
 
@@ -42,13 +42,13 @@ module template_sequencer #(
 
   output logic              err_valid,
   output logic [6:0]        err_channel,
-  output logic [31:0]       err_sequence,
   input  logic              err_ready,
 
   output logic              operation_valid,
   output logic              operation_field,
   output logic              operation_record,
   output logic              operation_restart,
+  output logic              operation_poison,
   output logic [5:0]        operation_local,
   output logic [2:0]        operation_slot,
   output logic [6:0]        operation_row_base,
@@ -66,7 +66,8 @@ module template_sequencer #(
   output logic [15:0]       operation_tag
 );
 
-  localparam int BANKS = (LANES == 4) ? 2 : 3;
+  localparam int BANKS          = (LANES == 4) ? 2 : 3;
+  localparam int LOCAL_CHANNELS = (128 - LANE_INDEX + LANES - 1) / LANES;
 
   localparam logic [1:0] KIND_ITEM   = 2'd0;
   localparam logic [1:0] KIND_END    = 2'd1;
@@ -108,11 +109,11 @@ module template_sequencer #(
   logic [6:0]  wanted_address;
 
   logic [6:0]  packet_channel;
-  logic [31:0] packet_sequence;
   logic [5:0]  packet_local;
 
   logic [5:0]  marker_local;
   logic        marker_additive;
+  logic        marker_drop;
 
   // ---------------------------------------------------------------------------
   // Descriptor from the template store
@@ -201,10 +202,12 @@ module template_sequencer #(
   logic        load_marker;
   logic        next_ready;
   logic        exhausted_after;
+  logic        entry_restart;
 
   assign transfer        = rec_valid && (rec_lane == 2'(LANE_INDEX)) && rec_ready;
   assign next_ready      = consume ? ready_by_consume[1] : ready_by_consume[0];
   assign exhausted_after = exhausted || (consume && queue_eop[0]);
+  assign entry_restart   = queue_sop[0] ? queue_flag[0] : restart_pending;
 
   always_comb begin
     state_next           = state;
@@ -233,15 +236,17 @@ module template_sequencer #(
           if (queue_count != 3'd0) begin
             case (queue_kind[0])
               KIND_MARKER: begin
-                state_next  = STATE_RECORD;
-                load_marker = 1'b1;
+                state_next         = STATE_RECORD;
+                load_marker        = 1'b1;
+                restart_from_entry = 1'b1;
+                issue_restart      = !queue_additive || queue_flag[0];
               end
               KIND_END: begin
                 pop_count            = 2'd1;
                 exhausted_next       = 1'b1;
                 load_context         = queue_sop[0];
                 restart_from_entry   = queue_sop[0];
-                issue_restart        = queue_sop[0] ? queue_flag[0] : restart_pending;
+                issue_restart        = entry_restart;
                 restart_pending_next = 1'b0;
               end
               KIND_ERROR: begin
@@ -250,7 +255,7 @@ module template_sequencer #(
                   exhausted_next       = 1'b1;
                   load_context         = queue_sop[0];
                   restart_from_entry   = queue_sop[0];
-                  issue_restart        = 1'b1;
+                  issue_restart        = entry_restart;
                   raise_error          = 1'b1;
                   restart_pending_next = 1'b0;
                 end
@@ -260,7 +265,7 @@ module template_sequencer #(
                   if (!err_valid) begin
                     load_context         = queue_sop[0];
                     restart_from_entry   = queue_sop[0];
-                    issue_restart        = 1'b1;
+                    issue_restart        = entry_restart;
                     raise_error          = 1'b1;
                     restart_pending_next = 1'b0;
                     if (queue_eop[0]) begin
@@ -299,7 +304,7 @@ module template_sequencer #(
           if (descriptor_ready) begin
             if (invalid_operator || (consume && item_missing)) begin
               if (!err_valid) begin
-                issue_restart        = 1'b1;
+                issue_restart        = restart_pending;
                 raise_error          = 1'b1;
                 restart_pending_next = 1'b0;
                 if (exhausted) begin
@@ -344,7 +349,7 @@ module template_sequencer #(
         // Snapshot records, one a cycle
         STATE_RECORD: begin
           if (transfer) begin
-            issue_record = 1'b1;
+            issue_record = !marker_drop;
             if (rec_last) begin
               pop_count  = 2'd1;
               state_next = STATE_MESSAGE;
@@ -402,7 +407,7 @@ module template_sequencer #(
         err_valid <= 1'b0;
       end
       if (!freeze) begin
-        operation_valid <= issue_field || issue_restart || issue_record;
+        operation_valid <= issue_field || issue_restart || issue_record || raise_error;
       end
     end
   end
@@ -421,17 +426,60 @@ module template_sequencer #(
 
   always_ff @(posedge clk) begin
     if (load_context) begin
-      packet_channel  <= queue_channel[context_entry];
-      packet_sequence <= queue_sequence[context_entry];
-      packet_local    <= queue_local[context_entry];
+      packet_channel <= queue_channel[context_entry];
+      packet_local   <= queue_local[context_entry];
     end
     if (load_marker) begin
       marker_local    <= queue_local[0];
-      marker_additive <= queue_flag[0];
+      marker_additive <= queue_additive;
     end
     if (raise_error) begin
-      err_channel  <= restart_from_entry ? queue_channel[0] : packet_channel;
-      err_sequence <= restart_from_entry ? queue_sequence[0] : packet_sequence;
+      err_channel <= restart_from_entry ? queue_channel[0] : packet_channel;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Channel error flags
+  // ---------------------------------------------------------------------------
+
+  // A decode error poisons the channel without restarting it, and until the
+  // next restart an additive snapshot's records are dropped, because they
+  // would be added to values that the failed packet left unknown. The flags
+  // follow the operations in issue order, which is their execute order.
+  logic [LOCAL_CHANNELS-1:0] channel_error;
+  logic [5:0]                operation_local_next;
+  logic                      restart_issued;
+  logic                      marker_error;
+
+  assign operation_local_next = restart_from_entry ? queue_local[0] : packet_local;
+  assign restart_issued       = issue_restart || (issue_field && restart_pending);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      channel_error <= '0;
+    end else begin
+      for (int c = 0; c < LOCAL_CHANNELS; c++) begin
+        if ((raise_error || restart_issued) && (operation_local_next == 6'(c))) begin
+          channel_error[c] <= raise_error;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    marker_error = 1'b0;
+    for (int c = 0; c < LOCAL_CHANNELS; c++) begin
+      if (queue_local[0] == 6'(c)) begin
+        marker_error = channel_error[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_drop <= 1'b0;
+    end else if (load_marker) begin
+      marker_drop <= queue_additive && !queue_flag[0] && marker_error;
     end
   end
 
@@ -440,13 +488,18 @@ module template_sequencer #(
   // ---------------------------------------------------------------------------
 
   logic       operation_clock;
+  logic       record_state;
   logic [5:0] placement_local;
 
-  assign placement_local = issue_record ? marker_local : packet_local;
+  // Only records issue in the record state, so the selects below take the
+  // registered state rather than the record handshake, which comes late
+  // from the bus.
+  assign record_state    = (state == STATE_RECORD);
+  assign placement_local = record_state ? marker_local : packet_local;
 
   clock_gate u_operation_clock_gate (
     .clk         (clk),
-    .enable      (!freeze && (issue_field || issue_restart || issue_record)),
+    .enable      (!freeze && (issue_field || issue_restart || issue_record || raise_error)),
     .test_enable (scan_en),
     .gated_clk   (operation_clock)
   );
@@ -454,7 +507,8 @@ module template_sequencer #(
   always_ff @(posedge operation_clock) begin
     operation_field           <= issue_field;
     operation_record          <= issue_record;
-    operation_restart         <= issue_restart || (issue_field && restart_pending);
+    operation_restart         <= restart_issued;
+    operation_poison          <= raise_error;
     operation_operator        <= descriptor_operator;
     operation_type            <= descriptor_type;
     operation_nullable        <= descriptor_nullable;
@@ -467,12 +521,12 @@ module template_sequencer #(
     operation_tag             <= {packet_channel, template_id, field_index, (field_index == 3'd0), message_last};
     operation_row_base        <= row_base_of(placement_local);
     operation_phase           <= phase_of(placement_local);
-    if (issue_record) begin
+    if (record_state) begin
       operation_local <= marker_local;
       operation_slot  <= rec_slot;
       operation_value <= rec_value;
     end else begin
-      operation_local <= restart_from_entry ? queue_local[0] : packet_local;
+      operation_local <= operation_local_next;
       operation_slot  <= descriptor_slot;
       operation_value <= queue_value[0];
     end

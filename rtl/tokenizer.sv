@@ -16,8 +16,8 @@ module tokenizer #(
   input  logic         head_sop,
   input  logic         head_last,
   input  logic         head_flag,
+  input  logic         head_additive,
   input  logic [6:0]   head_channel,
-  input  logic [31:0]  head_sequence,
   output logic         head_take,
 
   input  logic [2:0]   queue_count,
@@ -35,8 +35,8 @@ module tokenizer #(
   output logic [3:0]   second_length,
   output logic [6:0]   entry_channel,
   output logic [5:0]   entry_local,
-  output logic [31:0]  entry_sequence,
-  output logic         entry_flag
+  output logic         entry_flag,
+  output logic         entry_additive
 );
 
   localparam logic [1:0] KIND_ITEM   = 2'd0;
@@ -63,7 +63,6 @@ module tokenizer #(
   logic         sop_pending;
   logic [6:0]   packet_channel;
   logic [5:0]   packet_local;
-  logic [31:0]  packet_sequence;
   logic         packet_gap;
 
   // ---------------------------------------------------------------------------
@@ -318,8 +317,8 @@ module tokenizer #(
   assign first_sop      = sop_pending && (first_kind != KIND_MARKER);
   assign entry_channel  = (first_kind == KIND_MARKER) ? head_channel : packet_channel;
   assign entry_local    = (first_kind == KIND_MARKER) ? 6'(head_channel / 7'(LANES)) : packet_local;
-  assign entry_sequence = packet_sequence;
   assign entry_flag     = (first_kind == KIND_MARKER) ? head_flag : packet_gap;
+  assign entry_additive = head_additive;
 
   // ---------------------------------------------------------------------------
   // Offset step
@@ -461,10 +460,9 @@ module tokenizer #(
   end
 
   always_ff @(posedge packet_clock) begin
-    packet_channel  <= head_channel;
-    packet_local    <= 6'(head_channel / 7'(LANES));
-    packet_sequence <= head_sequence;
-    packet_gap      <= head_flag;
+    packet_channel <= head_channel;
+    packet_local   <= 6'(head_channel / 7'(LANES));
+    packet_gap     <= head_flag;
   end
 
   always_ff @(posedge clk) begin
