@@ -92,10 +92,6 @@ def behind_by(x, y):
     return (y - x) & MASK32
 
 
-def is_after(x, y):
-    return 1 <= ((x - y) & MASK32) <= (1 << 31) - 1
-
-
 # -----------------------------------------------------------------------------
 # Descriptors
 # -----------------------------------------------------------------------------
@@ -235,6 +231,7 @@ class Row:
     awaited: int | None = None
     known: bool = False
     awaiting: bool = False
+    restart: bool = False
 
 
 @dataclass
@@ -260,6 +257,7 @@ class PacketResult:
     verdict: str
     fields: list = field(default_factory=list)
     error: str | None = None
+    restart: bool = False
 
 
 class DecodeError(Exception):
@@ -273,6 +271,7 @@ class FastDecoder:
         self.held_low = 0
         self.rows = [Row() for _ in range(CHANNELS)]
         self.entries = [[Entry() for _ in range(SLOTS)] for _ in range(CHANNELS)]
+        self.errored = [False] * CHANNELS
         self.counters = {name: 0 for name in COUNTER_NAMES.values()}
         self.core_reset()
 
@@ -284,15 +283,25 @@ class FastDecoder:
         for row in self.rows:
             row.known = False
             row.awaiting = False
+            row.restart = False
         for channel in range(CHANNELS):
-            self.poison_channel(channel)
+            self.restart_channel(channel)
         for name in self.counters:
             self.counters[name] = 0
+
+    # -------------------------------------------------------------------------
+    # Channel entries
+    # -------------------------------------------------------------------------
+
+    def restart_channel(self, channel):
+        for entry in self.entries[channel]:
+            entry.poison = True
+            entry.restarted = True
+        self.errored[channel] = False
 
     def poison_channel(self, channel):
         for entry in self.entries[channel]:
             entry.poison = True
-            entry.restarted = True
 
     def lane_of(self, channel):
         return channel % self.lanes
@@ -314,7 +323,8 @@ class FastDecoder:
                 raise ValueError(f"read of template entry {entry} before it was written")
             return (word >> 32 if addr & 4 else word) & MASK32, False
         if CHANNEL_BASE <= addr < CHANNEL_BASE + 16 * CHANNELS:
-            row = self.rows[(addr - CHANNEL_BASE) >> 4]
+            channel = (addr - CHANNEL_BASE) >> 4
+            row = self.rows[channel]
             offset = addr & 0xF
             if offset == 0:
                 if row.expected is None:
@@ -325,7 +335,7 @@ class FastDecoder:
                     raise ValueError("read of an awaited sequence that was never set")
                 return row.awaited, False
             if offset == 8:
-                return int(row.known) | int(row.awaiting) << 1, False
+                return self.state(channel), False
         return 0, True
 
     def apb_write(self, addr, data):
@@ -355,36 +365,42 @@ class FastDecoder:
     # Sequence table
     # -------------------------------------------------------------------------
 
+    def state(self, channel):
+        row = self.rows[channel]
+        return int(row.known) | int(row.awaiting) << 1 | int(row.restart) << 2
+
     def check(self, channel, seq):
+        """Returns the verdict and whether the packet restarts the channel."""
         row = self.rows[channel]
         if row.known and seq == row.expected:
             verdict = "in order"
         elif row.known and 1 <= behind_by(seq, row.expected) <= DUPLICATE_WINDOW:
             self.counters["duplicates"] += 1
-            return "duplicate"
+            return "duplicate", False
         else:
             verdict = "gap"
             row.awaiting = True
             row.awaited = seq_add(seq, -1)
             self.counters["gaps"] += 1
+        restart = verdict == "gap" or row.restart
+        row.restart = False
         row.expected = seq_add(seq, 1)
         row.known = True
-        return verdict
+        return verdict, restart
 
-    def report_error(self, channel, seq):
+    def report_error(self, channel):
         row = self.rows[channel]
-        self.counters["errors"] += 1
-        if row.awaiting and is_after(row.awaited, seq):
-            return
         row.awaiting = True
-        row.awaited = seq
+        row.awaited = seq_add(row.expected, -1)
+        row.restart = True
 
-    def snapshot(self, channel, seq, records):
-        """Returns 'additive', 'absolute' or 'rejected' and applies the records."""
+    def header(self, channel, seq, count):
+        """Returns the mode ('additive', 'absolute' or 'rejected') of a snapshot
+        with count records, and whether it restarts the channel."""
         row = self.rows[channel]
-        if len(records) > MAX_RECORDS:
+        if count > MAX_RECORDS:
             self.counters["rejected"] += 1
-            return "rejected"
+            return "rejected", False
         if row.awaiting and seq == row.awaited:
             mode = "additive"
             row.awaiting = False
@@ -398,44 +414,90 @@ class FastDecoder:
             row.expected = seq_add(seq, 1)
         else:
             self.counters["rejected"] += 1
-            return "rejected"
+            return "rejected", False
         self.counters["accepted"] += 1
+        restart = mode == "absolute" or row.restart
+        row.restart = False
+        return mode, restart
+
+    # -------------------------------------------------------------------------
+    # Snapshots
+    # -------------------------------------------------------------------------
+
+    def snapshot(self, channel, seq, records):
+        """Takes the header and applies the records. Returns the header's mode,
+        or 'dropped' for an additive snapshot that the lane drops."""
+        mode, restart = self.header(channel, seq, len(records))
+        if mode == "rejected":
+            return mode
+        if not self.apply_snapshot(channel, mode, restart, records):
+            return "dropped"
+        return mode
+
+    def apply_snapshot(self, channel, mode, restart, records):
+        """The lane's part of an accepted snapshot. Returns False when an
+        error of the channel since its last restart drops the records."""
+        # The block makes the restart of a snapshot without records only when
+        # the channel's next item reaches the lane. Nothing of the channel runs
+        # in between, so restarting here gives the same entries.
+        if restart:
+            self.restart_channel(channel)
+        elif mode == "additive" and self.errored[channel]:
+            return False
         for slot, value, null in records:
             self.apply_record(self.entries[channel][slot], mode, value & MASK64, null)
-        return mode
+        return True
 
     @staticmethod
     def apply_record(entry, mode, value, null):
-        if mode == "absolute" or (entry.poison and entry.restarted):
+        # A repeated slot of an absolute snapshot takes its value again, although
+        # the first record has already cleared the restarted flag.
+        if mode == "absolute" or entry.restarted:
             entry.value = 0 if null else value
             entry.null = null
             entry.poison = False
             entry.restarted = False
         elif entry.poison:
-            entry.value = (entry.value + (0 if null else value)) & MASK64
+            if null:
+                entry.value = 0
+                entry.null = True
+            else:
+                entry.value = (entry.value + value) & MASK64
             entry.poison = False
 
     # -------------------------------------------------------------------------
     # Packets
     # -------------------------------------------------------------------------
 
-    def packet(self, channel, seq, payload, ended=True):
+    def packet(self, channel, seq, payload, ended=True, report=True):
         """Checks and decodes one packet. ended=False models a packet cut short
-        by the next start-of-packet beat of its lane."""
-        verdict = self.check(channel, seq)
-        result = PacketResult(verdict)
+        by the next start-of-packet beat of its lane. With report=False a decode
+        error is left for a later report_error call, so that other slots of the
+        channel can be taken in between."""
+        verdict, restart = self.check(channel, seq)
+        result = PacketResult(verdict, restart=restart)
         if verdict == "duplicate":
             return result
-        if verdict == "gap":
-            self.poison_channel(channel)
-        try:
-            self.decode_payload(channel, bytes(payload), ended, result.fields)
-        except DecodeError as error:
-            result.error = str(error)
-            self.poison_channel(channel)
-            self.report_error(channel, seq)
-        self.counters["fields"] += len(result.fields)
+        result.fields, result.error = self.decode(channel, payload, ended, restart)
+        if result.error and report:
+            self.report_error(channel)
         return result
+
+    def decode(self, channel, payload, ended=True, restart=False):
+        """The lane's part of a packet. Returns the fields and the error."""
+        if restart:
+            self.restart_channel(channel)
+        fields = []
+        error = None
+        try:
+            self.decode_payload(channel, bytes(payload), ended, fields)
+        except DecodeError as stop:
+            error = str(stop)
+            self.poison_channel(channel)
+            self.errored[channel] = True
+            self.counters["errors"] += 1
+        self.counters["fields"] += len(fields)
+        return fields, error
 
     def decode_payload(self, channel, payload, ended, out):
         position = 0

@@ -179,8 +179,11 @@ class Run:
                 self.ing_post(post_beat[1])
 
     def packet(self, channel, seq, payload, ended=True, expect_verdict=None,
-               expect_error=None, **beat_options):
-        result = self.model.packet(channel, seq & MASK32, payload, ended)
+               expect_error=None, report=True, **beat_options):
+        """With report=False the model takes the error report only at a later
+        call of report, and the scenario must hold the channel's other slots
+        to that order."""
+        result = self.model.packet(channel, seq & MASK32, payload, ended, report)
         if expect_verdict and result.verdict != expect_verdict:
             raise AssertionError(f"{self.name}: packet {seq} of channel {channel} is "
                                  f"{result.verdict}, not {expect_verdict}")
@@ -194,6 +197,9 @@ class Run:
         self.expect(result.fields, tag)
         self.beats(channel, seq & MASK32, payload, ended, tag, **beat_options)
         return result
+
+    def report(self, channel):
+        self.model.report_error(channel)
 
     def raw_beat(self, channel, data=b"", sop=False, last=False, seq=0):
         """A beat that the block must discard, so the model never sees it."""
@@ -316,9 +322,19 @@ class Run:
         """Polls the channel's state until it matches the model, which shows
         that the table has taken every earlier request of the channel."""
         row = self.model.rows[channel]
-        self.poll(state_addr(channel), int(row.known) | int(row.awaiting) << 1)
+        self.poll(state_addr(channel), self.model.state(channel))
         if row.known:
             self.poll(expected_addr(channel), row.expected)
+
+    def table_sync(self, channel, read=False):
+        """Returns a sync that the APB stream posts once the channel's row
+        matches the model, and with read set once it has read the row."""
+        done = self.new_sync()
+        self.wait_state(channel)
+        if read:
+            self.read_row(channel)
+        self.apb_post(done)
+        return done
 
     # -------------------------------------------------------------------------
     # Control
@@ -1128,7 +1144,39 @@ def sequence():
     run.read_counters()
     for channel in (12, 15, 16):
         run.read_row(channel)
+    run.barrier()
+
+    # A sequence restart inside the duplicate window. The first two packets
+    # of the new series are dropped, and the third decodes on the entries
+    # of the old series, unflagged, as the rules give.
+    run.load_template(4, SLOT0_INCREMENT)
+    run.load_template(5, SLOT0_COPY)
+    run.barrier()
+    increment = lambda value: encode_message(4, SLOT0_INCREMENT, [value])
+    run.packet(18, 998, increment(50), expect_verdict="gap")
+    run.packet(18, 999, increment(ABSENT), expect_verdict="in order")
+    run.packet(18, 1000, increment(ABSENT), expect_verdict="in order")
+    run.packet(18, 999, increment(7), expect_verdict="duplicate")
+    run.packet(18, 1000, increment(ABSENT), expect_verdict="duplicate")
+    run.packet(18, 1001, increment(ABSENT), expect_verdict="in order")
+
+    # An absolute snapshot without records restarts the channel too
+    copy = lambda value: encode_message(5, SLOT0_COPY, [value])
+    run.packet(19, 50, copy(11), expect_verdict="gap")
+    run.rsd_wait(run.table_sync(19))
+    run.snapshot(19, 52, [], "absolute")
+    run.ing_wait(run.table_sync(19))
+    result = run.packet(19, 53, copy(ABSENT), expect_verdict="in order")
+    assert [(f.value, f.poison) for f in result.fields] == [(0, True)]
+    run.drain()
+    run.read_counters()
+    for channel in (18, 19):
+        run.read_row(channel)
     return run
+
+
+SLOT0_INCREMENT = [d(INCREMENT, U64, 0, True)]
+SLOT0_COPY = [d(COPY, U64, 0, True)]
 
 
 # -----------------------------------------------------------------------------
@@ -1139,6 +1187,10 @@ SLOT2 = [d(DELTA, S64, 2, True)]
 RECORD_THEN_USE = [d(DELTA, S64, 3), d(INCREMENT, U64, 3), d(COPY, U64, 3), d(DELTA, S64, 4, True)]
 COPY_CHECK = [d(COPY, U64, 0), d(COPY, U64, 1), d(COPY, U64, 2), d(COPY, U64, 3, True)]
 ADDS = [d(DELTA, S64, slot, slot == 3) for slot in range(4)]
+SLOT1_COPY = [d(COPY, U64, 1, True)]
+SLOT3_COPY = [d(COPY, U64, 3, True, nullable=True)]
+SLOT3_INCREMENT = [d(INCREMENT, U64, 3, True, nullable=True)]
+UNCHANGED = [d(COPY, U64, 1), d(DELTA, S64, 0, nullable=True), d(INCREMENT, U64, 0, True)]
 
 
 def snapshots():
@@ -1330,7 +1382,8 @@ def snapshots():
     run.packet(27, 51, check * 2, expect_verdict="in order")
     run.packet(28, 4, check, expect_verdict="in order")
     run.drain()
-    assert [entry.value for entry in run.model.entries[27][:4]] == [110, 188, 314, MASK64 & -16]
+    assert [(entry.value, entry.null) for entry in run.model.entries[27][:4]] == [
+        (110, False), (188, False), (314, False), (0, True)]
 
     # Additive mode on a channel that is not known leaves it unknown
     run.write(awaited_addr(25), 7)
@@ -1359,8 +1412,51 @@ def snapshots():
     run.packet(24, 1, check, expect_verdict="in order")
     run.packet(25, 1, check, expect_verdict="gap")
     run.drain()
+
+    # An absolute snapshot restarts the slots it has no record for
+    run.load_template(5, SLOT1_COPY)
+    run.load_template(6, SLOT3_COPY)
+    run.load_template(7, SLOT3_INCREMENT)
+    run.load_template(8, UNCHANGED)
+    run.barrier()
+    run.packet(7, 2000, encode_message(5, SLOT1_COPY, [50]), expect_verdict="gap")
+    run.rsd_wait(run.table_sync(7))
+    run.snapshot(7, 2001, [(0, 77, False)], "absolute")
+    run.ing_wait(run.table_sync(7))
+    result = run.packet(7, 2002, check, expect_verdict="in order")
+    assert [(f.value, f.poison) for f in result.fields[:2]] == [(77, False), (0, True)]
+
+    # An additive NULL record makes a poisoned entry NULL
+    null_copy = lambda value: encode_message(6, SLOT3_COPY, [value])
+    run.packet(39, 2998, null_copy(44), expect_verdict="gap")
+    run.packet(39, 2999, null_copy(None), expect_verdict="in order")
+    run.packet(39, 3001, encode_message(7, SLOT3_INCREMENT, [ABSENT]), expect_verdict="gap")
+    run.rsd_wait(run.table_sync(39))
+    run.snapshot(39, 3000, [(3, 0, True)], "additive")
+    run.ing_wait(run.table_sync(39))
+    result = run.packet(39, 3002, null_copy(ABSENT), expect_verdict="in order")
+    assert [(f.poison, f.null) for f in result.fields] == [(False, True)]
+    run.drain()
+
+    # A record that leaves its entry unchanged, met at once by a copy of the
+    # entry, and a NULL delta met at once by an increment of its entry
+    run.egress(EGRESS_LOW)
+    filler(13, 1)
+    run.packet(4, 4000, encode_message(5, SLOT1_COPY, [700]), expect_verdict="gap")
+    run.rsd_wait(run.table_sync(4))
+    run.snapshot(4, 3999, [(0, 1234, False), (1, 9, False)], "additive")
+    run.ing_wait(run.table_sync(4))
+    result = run.packet(4, 4001, encode_message(8, UNCHANGED, [ABSENT, None, ABSENT]),
+                        expect_verdict="in order")
+    assert [(f.value, f.poison, f.null) for f in result.fields] == [
+        (700, False, False), (0, False, True), (1235, False, False)]
+    run.ctl_wait(run.table_sync(4))
+    run.idle(30)
+    run.egress(EGRESS_HIGH)
+    run.drain()
     run.read_counters()
-    run.read_row(5)
+    for channel in (5, 7, 39, 4):
+        run.read_row(channel)
     return run
 
 
@@ -1478,6 +1574,10 @@ BAD_OPERATOR = [d(DELTA, S64, 0), d(NONE, U64, 1), d(DELTA, S64, 2), Descriptor(
 UNREACHED = [d(DELTA, S64, 0), d(NONE, U64, 1, True), Descriptor(6, U64, False, 2, True, 0)]
 
 
+SLOT2_COPY = [d(COPY, S64, 2, True)]
+SLOT1_INCREMENT = [d(INCREMENT, U64, 1, True)]
+
+
 def err_message(values):
     return encode_message(0, ERR, values)
 
@@ -1501,9 +1601,12 @@ def errors():
     run.barrier()
     good = err_message([1, ABSENT, -1, ABSENT])
 
-    # An item of eleven bytes, then a snapshot for the failed packet
+    # An item of eleven bytes, then a snapshot for the failed packet. Each
+    # packet after an error waits for the report, so that the report's
+    # awaited sequence and the packet that restarts the channel are fixed.
     eleven = encode_presence_and_id(0) + encode_signed(3) + bytes(10) + b"\x81"
     run.packet(40, 10, good + eleven + good, expect_error=True)
+    run.ing_wait(run.table_sync(40))
     run.packet(40, 11, err_message([1, ABSENT, 1, ABSENT]), expect_verdict="in order")
     go = run.new_sync()
     run.wait_state(40)
@@ -1520,6 +1623,7 @@ def errors():
 
     # Template IDs out of range, an unused template, and operators
     run.packet(41, 10, good + encode_unsigned(0) + encode_unsigned(16) + good, expect_error=True)
+    run.ing_wait(run.table_sync(41))
     run.packet(41, 11, good + encode_unsigned(0) + encode_unsigned(MASK64), expect_error=True)
     run.packet(42, 10, good + encode_unsigned(0) + encode_unsigned(9) + good, expect_error=True)
     run.packet(43, 10, good + encode_message(2, BAD_OPERATOR[:3], [1, 2, 3]) + bytes(1) + good,
@@ -1533,9 +1637,11 @@ def errors():
 
     # Items of eleven bytes in the presence map and the template ID
     run.packet(52, 10, good + bytes(10) + b"\x80" + good, expect_error=True)
+    run.ing_wait(run.table_sync(52))
     run.packet(52, 11, good + b"\x80" + bytes(10) + b"\x80", expect_error=True)
 
     # A beat without start of packet outside a packet is discarded
+    run.ing_wait(run.table_sync(45))
     run.packet(45, 11, good * 2, expect_verdict="in order")
     run.raw_beat(45, good * 4, last=True, seq=12)
     run.raw_beat(45, good * 4, seq=12)
@@ -1556,14 +1662,16 @@ def errors():
         run.packet(channel, run.model.rows[channel].expected, good)
     run.drain()
 
-    # An error report keeps an awaited sequence that is later
+    # An error report replaces the awaited sequence with E - 1, and the
+    # snapshot for it restarts the channel before its records
     run.write(awaited_addr(49), 400)
     run.barrier()
     run.packet(49, 10, good + eleven, expect_error=True)
     run.drain()
+    run.wait_state(49)
     run.read_row(49)
     run.barrier()
-    run.snapshot(49, 400, seed_records(rng, [0, 2]), "additive")
+    run.snapshot(49, 10, seed_records(rng, [0, 2]), "additive")
     run.wait_state(49)
     run.barrier()
     run.packet(49, 11, good, expect_verdict="in order")
@@ -1601,6 +1709,7 @@ def errors():
     base = [(entry.value, entry.null) for entry in shadow.entries[busy]]
     broken = good_packet[:37] + bytes(10) + b"\x81" + good_packet[48:]
     run.packet(busy, 13, broken, expect_error=True)
+    run.ing_wait(run.table_sync(busy))
     for seq in (14, 15):
         payload = split_peak(rng, 4, 8, seq)
         shadow.packet(busy, seq, payload)
@@ -1654,8 +1763,140 @@ def errors():
     run.drain()
     for lane in range(LANES):
         for channel in burst[lane]:
-            run.packet(channel, run.model.rows[channel].expected, good * 2)
             run.read_row(channel)
+    run.barrier()
+    for lane in range(LANES):
+        for channel in burst[lane]:
+            run.packet(channel, run.model.rows[channel].expected, good * 2)
+    run.drain()
+    for lane in range(LANES):
+        for channel in burst[lane]:
+            run.read_row(channel)
+    run.barrier()
+
+    # A snapshot header between a packet's check and its error report.
+    # Egress is held, so packet 1001 waits in its lane while the header and,
+    # on channel 5, packet 1002 take their slots. The header is accepted but
+    # meets the error in the lane and is dropped. Channel 38 takes packet
+    # 1002 after the report instead.
+    run.load_template(5, SLOT2_COPY)
+    run.load_template(6, SLOT2)
+    run.barrier()
+    overlong = encode_presence_and_id(6) + bytes(10) + b"\x81"
+    slot2 = 10007
+    copy = lambda value: encode_message(5, SLOT2_COPY, [value])
+    for round_, (channel, early) in enumerate(((5, True), (38, False))):
+        run.packet(channel, 998, copy(9000), expect_verdict="gap")
+        run.packet(channel, 999, copy(10000), expect_verdict="in order")
+        run.drain()
+        run.egress(EGRESS_LOW)
+        run.packet(2, 1 + round_, split_peak(rng, 4, 4))
+        run.packet(channel, 1001, encode_message(6, SLOT2, [5]) + overlong,
+                   expect_verdict="gap", expect_error=True, report=False)
+        run.rsd_wait(run.table_sync(channel))
+        run.snapshot(channel, 1000, [(2, 10000, False)], "dropped")
+        held = run.table_sync(channel)
+        if early:
+            run.ing_wait(held)
+            result = run.packet(channel, 1002, copy(ABSENT), expect_verdict="in order")
+            assert [(f.value, f.poison) for f in result.fields] == [(5, True)]
+            held = run.table_sync(channel)
+        run.ctl_wait(held)
+        run.idle(30)
+        run.egress(EGRESS_HIGH)
+        run.report(channel)
+        if not early:
+            run.ing_wait(run.table_sync(channel))
+            result = run.packet(channel, 1002, copy(ABSENT), expect_verdict="in order")
+            assert [(f.value, f.poison) for f in result.fields] == [(0, True)]
+        run.rsd_wait(run.table_sync(channel, read=True))
+        awaited = run.model.rows[channel].awaited
+        assert awaited == (1002 if early else 1001)
+        run.snapshot(channel, awaited, [(2, slot2, False)], "additive")
+        run.ing_wait(run.table_sync(channel))
+        result = run.packet(channel, 1003, copy(ABSENT), expect_verdict="in order")
+        assert [(f.value, f.poison) for f in result.fields] == [(slot2, False)]
+        run.drain()
+
+    # A decode error reported after a sequence restart. The report awaits
+    # E - 1 as it stands in the report's slot: 5 on channel 6, where packet
+    # 6 waits for the report, and 6 on channel 36, where it does not.
+    run.load_template(7, SLOT1_INCREMENT)
+    run.barrier()
+    slot1 = {5: 301, 6: 302}
+    increment = lambda value: encode_message(7, SLOT1_INCREMENT, [value])
+    for round_, (channel, between) in enumerate(((6, True), (36, False))):
+        run.packet(channel, 999998, increment(100), expect_verdict="gap")
+        run.packet(channel, 999999, increment(ABSENT), expect_verdict="in order")
+        run.drain()
+        run.egress(EGRESS_LOW)
+        run.packet(3, 1 + round_, split_peak(rng, 4, 4))
+        run.packet(channel, 1000000, increment(ABSENT) + overlong, expect_verdict="in order",
+                   expect_error=True, report=False)
+        run.packet(channel, 5, increment(ABSENT), expect_verdict="gap")
+        if not between:
+            run.packet(channel, 6, increment(ABSENT), expect_verdict="in order")
+        run.ctl_wait(run.table_sync(channel))
+        run.idle(30)
+        run.egress(EGRESS_HIGH)
+        run.report(channel)
+        if between:
+            run.ing_wait(run.table_sync(channel))
+            run.packet(channel, 6, increment(ABSENT), expect_verdict="in order")
+        run.rsd_wait(run.table_sync(channel, read=True))
+        awaited = run.model.rows[channel].awaited
+        assert awaited == (5 if between else 6)
+        run.snapshot(channel, awaited, [(1, slot1[awaited], False)], "additive")
+        run.ing_wait(run.table_sync(channel))
+        result = run.packet(channel, 7, increment(ABSENT), expect_verdict="in order")
+        assert [(f.value, f.poison) for f in result.fields] == [(303, False)]
+        run.drain()
+
+    # A pending restart outlasts a duplicate and a rejected snapshot, and an
+    # empty packet carries it, which also ends the error's hold on additive
+    # snapshots
+    run.packet(37, 100, good * 2, expect_verdict="gap")
+    run.packet(37, 101, good + encode_presence_and_id(16), expect_error=True)
+    run.ing_wait(run.table_sync(37))
+    run.packet(37, 100, good, expect_verdict="duplicate")
+    go = run.new_sync()
+    run.poll(DUP_COUNT, run.model.counters["duplicates"])
+    run.apb_post(go)
+    run.rsd_wait(go)
+    run.snapshot(37, 50, seed_records(rng, range(4)), "rejected")
+    run.poll(SNAP_REJECTED, run.model.counters["rejected"])
+    run.ing_wait(run.table_sync(37, read=True))
+    run.packet(37, 102, b"", expect_verdict="in order")
+    run.rsd_wait(run.table_sync(37))
+    run.snapshot(37, 101, seed_records(rng, range(4)), "additive")
+    run.ing_wait(run.table_sync(37))
+    result = run.packet(37, 103, good, expect_verdict="in order")
+    assert not any(f.poison for f in result.fields)
+    run.drain()
+
+    # An error in the packet that carries the restart drops an additive
+    # snapshot that reaches the lane after it
+    run.packet(37, 104, good + encode_presence_and_id(16), expect_error=True)
+    run.ing_wait(run.table_sync(37))
+    run.egress(EGRESS_LOW)
+    run.packet(1, 1, split_peak(rng, 4, 4))
+    result = run.packet(37, 105, encode_presence_and_id(16) + good, expect_error=True,
+                        report=False)
+    assert result.restart and not result.fields
+    run.rsd_wait(run.table_sync(37))
+    run.snapshot(37, 104, seed_records(rng, range(4)), "dropped")
+    run.ing_wait(run.table_sync(37))
+    result = run.packet(37, 106, good, expect_verdict="in order")
+    assert result.fields[0].poison
+    run.ctl_wait(run.table_sync(37))
+    run.idle(30)
+    run.egress(EGRESS_HIGH)
+    run.report(37)
+    run.rsd_wait(run.table_sync(37, read=True))
+    run.snapshot(37, 106, seed_records(rng, range(4)), "additive")
+    run.ing_wait(run.table_sync(37))
+    result = run.packet(37, 107, good, expect_verdict="in order")
+    assert not any(f.poison for f in result.fields)
     run.drain()
     run.read_counters()
     return run

@@ -60,8 +60,15 @@ def test_ten_byte_items_and_eleven_byte_error():
     assert result.error == "item longer than 10 bytes"
     assert len(result.fields) == 2
     assert model.counters["errors"] == 1
-    assert model.apb_read(state_addr(4)) == (3, False)
+    assert model.apb_read(state_addr(4)) == (7, False)
     assert model.apb_read(awaited_addr(4)) == (11, False)
+
+    # The error poisons without restarting, and the next packet restarts
+    entry = model.entries[4][0]
+    assert (entry.value, entry.poison, entry.restarted) == (MASK64, True, False)
+    result = model.packet(4, 12, payload)
+    assert result.verdict == "in order" and result.restart
+    assert model.apb_read(state_addr(4)) == (3, False)
 
 
 # -----------------------------------------------------------------------------
@@ -242,7 +249,7 @@ def test_additive_modes_per_entry():
     assert (entries[3].null, entries[3].poison, entries[3].restarted) == (True, False, False)
 
 
-def test_error_report_keeps_later_awaited():
+def test_error_report_awaits_expected_minus_one():
     model = FastDecoder()
     descriptors = [field(NONE, U64, 0, last=True)]
     load(model, 0, descriptors)
@@ -250,10 +257,34 @@ def test_error_report_keeps_later_awaited():
     model.apb_write(awaited_addr(40), 500)
     result = model.packet(40, 10, b"\x80\x80")
     assert result.error
-    assert model.apb_read(awaited_addr(40)) == (500, False)
-    model.apb_write(awaited_addr(40), 5)
-    model.packet(40, 11, b"\x80\x90")
-    assert model.apb_read(awaited_addr(40)) == (11, False)
+    assert model.apb_read(awaited_addr(40)) == (10, False)
+    assert model.apb_read(state_addr(40)) == (7, False)
+
+    # A packet checked between an error and its report moves E, and the
+    # report takes E - 1 as it stands in its own slot
+    result = model.packet(40, 11, b"\x80\x90", report=False)
+    assert result.restart and result.error == "template ID 16"
+    assert model.apb_read(state_addr(40)) == (3, False)
+    result = model.packet(40, 12, encode_message(0, descriptors, [6]))
+    assert not result.restart
+    assert values(result) == [(6, False, False)]
+    model.report_error(40)
+    assert model.apb_read(awaited_addr(40)) == (12, False)
+    assert model.apb_read(state_addr(40)) == (7, False)
+
+
+def test_pending_restart_waits_for_a_decoded_packet_or_accepted_snapshot():
+    model = FastDecoder()
+    descriptors = [field(NONE, U64, 0, last=True)]
+    load(model, 0, descriptors)
+    model.apb_write(expected_addr(60), 10)
+    assert model.packet(60, 10, b"\x80\x80").error
+    assert model.packet(60, 9, encode_message(0, descriptors, [1])).verdict == "duplicate"
+    assert model.snapshot(60, 3, [(0, 1, False)]) == "rejected"
+    assert model.apb_read(state_addr(60)) == (7, False)
+    result = model.packet(60, 11, encode_message(0, descriptors, [1]))
+    assert result.verdict == "in order" and result.restart
+    assert model.apb_read(state_addr(60)) == (3, False)
 
 
 def test_errors_back_to_back():
@@ -267,14 +298,15 @@ def test_errors_back_to_back():
     assert second.error == "template ID 17" and second.fields == []
     assert model.counters["errors"] == 2
     for channel in (54, 57):
-        assert model.apb_read(state_addr(channel)) == (3, False)
+        assert model.apb_read(state_addr(channel)) == (7, False)
         assert model.apb_read(awaited_addr(channel)) == (10, False)
     result = model.packet(57, 11, good)
-    assert result.verdict == "in order"
+    assert result.verdict == "in order" and result.restart
     assert values(result) == [(3, False, False)]
+    assert model.apb_read(state_addr(57)) == (3, False)
 
 
-def test_additive_null_record_adds_zero():
+def test_additive_null_record_makes_entry_null():
     model = FastDecoder()
     descriptors = [field(DELTA, S64, slot, last=slot == 1) for slot in range(2)]
     load(model, 4, descriptors)
@@ -282,7 +314,7 @@ def test_additive_null_record_adds_zero():
     assert model.snapshot(27, 49, [(0, 100, False), (1, 0, True)]) == "additive"
     entries = model.entries[27]
     assert (entries[0].value, entries[0].poison) == (105, False)
-    assert (entries[1].value, entries[1].null, entries[1].poison) == ((-6) & MASK64, False, False)
+    assert (entries[1].value, entries[1].null, entries[1].poison) == (0, True, False)
 
 
 def test_invalid_operator_only_when_reached():
@@ -316,6 +348,174 @@ def test_register_map():
     assert model.apb_read(template_lo(5)) == (0x11111111, False)
     assert model.apb_read(template_hi(5)) == (0x22222222, False)
 
+
+
+# -----------------------------------------------------------------------------
+# Protocol model counterexamples
+# -----------------------------------------------------------------------------
+
+ELEVEN = encode_unsigned(0) + encode_unsigned(2) + b"\x01" * 10 + b"\x81"
+
+
+SLOT2_COPY = [field(COPY, S64, 2, last=True)]
+SLOT2_DELTA = [field(DELTA, S64, 2, last=True)]
+
+
+def slot2_model():
+    model = FastDecoder()
+    load(model, 1, SLOT2_COPY)
+    load(model, 2, SLOT2_DELTA)
+    return model
+
+
+def slot2_copy(value):
+    return encode_message(1, SLOT2_COPY, [value])
+
+
+def slot2_delta(value):
+    return encode_message(2, SLOT2_DELTA, [value])
+
+
+def slot2_history(model, channel):
+    """Channel in order through 999 with 10,000 in slot 2, then 1000 lost and
+    1001 broken after its first message."""
+    assert values(model.packet(channel, 998, slot2_copy(9000))) == [(9000, False, False)]
+    assert values(model.packet(channel, 999, slot2_copy(10000))) == [(10000, False, False)]
+    result = model.packet(channel, 1001, slot2_delta(5) + ELEVEN, report=False)
+    assert result.verdict == "gap" and result.restart and result.error
+    assert values(result) == [(5, True, False)]
+    assert model.snapshot(channel, 1000, [(2, 10000, False)]) == "dropped"
+    assert model.counters["accepted"] == 1
+    assert model.apb_read(state_addr(channel)) == (1, False)
+
+
+def test_dropped_snapshot_packet_checked_before_report():
+    model = slot2_model()
+    slot2_history(model, 5)
+    result = model.packet(5, 1002, slot2_copy(ABSENT))
+    assert not result.restart
+    assert values(result) == [(5, True, False)]
+    model.report_error(5)
+    assert model.apb_read(awaited_addr(5)) == (1002, False)
+    assert model.apb_read(state_addr(5)) == (7, False)
+    assert model.snapshot(5, 1002, [(2, 10007, False)]) == "additive"
+    assert model.apb_read(state_addr(5)) == (1, False)
+    assert values(model.packet(5, 1003, slot2_copy(ABSENT))) == [(10007, False, False)]
+
+
+def test_dropped_snapshot_packet_checked_after_report():
+    model = slot2_model()
+    slot2_history(model, 38)
+    model.report_error(38)
+    assert model.apb_read(awaited_addr(38)) == (1001, False)
+    result = model.packet(38, 1002, slot2_copy(ABSENT))
+    assert result.restart
+    assert values(result) == [(0, True, False)]
+    assert model.apb_read(state_addr(38)) == (3, False)
+    assert model.snapshot(38, 1001, [(2, 10007, False)]) == "additive"
+    assert values(model.packet(38, 1003, slot2_copy(ABSENT))) == [(10007, False, False)]
+
+
+def restart_history(model, channel, increment):
+    """Old series through 999,999, the broken packet 1,000,000 and the new
+    series' first packet 5, all checked before the report."""
+    assert values(model.packet(channel, 999998, increment(100))) == [(100, False, False)]
+    assert values(model.packet(channel, 999999, increment(ABSENT))) == [(101, False, False)]
+    result = model.packet(channel, 1000000, increment(ABSENT) + ELEVEN, report=False)
+    assert result.error and values(result) == [(102, False, False)]
+    result = model.packet(channel, 5, increment(ABSENT), report=False)
+    assert result.verdict == "gap" and result.restart
+    assert values(result) == [(1, True, False)]
+    assert model.apb_read(awaited_addr(channel)) == (4, False)
+
+
+def test_error_report_after_sequence_restart():
+    model = FastDecoder()
+    descriptors = [field(INCREMENT, U64, 1, last=True)]
+    load(model, 0, descriptors)
+    load(model, 2, [field(DELTA, S64, 2, last=True)])
+    increment = lambda value: encode_message(0, descriptors, [value])
+
+    # Report between packets 5 and 6: awaits 5, and packet 6 restarts
+    restart_history(model, 6, increment)
+    model.report_error(6)
+    assert model.apb_read(awaited_addr(6)) == (5, False)
+    result = model.packet(6, 6, increment(ABSENT))
+    assert result.restart and values(result) == [(1, True, False)]
+    assert model.snapshot(6, 5, [(1, 301, False)]) == "additive"
+    assert values(model.packet(6, 7, increment(ABSENT))) == [(303, False, False)]
+
+    # Report after packet 6: awaits 6, and the snapshot restarts
+    restart_history(model, 36, increment)
+    result = model.packet(36, 6, increment(ABSENT))
+    assert not result.restart and values(result) == [(2, True, False)]
+    model.report_error(36)
+    assert model.apb_read(awaited_addr(36)) == (6, False)
+    assert model.snapshot(36, 6, [(1, 302, False)]) == "additive"
+    assert model.apb_read(state_addr(36)) == (1, False)
+    assert values(model.packet(36, 7, increment(ABSENT))) == [(303, False, False)]
+
+
+def test_absolute_snapshot_restarts_every_slot():
+    model = FastDecoder()
+    copy = [field(COPY, U64, 1, last=True)]
+    both = [field(COPY, U64, 0), field(COPY, U64, 1, last=True)]
+    load(model, 0, copy)
+    load(model, 1, both)
+    assert values(model.packet(7, 2000, encode_message(0, copy, [50]))) == [(50, False, False)]
+    assert model.snapshot(7, 2001, [(0, 77, False)]) == "absolute"
+    assert model.apb_read(expected_addr(7)) == (2002, False)
+    result = model.packet(7, 2002, encode_message(1, both, [ABSENT, ABSENT]))
+    assert values(result) == [(77, False, False), (0, True, False)]
+
+    # Without records as well
+    assert values(model.packet(19, 50, encode_message(0, copy, [11]))) == [(11, False, False)]
+    assert model.snapshot(19, 52, []) == "absolute"
+    result = model.packet(19, 53, encode_message(0, copy, [ABSENT]))
+    assert result.verdict == "in order" and not result.restart
+    assert values(result) == [(0, True, False)]
+
+
+def test_additive_null_record_on_incremented_entry():
+    model = FastDecoder()
+    copy = [field(COPY, U64, 3, last=True, nullable=True)]
+    increment = [field(INCREMENT, U64, 3, last=True, nullable=True)]
+    load(model, 0, copy)
+    load(model, 1, increment)
+    assert values(model.packet(9, 2998, encode_message(0, copy, [44]))) == [(44, False, False)]
+    assert values(model.packet(9, 2999, encode_message(0, copy, [None]))) == [(0, False, True)]
+    result = model.packet(9, 3001, encode_message(1, increment, [ABSENT]))
+    assert result.verdict == "gap" and values(result) == [(1, True, False)]
+    assert model.snapshot(9, 3000, [(3, 0, True)]) == "additive"
+    assert values(model.packet(9, 3002, encode_message(0, copy, [ABSENT]))) == [(0, False, True)]
+
+
+def test_restart_inside_duplicate_window():
+    model = FastDecoder()
+    descriptors = [field(INCREMENT, U64, 0, last=True)]
+    load(model, 0, descriptors)
+    message = lambda value: encode_message(0, descriptors, [value])
+    assert values(model.packet(10, 998, message(50))) == [(50, False, False)]
+    assert values(model.packet(10, 999, message(ABSENT))) == [(51, False, False)]
+    assert values(model.packet(10, 1000, message(ABSENT))) == [(52, False, False)]
+    assert model.packet(10, 999, message(7)).verdict == "duplicate"
+    assert model.packet(10, 1000, message(ABSENT)).verdict == "duplicate"
+    result = model.packet(10, 1001, message(ABSENT))
+    assert result.verdict == "in order" and values(result) == [(53, False, False)]
+    assert model.counters["duplicates"] == 2
+
+
+def test_unchanged_entry_read_at_once():
+    model = FastDecoder()
+    copy = [field(COPY, U64, 1, last=True)]
+    mixed = [field(COPY, U64, 1), field(DELTA, S64, 0, nullable=True),
+             field(INCREMENT, U64, 0, last=True)]
+    load(model, 0, copy)
+    load(model, 1, mixed)
+    assert values(model.packet(4, 4000, encode_message(0, copy, [700]))) == [(700, False, False)]
+    assert model.snapshot(4, 3999, [(0, 1234, False), (1, 9, False)]) == "additive"
+    result = model.packet(4, 4001, encode_message(1, mixed, [ABSENT, None, ABSENT]))
+    assert values(result) == [(700, False, False), (0, False, True), (1235, False, False)]
 
 if __name__ == "__main__":
     tests = [(name, test) for name, test in sorted(globals().items())
