@@ -1,3 +1,300 @@
 # =============================================================================
 # checks.mk : simulation, equivalence, sign-off and CI targets
 # =============================================================================
+
+include tools/checks.mk
+
+.PHONY: vectors check-vectors macro-liberty equiv-synth equiv-place equiv-final \
+        check-scan-shift check-reset-x check-vt-mix check-utilisation check-clock-skew check-ir-map \
+        test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
+        test-check-clock-skew test-check-ir-map clock-skew-session checks test-checks figures \
+        signoff ci ci-step-signoff ci-step-model ci-step-vectors ci-step-flow ci-step-early \
+        ci-step-floorplan ci-step-floorplan-bad ci-step-equiv
+
+SIGNOFF_TOOL  := signoff
+SIGNOFF_TOML  := signoff/fast_decoder.toml
+SIGNOFF_OUT   := $(BUILD)/signoff/fast_decoder
+CHECK_THREADS := 4
+
+CHECKS  := $(BUILD)/checks
+EQUIV   := $(BUILD)/equiv
+KIT     := $(BUILD)/kit
+FIGURES := $(CHECKS)/figures.txt
+
+# FINAL and FINAL_DEF come with the layout's final stage in the Makefile.
+FINAL_NETLIST = $(FINAL)/fast_decoder.v
+
+# The flow's own lists of cell views, read from its settings when used.
+flow_setting = $(shell printf 'source flow/settings.tcl\nputs [concat $(1)]\n' | FLOW_HOME=$(FLOW_HOME) tclsh)
+CELL_LIBERTY = $(call flow_setting,[cell_liberty $$synth_corner])
+CELL_LEFS    = $(call flow_setting,$$cell_lefs)
+
+# =============================================================================
+# Testbench vectors
+# =============================================================================
+
+vectors:
+	$(PYTHON) ref/make_vectors.py
+
+check-vectors:
+	@rm -rf $(BUILD)/vectors
+	$(PYTHON) ref/make_vectors.py --out $(BUILD)/vectors
+	diff -r -x README.rst $(BUILD)/vectors tb/vectors
+	@echo "tb/vectors match the generator"
+
+# =============================================================================
+# SRAM views for sign-off
+# =============================================================================
+
+KIT_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SIGNOFF_MACROS := fakeregfile_128x64 fakeram7_128x64
+MACRO_LIBERTY  := $(foreach macro,$(SIGNOFF_MACROS),$(KIT)/$(macro).lib)
+MACRO_ABSTRACT := $(foreach macro,$(SIGNOFF_MACROS),$(KIT)/$(macro).lef)
+
+$(KIT)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/macro_liberty.py
+	$(PYTHON) scripts/macro_liberty.py $< $@
+
+macro-liberty: $(MACRO_LIBERTY)
+
+# =============================================================================
+# Equivalence with the RTL
+# =============================================================================
+
+equiv-synth: $(SYNTH_DIR)/synth.v
+	$(call run_equivalence,$(SYNTH_DIR)/synth.v,$(EQUIV)/synth,)
+
+equiv-place: $(FLOW)/place.odb
+	$(call run_equivalence,$(FLOW)/place.v,$(EQUIV)/place,$(EQUIV_SCAN_OPTIONS))
+
+equiv-final:
+	$(call run_equivalence,$(FINAL_NETLIST),$(EQUIV)/final,$(EQUIV_SCAN_OPTIONS))
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+# They read the placed design, and the clock check the clock tree database
+# once it is built; make signoff points them at the final views and the
+# sign-off run.
+CHECK_NETLIST  ?= $(FLOW)/place.v
+CHECK_DEF      ?= $(FLOW)/place.def
+CHECK_DATABASE ?= $(firstword $(wildcard $(FLOW)/cts.odb) $(FLOW)/place.odb)
+CHECK_SPEF_DIR ?=
+CHECK_SIGNOFF  ?= $(SIGNOFF_OUT)
+STITCH_LOG     ?= $(FLOW)/place.log
+
+OWN_CHECKS := scan_shift reset_x vt_mix utilisation clock_skew ir_map
+
+# $(call expect_failure,CHECK,COMMAND,PATTERN)
+define expect_failure
+	@rm -rf $(CHECKS)/cases/$(1)
+	@mkdir -p $(CHECKS)/cases/$(1)
+	@if $(2) > $(CHECKS)/cases/$(1).log 2>&1; then \
+	    echo "$(1) passed a bad input"; tail -n 20 $(CHECKS)/cases/$(1).log; exit 1; fi
+	@grep -q "$(3)" $(CHECKS)/cases/$(1).log \
+	    || { echo "$(1) failed for another reason"; tail -n 20 $(CHECKS)/cases/$(1).log; exit 1; }
+	@echo "$(1) failed the bad input as expected: $$(grep -m 1 "$(3)" $(CHECKS)/cases/$(1).log)"
+endef
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+
+SCAN_MODELS    := $(CHECKS)/cell_models.v sim/ICGx1_ASAP7_75t_L.v sim/fakeregfile_128x64.v \
+                  sim/fakeram7_128x64.v
+SCAN_SHIFT_OUT ?= $(CHECKS)/scan_shift
+SCAN_DAMAGE    ?=
+
+$(CHECKS)/cell_models.v: flow/settings.tcl tools/checks.mk
+	$(call run_cell_models,$@,$(CELL_LIBERTY))
+
+check-scan-shift: $(CHECKS)/cell_models.v
+	@rm -rf $(SCAN_SHIFT_OUT)
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(CHECK_NETLIST) --stitch-log $(STITCH_LOG) \
+	    --out $(SCAN_SHIFT_OUT) --models $(SCAN_MODELS) $(if $(SCAN_DAMAGE),--damage $(SCAN_DAMAGE))
+	$(call run_simulation,$(SCAN_SHIFT_OUT)/files.f,scan_shift_tb,$(SCAN_SHIFT_OUT)/sim.log,--timescale 1ns/1ps)
+	$(PYTHON) scripts/scan_shift.py judge --log $(SCAN_SHIFT_OUT)/sim.log --netlist $(CHECK_NETLIST) \
+	    --figure $(SCAN_SHIFT_OUT)/figure.txt
+
+test-check-scan-shift: $(CHECKS)/cell_models.v
+	$(call expect_failure,scan_shift,$(MAKE) --no-print-directory check-scan-shift \
+	    SCAN_DAMAGE=tests/cases/scan_shift_enable_cut.txt SCAN_SHIFT_OUT=$(CHECKS)/cases/scan_shift,[1-9][0-9]* wrong)
+
+# -----------------------------------------------------------------------------
+# Four-state reset
+# -----------------------------------------------------------------------------
+
+RESET_X_OUT   ?= $(CHECKS)/reset_x
+RESET_X_PATCH ?=
+
+check-reset-x:
+	@rm -rf $(RESET_X_OUT)
+	$(PYTHON) scripts/reset_x.py list --out $(RESET_X_OUT) $(if $(RESET_X_PATCH),--patch $(RESET_X_PATCH))
+	$(call run_simulation,$(RESET_X_OUT)/files.f,reset_x_tb,$(RESET_X_OUT)/sim.log,+period_ns=1.0)
+	$(PYTHON) scripts/reset_x.py judge --log $(RESET_X_OUT)/sim.log --figure $(RESET_X_OUT)/figure.txt
+
+test-check-reset-x:
+	$(call expect_failure,reset_x,$(MAKE) --no-print-directory check-reset-x \
+	    RESET_X_PATCH=tests/cases/reset_x_unreset.patch RESET_X_OUT=$(CHECKS)/cases/reset_x,unknown: apb_pready)
+
+# -----------------------------------------------------------------------------
+# Threshold voltage mix
+# -----------------------------------------------------------------------------
+
+check-vt-mix:
+	@rm -f $(CHECKS)/vt_mix/figure.txt
+	$(PYTHON) scripts/vt_mix.py $(CHECK_NETLIST) --figure $(CHECKS)/vt_mix/figure.txt
+
+test-check-vt-mix:
+	$(call expect_failure,vt_mix,$(PYTHON) scripts/vt_mix.py tests/cases/vt_mix_slvt.v,SLVT 30.0% of 10 cells)
+
+# -----------------------------------------------------------------------------
+# Utilisation
+# -----------------------------------------------------------------------------
+
+check-utilisation: $(MACRO_ABSTRACT)
+	@rm -f $(CHECKS)/utilisation/figure.txt
+	$(PYTHON) scripts/utilisation.py $(CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_ABSTRACT) \
+	    --figure $(CHECKS)/utilisation/figure.txt
+
+test-check-utilisation: $(MACRO_ABSTRACT)
+	$(call expect_failure,utilisation,$(PYTHON) scripts/utilisation.py tests/cases/utilisation_full.def \
+	    --lef $(CELL_LEFS) $(MACRO_ABSTRACT),61.0% of the 5.8 um2 core)
+
+# -----------------------------------------------------------------------------
+# Clock insertion delay and skew
+# -----------------------------------------------------------------------------
+
+SKEW_OUT ?= $(CHECKS)/clock_skew
+
+# One session a corner. Parasitics come from the sign-off run where given,
+# else from placement.
+check-clock-skew:
+	@rm -rf $(SKEW_OUT)
+	@mkdir -p $(SKEW_OUT)
+	@status=0; for corner in SS FF; do \
+	    spef=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$$corner.spef); \
+	    $(MAKE) --no-print-directory clock-skew-session SKEW_CORNER=$$corner SKEW_SPEF=$$spef || status=1; \
+	done; cat $(SKEW_OUT)/figure_SS.txt $(SKEW_OUT)/figure_FF.txt > $(SKEW_OUT)/figure.txt; exit $$status
+
+clock-skew-session:
+	$(call run_session,scripts/clock_skew.tcl,$(SKEW_OUT)/session_$(SKEW_CORNER).log,\
+	    SKEW_DESIGN=$(CHECK_DATABASE) SKEW_CORNER=$(SKEW_CORNER) SKEW_SPEF=$(SKEW_SPEF) \
+	    SKEW_FIGURE=$(SKEW_OUT)/figure_$(SKEW_CORNER).txt)
+
+# The placed database has ideal clocks, which the check must refuse.
+test-check-clock-skew:
+	$(call expect_failure,clock_skew,$(MAKE) --no-print-directory check-clock-skew \
+	    CHECK_DATABASE=$(FLOW)/place.odb SKEW_OUT=$(CHECKS)/cases/clock_skew,not applicable: ideal clocks)
+
+# -----------------------------------------------------------------------------
+# IR drop map at 1.25 times peak power
+# -----------------------------------------------------------------------------
+
+IR_OUT ?= $(CHECKS)/ir_map
+
+check-ir-map:
+	@rm -rf $(IR_OUT)
+	$(PYTHON) scripts/ir_map.py --run $(CHECK_SIGNOFF) --out $(IR_OUT)
+
+test-check-ir-map:
+	$(call expect_failure,ir_map,$(PYTHON) scripts/ir_map.py --run tests/cases/ir_over \
+	    --out $(CHECKS)/cases/ir_map,VSS .* over)
+
+# -----------------------------------------------------------------------------
+# All own checks and their figures
+# -----------------------------------------------------------------------------
+
+checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory check-$$(echo $$check | tr _ -) || status=1; \
+	done; $(MAKE) --no-print-directory figures; exit $$status
+
+test-checks: test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
+             test-check-clock-skew test-check-ir-map
+
+# A check that left no figure did not run, and counts as failed.
+figures:
+	@mkdir -p $(CHECKS)
+	@for check in $(OWN_CHECKS); do \
+	    if [ -s $(CHECKS)/$$check/figure.txt ]; then cat $(CHECKS)/$$check/figure.txt; \
+	    else echo "fast_decoder_$$check  FAIL  not run"; fi; \
+	done | awk '{ key = $$1; verdict = $$2; $$1 = $$2 = ""; sub(/^ +/, ""); \
+	    printf "%-26s %-5s %s\n", key, verdict, $$0 }' > $(FIGURES)
+	@cat $(FIGURES)
+
+# =============================================================================
+# Sign-off: final layout, the sign-off run and the own checks
+# =============================================================================
+
+# Every step runs, whatever an earlier one gave, so that the figures are
+# all renewed; a failed step leaves a line in build/checks/signoff.failed.
+# The sign-off run stands on a line of its own, without a sub-make, so that
+# make -n only prints it.
+SIGNOFF_FAILED := $(CHECKS)/signoff.failed
+
+signoff: final handoff $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
+	@mkdir -p $(CHECKS)
+	@rm -f $(SIGNOFF_FAILED)
+	-$(SIGNOFF_TOOL) run $(SIGNOFF_TOML) -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) \
+	    || echo "sign-off run" >> $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory equiv-final || echo "equivalence of the final netlist" >> $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
+	    CHECK_DATABASE=$(FINAL_DEF) CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    CHECK_SIGNOFF=$(SIGNOFF_OUT) || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# =============================================================================
+# CI
+# =============================================================================
+
+CI    := $(BUILD)/ci
+comma := ,
+
+# Each step logs to build/ci and records pass or fail, so every step runs
+# and the summary counts them. Three streams run side by side: the sign-off
+# run (mutants take most of the time), the early sign-off of the placed
+# design (most of the rest), and the short steps.
+# $(call ci_step,NAME,COMMAND)
+define ci_step
+	@mkdir -p $(CI)
+	@if $(2) > $(CI)/$(1).log 2>&1; then echo pass > $(CI)/$(1).status; echo "ci $(1): pass"; \
+	else echo fail > $(CI)/$(1).status; echo "ci $(1): FAIL"; tail -n 15 $(CI)/$(1).log; fi
+endef
+
+ci-step-signoff: $(MACRO_LIBERTY)
+	$(call ci_step,signoff,$(SIGNOFF_TOOL) run $(SIGNOFF_TOML) \
+	    --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
+	    -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci)
+
+ci-step-model:
+	$(call ci_step,model,$(PYTHON) tests/test_fast_model.py)
+
+ci-step-vectors: ci-step-model
+	$(call ci_step,vectors,$(MAKE) --no-print-directory check-vectors)
+
+ci-step-flow: ci-step-vectors
+	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow THREADS=$(CHECK_THREADS))
+
+ci-step-early: ci-step-flow $(MACRO_LIBERTY)
+	$(call ci_step,early,$(SIGNOFF_TOOL) run $(SIGNOFF_TOML) --early $(FLOW)/place.def \
+	    -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci_early)
+
+ci-step-floorplan: ci-step-flow
+	$(call ci_step,floorplan,$(MAKE) --no-print-directory check-floorplan)
+
+ci-step-floorplan-bad: ci-step-floorplan
+	$(call ci_step,floorplan-bad,$(MAKE) --no-print-directory test-check-floorplan)
+
+ci-step-equiv: ci-step-floorplan-bad
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv-place)
+
+CI_STEPS := signoff model vectors flow floorplan floorplan-bad equiv early
+
+ci:
+	@rm -rf $(CI)
+	@$(MAKE) --no-print-directory -j 3 ci-step-signoff ci-step-early ci-step-equiv
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	    if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "failed: $$step (log $(CI)/$$step.log)"; fi; \
+	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
