@@ -15,16 +15,18 @@ from the UDP offload at its west edge and delivers decoded fields to the strateg
 engine at its east edge. Its ports and their behaviour are given in the FAST Decoder
 Interface Datasheet, and its architecture in the FAST Decoder Specification.
 
-The outline is a 6:1 rectangle at 52% utilization, about 355 x 59 um on the synthesis
-estimate (specification, section 6.1). It is frozen at RTL freeze, and its length must
-fall in one of the bands that the power grid allows (specification, section 9.4). Both
-long edges abut the neighbours and carry no pins.
+The outline is a 6:1 rectangle of 422.82 x 70.47 um, sized for 52% utilization of the
+routed design (specification, section 6.1). It is frozen at RTL freeze. Both long edges
+abut the neighbours and carry no pins.
 
-Signals inside the block use M1 to M7, and M8 and M9 carry its power grid only. The
+Signals inside the block use M2 to M7, and M8 and M9 carry its power grid only. The
 chip routes nothing over the block. The block contains 13 SRAM macros, which are the
-kit's abstract memory views. The chip must replace them with production memories of
-the same size and pins and repeat timing and power with their views, since every figure
-that rests on the abstract views is an estimate.
+kit's placeholder memories. Their layout uses copies of the kit's abstracts in which
+the M4 supply strips and obstruction start 0.1 um from the pin edge, because the kit's
+own abstracts leave the pins unreachable (specification, section 5). The chip must
+replace them with production memories of the same size and pins, check that their pin
+edges can be routed, and repeat timing and power with their views, since every figure
+that rests on the placeholder views is an estimate.
 
 2 Pins
 ======
@@ -135,21 +137,26 @@ relative to the bump array must be a multiple of 50 um in x and in y with an eve
 number of steps in all, or VDD and VSS change places. The block is neither mirrored
 nor rotated.
 
-The following table gives the bumps inside a die of about 350 um, the length of strip
-that each feeds, and its estimated current (FAST Decoder Power and Threshold Plan,
-section 4), with each rail's 93 mA spread evenly along the strip.
+The following table gives the bumps inside the 422.82 um die, the length of strip that
+each feeds, and its estimated current (FAST Decoder Power and Threshold Plan, section
+4), with each rail's 93 mA spread evenly along the strip. It is an estimate.
 
 ====== ========= ================= ============ =============
 Rail   x (um)    Strip fed (um)    Current at P At 1.25 P
 ====== ========= ================= ============ =============
-VDD    25        0 to 75           20 mA        25 mA
-VSS    75        0 to 125          33 mA        41 mA
-VDD    125       75 to 175         27 mA        33 mA
-VSS    175       125 to 225        27 mA        33 mA
-VDD    225       175 to 275        27 mA        33 mA
-VSS    275       225 to 350        33 mA        41 mA
-VDD    325       275 to 350        20 mA        25 mA
+VDD    25        0 to 75           16.5 mA      20.6 mA
+VSS    75        0 to 125          27.5 mA      34.3 mA
+VDD    125       75 to 175         22.0 mA      27.4 mA
+VSS    175       125 to 225        22.0 mA      27.4 mA
+VDD    225       175 to 275        22.0 mA      27.4 mA
+VSS    275       225 to 325        22.0 mA      27.4 mA
+VDD    325       275 to 422.82     32.5 mA      40.6 mA
+VSS    375       325 to 422.82     21.5 mA      26.8 mA
 ====== ========= ================= ============ =============
+
+The VDD bump at x = 325 um feeds the east end of the strip from one side, and the
+block's M8 grid gives VDD three quarters of its straps there (specification, section
+9.3).
 
 The block holds static drop to 3% at 1.25 times its peak power, from the bumps to its
 cell rails (2.4%, or 16.8 mV at 0.7 V, at peak). Drops in a hierarchy add, so the

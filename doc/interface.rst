@@ -346,7 +346,7 @@ discarded when no snapshot has started, as after a core reset.
 --------------------------
 
 A lane decodes one field a cycle for messages of three or more fields. A message of one
-or two fields takes 3 cycles. Full rate needs the ingress to supply each lane's bytes in
+or two fields takes at most 3 cycles. Full rate needs the ingress to supply each lane's bytes in
 time. That holds for packets of any length when the source interleaves beats by
 ``ing_lane_ready`` and the lanes share the traffic evenly. A source that sends whole
 packets one after the other keeps every lane busy for packets of up to 64 bytes. Longer

@@ -32,8 +32,10 @@ standard-cell figure is its total less its macro figure (``power_mw`` less
 ================
 
 The following table builds the standard-cell estimate at ``LANES = 3`` from the size
-estimate (17,750 flip-flops and 46,150 other cells, FAST Decoder Specification,
-sections 2.2 and 6.1) and the kit's TT Liberty. It is an estimate.
+estimate made before the RTL (17,750 flip-flops and 46,150 other cells) and the kit's
+TT Liberty. It is an estimate. The synthesized design has 14,438 registers (FAST
+Decoder Specification, section 2.2), a fifth fewer, so the clock terms are on the high
+side.
 
 ======================== ============================================================ ========
 Part                     Basis                                                        Power
@@ -90,8 +92,8 @@ total above (35.0 mW at ``LANES = 3``).
 =============================
 
 The following table combines the parts and derives the current in each rail at the
-0.7 V supply. The current per um is given for the 350 um strip of the specification's
-derivations.
+0.7 V supply. The current per um is given for the 422.82 um strip of the current
+outline (FAST Decoder Specification, section 6.1).
 
 =========================================== ===================== ==================
 Quantity                                    Value                 Range
@@ -101,17 +103,19 @@ standard cells (estimate)                   30 mW                 25 to 35 mW
 peak power P                                65 mW                 60 to 70 mW
 1.25 P                                      81 mW                 75 to 88 mW
 current in each rail at P                   93 mA                 86 to 100 mA
-current per um of strip at P                0.27 mA/um            0.24 to 0.29 mA/um
+current per um of strip at P                0.22 mA/um            0.20 to 0.24 mA/um
 current in each rail at 1.25 P              116 mA                107 to 125 mA
 drop limit at P (3% at 1.25 P)              2.4%, 16.8 mV
 =========================================== ===================== ==================
 
-The grid derivation of the specification (section 9) spreads this current evenly along
-the strip. The SRAM current, more than half of the total, is drawn at the macros in the
-lane zones and the west zone, and the sign-off drop check uses the placed design.
+The figure per um spreads this current evenly along the strip. The SRAM current, more
+than half of the total, is drawn at the macros in the lane zones and the west zone,
+and the sign-off drop check uses the placed design.
 Static drop is linear in current, so every level's drop changes in proportion to the
-peak power. At the upper end of the range (100 mA) the VSS drop on M8 at the die ends
-rises from 7.8 to 8.4 mV, still inside its share of the budget.
+peak power. The early IR run on the placed design (FAST Decoder Specification, section
+9.3) assumed 76.1 mW, above the upper end of the range (41.1 mW of standard cells at
+an activity of 0.2 and 35.0 mW of SRAMs), and its worst drop of 10.50 mV, on the
+outline of that run, stayed inside the limit.
 
 5 Threshold Voltages
 ====================

@@ -10,38 +10,41 @@ FAST Decoder Specification
 ========
 
 ``fast_decoder`` turns FAST-encoded market-data packets from the A and B feed lines
-into decoded 64-bit field values. It is one flat block in ASAP7 at 1.0 GHz with 13
-SRAM macros, first estimated at about 50,000 placed cells (section 2.2 gives the
-current estimate), and its power grid is fed from the chip's bumps. The block lies in
-a strip between the PCIe controller (north) and the MAC/PCS complex (south). Data
-flows from the UDP offload at the west edge to the strategy engine at the east edge.
+into decoded 64-bit field values. It is one flat block in ASAP7 at 1.0 GHz with three
+decode lanes (``LANES = 3``) and 13 SRAM macros. Synthesis gives 54,091 cells and
+placement about 59,000 (section 2.2). The block is a strip of 422.82 x 70.47 um
+between the PCIe controller (north) and the MAC/PCS complex (south), and its power
+grid is fed from the chip's bumps. Data flows from the UDP offload at the west edge to
+the strategy engine at the east edge.
 
 What the block shows at its ports and registers is specified in the FAST Decoder
-Interface Datasheet. This document gives the architecture that implements it, with
-the floorplan, clocks, power grid, test and verification.
+Interface Datasheet. This document describes the design as built, with its floorplan,
+clocks, power grid, test and verification.
 
 1.1 Data flow
 -------------
 
-Packets arrive on the 128-bit ingress stream and are registered at the edge by the
-ingress stage. At the first beat of each packet the gap tracker checks the sequence
-number against the gap table (the sequence table of the interface datasheet) and
-returns a verdict: in order, duplicate or gap. The distributor drops duplicates and
-steers every other beat to the lane that owns its channel (channel mod ``LANES``),
-with the verdict in-band on the packet's first beat. Beats for different lanes may
-arrive interleaved, and ``ing_lane_ready`` tells the source which lanes have room.
+Packets arrive on the 128-bit ingress stream and enter a two-entry skid buffer at the
+edge (ingress stage). At the first beat of each packet the gap tracker checks the
+sequence number against the gap table (the sequence table of the interface datasheet)
+and returns a verdict: in order, duplicate or gap. The distributor drops duplicates
+and steers every other beat to the lane that owns its channel (channel mod
+``LANES``), with the verdict in-band on the packet's first beat. Beats for different
+lanes may arrive interleaved, and ``ing_lane_ready`` tells the source which lanes have
+room.
 
-Each decode lane has an 8-beat input FIFO, a tokenizer, a template sequencer and a
-dictionary unit. It decodes one field a cycle against its own template store and
-dictionary banks. The egress packer at the east edge holds 4 fields for each lane and
-gathers one field per lane into each 256-bit egress beat.
+Each decode lane has an 8-beat input FIFO, a tokenizer, a 4-entry item queue, a
+template sequencer and a dictionary unit, with its own template store and three
+dictionary banks. It decodes one field a cycle. The egress packer at the east edge
+holds 4 fields for each lane and gathers one field per lane into each 256-bit egress
+beat.
 
 Snapshots from the host arrive on the 64-bit re-seed stream at the east edge. The
 re-seed stage holds one snapshot at a time. Its header takes a slot of the gap
-tracker, and an accepted snapshot sends an in-band marker down its lane's queue and
-its records over a record bus to that lane. Lanes report decode errors to the gap
-tracker. The APB bridge on ``apb_clk`` reaches the counters, the template stores and
-the gap table through the control registers.
+tracker, and an accepted snapshot with records sends an in-band marker down its lane's
+stream and its records over a record bus to that lane. Lanes report decode errors to
+the gap tracker. The APB bridge on ``apb_clk`` reaches the counters, the template
+stores and the gap table through the control registers on ``core_clk``.
 
 1.2 Fixed names
 ---------------
@@ -58,7 +61,7 @@ resets                               ``core_rst_n`` (design reset), ``apb_rst_n`
 modes                                ``func``, ``shift``
 port prefixes                        ``ing_`` ingress, ``rsd_`` re-seed, ``egr_``
                                      egress, ``apb_p`` APB, ``scan_`` test
-sizing parameter                     ``LANES``, 3 or 4 (working value 3)
+sizing parameter                     ``LANES``, 3 or 4 in the RTL, built at 3
 ==================================== ==================================================
 
 2 Units
@@ -68,72 +71,93 @@ sizing parameter                     ``LANES``, 3 or 4 (working value 3)
 -------------
 
 The instance names in the following table are fixed, so that scripts can find objects
-by query. The dictionary banks per lane are ``B = 3`` at ``LANES = 3`` and ``B = 2``
-at ``LANES = 4``.
+by query.
 
 ======================================= ==================== =============================
 Instance                                Module               Contains
 ======================================= ==================== =============================
 u_core_reset, u_apb_reset               reset_sync           two flops each
-u_ingress                               ingress_stage        edge registers, packet state
-u_gap_tracker                           gap_tracker          u_gap_table (sram_1p_128x64)
-u_distributor                           distributor          lane select, credits
-gen_lane[l].u_lane                      decode_lane          gen_bank[b].u_bank
-                                                             (sram_2p_128x64),
-                                                             u_template_store
-                                                             (sram_1p_128x64)
-u_egress                                egress_packer        queues, beat assembly
-u_reseed                                reseed_stage         snapshot buffer, record bus
+u_ingress                               ingress_stage        skid buffer, packet framing
+                                                             per lane
+u_gap_tracker                           gap_tracker          u_gap_table
+                                                             (sram_1p_128x64), slot
+                                                             sequencer, channel flags
+u_distributor                           distributor          lane stage, snapshot
+                                                             marker, lane credits
+gen_lane[l].u_lane                      decode_lane          the lane units below
+u_egress                                egress_packer        lane queues, beat assembly
+u_reseed                                reseed_stage         port register, snapshot
+                                                             buffer, record bus
 u_apb_bridge                            apb_bridge           APB3 slave on apb_clk
-u_control                               control_registers    counters, SRAM windows
+u_control                               control_registers    counters, template and
+                                                             gap-table windows
+======================================= ==================== =============================
+
+Each decode lane contains the units in the following table.
+
+======================================= ==================== =============================
+Instance in gen_lane[l].u_lane          Module               Contains
+======================================= ==================== =============================
+u_input_fifo                            lane_input_fifo      8 beats, bypass while empty
+u_tokenizer                             tokenizer            two-beat buffer, two items a
+                                                             cycle
+u_item_queue                            item_queue           4 items, oldest 3 visible
+u_sequencer                             template_sequencer   message, field, record and
+                                                             discard states, channel
+                                                             error flags
+u_dictionary                            dictionary_unit      read and execute stages,
+                                                             forwarding, entry flags,
+                                                             egress credits
+u_dictionary.u_field_extractor          field_extractor      item decode by type and
+                                                             operator
+u_template_store                        sram_1p_128x64       128 descriptors
+gen_bank[b].u_bank (b = 0 to 2)         sram_2p_128x64       dictionary bank
 ======================================= ==================== =============================
 
 SRAMs, clock gates and synchronizers are reached only through wrappers:
 ``sram_2p_128x64`` (on fakeregfile_128x64), ``sram_1p_128x64`` (on fakeram7_128x64),
-``clock_gate`` (an ASAP7 ICG cell with its test enable on ``scan_en``), ``sync_2ff``
-and ``reset_sync``. Each SRAM wrapper holds its macro as ``u_macro``.
+``clock_gate`` (ICGx1_ASAP7_75t_L with its test enable on ``scan_en``), ``sync_2ff``
+and ``reset_sync``. Each SRAM wrapper holds its macro as ``u_macro``. The module
+``channel_lane`` gives the lane of a channel wherever one is chosen.
 
 2.2 Sizes
 ---------
 
-The following table gives the size of each unit before scan insertion and the clock
-tree. All figures are estimates until the first synthesis, which replaces them. They
-include the per-entry null and restarted flags, the lane-ready logic, the decode-error
-reports and the APB capture registers.
+The following table gives the registers of each unit in the synthesis of the current
+RTL at ``LANES = 3``.
 
-============================== ========================================== ======= ========
-Unit                           Function                                   Flops   Cells
-============================== ========================================== ======= ========
-ingress_stage                  edge registers on ``ing_*``, packet state  400     1,000
-gap_tracker                    slot sequencer, known and awaiting flags   550     2,400
-                               (256), duplicate drop, gap detect, error
-                               reports
-distributor                    lane select, verdicts and markers in-band, 350     1,500
-                               credits, ``ing_lane_ready``
-decode_lane (each, LANES = 3)  input FIFO, tokenizer, item queue,         4,400   15,100
-                               sequencer, extractor, dictionary unit
-                               with 1,032 entry flags
-egress_packer                  4-entry queue per lane, credit return,     1,700   4,000
-                               256-bit beat assembly
-reseed_stage                   edge registers on ``rsd_*``, one snapshot  900     2,000
-                               (header and 8 records), record bus
-apb_bridge, control_registers  APB3 slave, handshake, capture registers,  650     2,700
-                               counters, SRAM windows
-total at LANES = 3                                                        17,750  58,900
-total at LANES = 4 (lanes of                                              21,350  72,000
-4,200 flops and 14,600 cells)
-============================== ========================================== ======= ========
+============================== ========= ===========================================
+Unit                           Registers Main contents
+============================== ========= ===========================================
+ingress_stage                  375       head and skid beats of 185 bits, framing
+gap_tracker                    643       512 channel flags, slot and row registers
+distributor                    373       lane stage, lane input registers, marker,
+                                         credits
+decode_lane 0                  3,596     input FIFO 1,171, tokenizer 312, item queue
+                                         387, sequencer 275, dictionary unit 1,385,
+                                         template read data 66
+decode_lane 1                  3,530     as lane 0 without the template read data
+decode_lane 2                  3,505     as lane 1 with 42 local channels (dictionary
+                                         unit 1,361, sequencer 274)
+egress_packer                  1,264     4-entry queue per lane, beat registers
+reseed_stage                   745       port register, 8 records of 68 bits
+apb_bridge                     89        APB3 slave, held request, synchronizers
+control_registers              314       counters, held request, template low word
+reset synchronizers            4
+total                          14,438
+============================== ========= ===========================================
 
-``LANES`` is set at the first synthesis to the value whose placed count comes nearest
-50,000. The tree, timing repair and port hold buffers are expected to add 4,000 to
-6,000 cells, which gives about 63,000 to 65,000 placed cells at ``LANES = 3`` and 76,000
-to 78,000 at ``LANES = 4`` (estimates). ``LANES = 3`` is therefore the working value,
-and the figures in this document are for it unless stated. Both counts lie under the
-specification's ceiling of 100,000 cells.
+The synthesized netlist holds 54,091 cells, 13 of them SRAM macros and 206 clock
+gates, with 8,164.6 um2 of standard-cell area. Before the last RTL change synthesis
+gave 54,289 cells and 15,510 registers (run r01). Placement adds port buffers, the
+scan-enable tree and design-rule repair, 9.3% in run r02, so the current RTL places at
+about 59,000 cells besides the taps. Clock-tree and hold buffers come on top, and the
+sign-off run counts the total against the ceiling of 100,000 cells.
 
-At ``LANES = 3`` the block decodes 3 G fields/s, about 1.5 times the field rate of both
-feed lines at their average density. At ``LANES = 4`` it decodes 4 G fields/s, about
-twice that rate.
+``LANES`` was set at the first synthesis to the value whose placed count comes nearest
+50,000. At ``LANES = 4`` synthesis gave 63,557 cells and placement 69,624 (run r01),
+so the block is built at ``LANES = 3``. It then decodes 3 G fields/s, about 1.5 times
+the field rate of both feed lines at their average density.
 
 3 Pipeline
 ==========
@@ -141,160 +165,270 @@ twice that rate.
 3.1 Decode lane
 ---------------
 
-The tokenizer retires up to two stop-bit items a cycle from a 16-byte window of a
-32-byte buffer into a 4-entry item queue. The sequencer takes one field item a cycle,
-and up to three items (the last field, the presence map and the template ID) at a
-message boundary. It prefetches descriptors two fields ahead, and reads the next
-template's first descriptor as soon as the descriptors in hand show where the next
-template ID lies in the queue. Absent fields consume no item. The conditions that stop
-a packet are those of section 4.4 of the interface datasheet.
+The input FIFO holds 8 beats and passes a beat straight to the tokenizer while it is
+empty. The tokenizer keeps the beat that its offset points into (low) and the packet's
+next beat (high), and reads a 12-byte window at the offset. It retires up to two
+stop-bit items a cycle into the item queue, each with its value, its first 8 value
+bits and its length. It closes a packet with an error entry when an item reaches 10
+bytes without a stop bit, when the packet ends inside an item, or when the next start
+beat or a snapshot marker arrives before the packet's last beat.
 
-The dictionary of a lane holds its local channels times 8 slots. Entry
-``i = local channel x 8 + slot`` lies in bank ``i mod B`` at row ``i div B``, so
-successive fields of a message use different banks. The following table gives the
-resulting sizes.
+The sequencer sees the oldest three queue entries. In its message state it takes the
+presence map and the template ID and issues the read of the template's descriptor 0.
+In its field state it issues one field a cycle. Each descriptor is read one cycle ahead
+and used straight off the template store's output, and the store is read again in
+every cycle in which the field does not advance, so no descriptor is held outside the
+macro. Absent fields consume no item. At a template's last field the sequencer also
+takes the next message's presence map and template ID when they are in the queue (up
+to three items in that cycle), and the read of the next template's descriptor 0 goes
+out in the same cycle. Both outcomes of the current field's presence bit are prepared
+from registers, so the descriptor steers only the final selection. A template ID of 16
+or more, an invalid operator and a packet that ends inside a message are decode
+errors, with the conditions of section 4.4 of the interface datasheet.
 
-========= ============== ======= ====== ================ =============
-LANES     Local channels Entries Banks  Rows per bank    Entry flags
-========= ============== ======= ====== ================ =============
-3         43             344     3      115 of 128       1,032
-4         32             256     2      128 of 128       768
-========= ============== ======= ====== ================ =============
+The dictionary of a lane holds its local channels times 8 slots. Entry ``i = local
+channel x 8 + slot`` lies in bank ``i mod 3`` at row ``i div 3``, so successive fields
+of a message use different banks. The following table gives the resulting sizes.
 
-Each entry has three flags in flops: null, poison and restarted. Flops are used
-because a gap sets the 8 poison and restarted flags of a channel at once, and a core
-reset sets every poison and restarted flag in one cycle.
+====== ============== ======= ================= ============ ===============
+Lane   Local channels Entries Rows used of 128  Entry flags  Channel error
+                                                             flags
+====== ============== ======= ================= ============ ===============
+0      43             344     115               1,032        43
+1      43             344     115               1,032        43
+2      42             336     112               1,008        42
+====== ============== ======= ================= ============ ===============
 
-The dictionary unit reads the previous value from its bank one cycle before execute,
-with the read issued from registered entry indices. Execute applies the operator with
-a 64-bit add and a bypass mux, with the flags taken from their flops. The result is
-written back to the bank at the end of execute, and the flags change on the same
-edge. A read issued in cycle n returns the bank contents from before any write landing
-in cycle n. The bypass therefore covers every write still in flight: the result
-register of the previous execute and the write landing in the read cycle. The match
-that selects the bypass is computed a cycle earlier from registered indices. Snapshot
-records pass through execute as writes and are forwarded in the same way. The only
-stalls are these: the sequencer issues at most one operation a cycle, and an APB
-template write takes one cycle from the lane's template read.
+Each entry has three flags in flops: null, poison and restarted. Flops are used because
+a restart sets the 8 poison and restarted flags of a channel at once, and a core reset
+sets every poison and restarted flag in one cycle. Each local channel also has an error
+flag in the sequencer (section 4.2).
+
+Operations pass from the sequencer's operation register through the dictionary unit's
+read and execute stages into its result register. The read stage issues the bank read
+from registered entry indices, reads the entry flags, decodes the item, and computes
+the forwarding selects, which it registers. Execute applies the operator with a 64-bit
+add, the 32-bit reduction of narrow types and a result mux, and loads the result
+register, which is also the lane's output register. The flags change at the end of
+execute, and the result is written to its bank from the result register one cycle
+later. A read issued in cycle n returns the bank contents from before the write landing
+in cycle n, so execute takes its operand from the result register (the operation just
+ahead), from a register that holds the value landing in the read cycle, or from the
+bank. Every field and record writes its entry back, even where its rule leaves the
+entry unchanged, so the forwarding match needs only the registered entry indices and a
+write bit. A NULL delta is the only exception, and it neither reads nor writes its
+entry. Snapshot records pass through execute as writes and are forwarded in the same
+way.
+
+The lane stalls only in the following cases:
+
+* An APB template write takes the template store for one cycle, and the sequencer
+  reads again in the next.
+* A field that finds no egress credit stays in the output register, and the lane holds
+  from the sequencer on until a credit returns. The lane holds 4 credits, and a credit
+  is used in the cycle it arrives.
+* A second decode error waits while the lane's previous error report is pending.
+* A marker's records come from the record bus at the re-seed stage's pace.
 
 3.2 Latency
 -----------
 
 Latency is defined in section 5.4 of the interface datasheet and is at most 13 cycles.
-The following table is the latency budget by stage. The counted pipeline replaces it
-once the RTL is integrated, and the run ``test=latency`` measures the latency
-(``FIGURE latency_cycles``).
+The following table gives the counted pipeline for a start beat accepted at the
+ingress pins in cycle 0, with the block otherwise idle and ``egr_tready`` high. The
+lane's steps count from T, the cycle in which its input is valid.
 
-====== =======================================================
-Cycle  Stage (budget)
-====== =======================================================
-1      ingress register
-2      gap table read
-3      verdict and lane select
-4      lane input register at the end of the ingress bus
-5      input FIFO bypass, window load
-6      tokenizer, item queue bypass
-7      header, template read
-8      descriptor, field extraction, dictionary read
-9      execute: operator, forwarding, poison
-10     lane output register
-11     egress queue and gather register
-12     egress output register
-13     spare
-====== =======================================================
+======== ==================== ========================================================
+Cycle    Unit                 Step
+======== ==================== ========================================================
+0        ingress stage        beat accepted at the pins
+1        ingress, gap tracker beat at the ingress head, gap-table read issued
+2        gap tracker          verdict, beat and verdict load the distributor's lane
+                              stage
+3        distributor          credit check, duplicate drop and marker ordering, lane
+                              input registers load at the end of the cycle
+4 (T)    lane                 lane input valid, beat through the FIFO bypass into the
+                              tokenizer's low beat register
+5 (T+1)  tokenizer            first and second stop bits, presence map and template
+                              ID into the item queue
+6 (T+2)  sequencer            header taken, template store read issued, restart set
+                              for a gap packet
+7 (T+3)  sequencer            descriptor 0 used off the macro output, operation
+                              register loaded
+8 (T+4)  dictionary unit      bank read issued, forwarding selects from registered
+                              indices, flags read, item decode
+9 (T+5)  dictionary unit      execute (64-bit add, 32-bit reduction, result mux) into
+                              the output register
+10 (T+6) dictionary unit      ``out_valid`` to the egress packer
+11       egress packer        queue, gather into the egress output register
+12       egress packer        field offered at ``egr_*``
+======== ==================== ========================================================
+
+The count gives 12 cycles. A packet whose first field's item ends in its second beat
+takes one cycle more, because that beat reaches the lane one cycle after the first.
+The run ``test=latency`` measured 12 cycles for most packets and 13 for packets of
+that shape, so ``FIGURE latency_cycles`` is 13 (sign-off bench run), which meets the
+limit.
 
 3.3 Throughput
 --------------
 
-The following table states the rates and the conditions under which they hold. These
-are the only throughput conditions of the block.
+The following table gives the rates measured by the testbench in fields per lane per
+cycle (sign-off bench run), with the minimum that each run applies to every lane.
 
-============================================ ============================ ====================
-Condition                                    Rate                         Measured by
-============================================ ============================ ====================
-messages of three or more fields             one field per lane per cycle ``test=peak_workload``
-messages of one or two fields                one message per 3 cycles     bench case
-packets of up to 64 bytes sent whole,        every lane busy              ``test=peak_workload``
-spread evenly over the lanes
-longer packets, beats interleaved by         every lane busy              bench case
+============================================== ========= ======= ======================
+Condition                                      Measured  Minimum Run
+============================================== ========= ======= ======================
+peak workload: 8-field messages of one-byte    0.9954    0.98    ``peak_workload``
+fields, 64-byte packets back to back
+3-field messages                               1.0       0.98    ``short_messages``
+3-field messages, items of 1 to 7 bytes        1.0       0.98    ``short_messages``
+2-field messages                               1.0       0.653   ``short_messages``
+1-field messages                               0.5       0.327   ``short_messages``
+six 3-field messages to one 1-field message    0.8       0.653   ``short_messages``
+1,400-byte packets interleaved by              1.0       0.98    ``long_packets``
 ``ing_lane_ready``
-longer packets sent whole                    lower rate, because a packet bench case, rate
-                                             for a full lane blocks the   recorded
-                                             ingress until it drains
-new packets (one gap-table slot each)        one every 3 cycles at most   bench case
-egress while ``egr_tready`` is high          one field per lane per cycle ``test=peak_workload``
-============================================ ============================ ====================
+1,400-byte packets sent whole                  0.3595    none    ``long_packets``
+``egr_tready`` high 8 cycles in 16             0.4951    none    ``backpressure``
+============================================== ========= ======= ======================
 
-The peak-workload run must reach at least 0.98 fields per lane per cycle
-(``FIGURE fields_per_lane_cycle``). At line rate both feeds together bring a packet
-about every 13 cycles, so the limit of one packet check every 3 cycles has a margin of
-about 4. At the peak workload a lane takes 1.25 bytes a cycle (8 one-byte fields and
-2 header bytes per message), so the three lanes use 3.75 of the 16 bytes a cycle that
-the ingress bus carries.
+The peak-workload figure is ``FIGURE fields_per_lane_cycle``. The minima of the
+short-message runs follow from the 3 cycles that section 5.4 of the interface
+datasheet states for a message of one or two fields. The lane does better. A 2-field
+message takes 2 cycles, and so does a 1-field message, because its field and the next
+message's two header items must all be in the item queue to issue back to back, and
+the tokenizer delivers two items a cycle. Packets sent whole are taken at the lower
+rate because a packet for a full lane blocks the ingress until the lane drains.
+
+A new packet can start every 3 cycles at most, one gap-table slot each (section 4.1).
+At line rate both feeds together bring a packet about every 13 cycles, so the margin
+is about 4. At the peak workload a lane takes 1.25 bytes a cycle (8 one-byte fields
+and 2 header bytes per message), so the three lanes use 3.75 of the 16 bytes a cycle
+that the ingress bus carries.
 
 3.4 Single-cycle loops
 ----------------------
 
 Two loops must close in one cycle. The tokenizer loop runs from the offset register
-through the thermometer mask, the first- and second-stop-bit priority encode over 16
-bytes, and the offset add. The forwarding loop runs from the execute result register
-through the bypass mux and the 64-bit add (delta) or increment back to that register.
-The dictionary read path (218 ps clock-to-output plus a 10% derate for a typical-only
-view) ends in the same adder, so the execute logic is placed between the lane's banks.
+through thermometer masks of the offset over the 27 byte positions of the unshifted
+two-beat buffer, the first- and second-stop-bit priority, and the one-hot choice of the
+next offset, so neither a shifter nor an adder lies in it. The window shift for the
+item values lies outside the loop.
+
+The forwarding loop runs from the result register through the operand mux, the
+registered zero select of a restarted or null entry, the 64-bit add and the 32-bit
+reduction, and back to the result register. The dictionary bank's read (218 ps
+clock-to-output, 239.8 ps with the 10% derate for a typical-only view) ends in the
+same adder. This path is the worst at synthesis (19 ps of estimated slack) and at the
+first placement (+56 ps, run r02), so the execute logic of each lane is placed between
+its banks. Timing through the macros rests on their typical-only views and is an
+estimate.
 
 4 Gap Tracking and Re-seed
 ==========================
 
 The rules are those of sections 4.3 to 4.5 and 7 of the interface datasheet. This
-section gives how the block carries them out.
+section describes how the block carries them out.
 
 4.1 Gap table
 -------------
 
-For each channel the gap table holds the expected sequence ``E`` and the awaited
-sequence ``A`` in one word of ``u_gap_table``, and the known and awaiting flags in
-256 flops. A core reset clears the flags at once. There is no sweep of the table
-after a reset, so no access waits once the reset has ended.
+For each channel the gap table holds the expected sequence ``E`` (bits 31:0) and the
+awaited sequence ``A`` (bits 63:32) in one word of ``u_gap_table``. The flags are 512
+flops: known, awaiting, restart pending, and a deferred-restart flag that keeps the
+restart owed by a snapshot without records (section 4.3). A core reset clears the
+flags in one cycle and leaves the table words as they are, so no access waits once the
+reset has ended.
 
-Every gap-table operation is one read-modify-write slot of one sequencer, and slots
-never overlap. The operations are the packet check, the snapshot header, the
-decode-error report and the APB read or write. A slot takes 3 cycles, which sets the
-limit of one new packet every 3 cycles.
+Every gap-table operation is one slot of one sequencer, and slots never overlap. A
+slot takes 3 cycles: issue (table read), evaluate (verdict and new row) and commit
+(row written and flags updated), so one new packet can start every 3 cycles at most.
+Requests are taken in the order error reports (lowest lane first), snapshot headers,
+APB accesses, packet checks, so that start beats every third cycle cannot starve the
+rarer requests. A restart is due when the channel's restart-pending or deferred flag
+is set. The following table gives the effect of each slot.
 
-4.2 Poison, restart and decode errors
+======================== ================== =============================== ==============
+Slot                     Table word         Flags                           Result
+======================== ================== =============================== ==============
+packet check, ``s``      unchanged          unchanged                       dropped,
+1 to 65,536 behind ``E``                                                    DUP_COUNT
+packet check, in order   ``E = s + 1``      pending and deferred cleared    in order, or
+                                                                            gap if a
+                                                                            restart is due
+packet check, other      ``E = s + 1``,     known and awaiting set, pending gap,
+                         ``A = s - 1``      and deferred cleared            GAP_COUNT
+header, awaiting and     unchanged          awaiting and pending cleared,   additive
+``S = A``                                   deferred set if no records and  marker
+                                            a restart is due
+header, not known        ``E = S + 1``      known set, pending cleared,     absolute
+                                            deferred set if no records      marker
+header, awaiting and     ``E = S + 1``      awaiting and pending cleared,   absolute
+``S`` not behind                            deferred set if no records      marker
+``E - 1``
+header, other or more    unchanged          unchanged                       SNAP_REJECTED
+than 8 records
+decode-error report      ``A = E - 1``      awaiting and pending set        ERROR_COUNT
+APB write EXPECTED       ``E``              known set
+APB write AWAITED        ``A``              awaiting set
+======================== ================== =============================== ==============
+
+An accepted header counts in SNAP_ACCEPTED, and a marker is made only for a snapshot
+with records. The serial-number decisions drive only the write enable and the flags.
+The row word depends on the read only through the in-order compare and ``E - 1``,
+which keeps the wide adders off the 64-bit row register. ``CHANNEL_STATE`` reads the
+known, awaiting and restart-pending flags.
+
+4.2 Restart, poison and decode errors
 -------------------------------------
 
-The verdict travels in-band with the packet to its lane. At a gap the lane sets the
-poison and restarted flags of the channel's 8 entries when the packet's start reaches
-execute, ahead of its first field. A restarted entry reads as 0, so later fields
-decode as offsets from the unknown state after packet ``s - 1``. The packet's check
-slot has already set awaiting and stored ``A = s - 1``.
+The verdict travels in-band with the packet to its lane. A packet that is checked as a
+gap, or that finds a restart due, reaches the lane as a gap. The sequencer sends the
+restart with the packet's first operation, which is its first field or, for a packet
+without fields, its end or error entry. The operation sets the poison and restarted
+flags of the channel's 8 entries as it enters execute, and reads its own entry as
+restarted. A restarted entry reads as 0, so later fields decode as offsets from the
+unknown state after packet ``s - 1``. Only a packet out of order counts in GAP_COUNT.
 
-At a decode error the lane stops the packet, poisons and restarts the channel's
-entries at that point in execute order, and sends an error report (channel and
-sequence ``s``) to the gap tracker. The report is held until the tracker takes it in
-a slot of its own, which sets awaiting and ``A = s`` unless the channel already awaits
-a later ``A``. Without the report a channel poisoned by an error would reject every
-snapshot.
+At a decode error the sequencer stops the packet and issues a poison operation, which
+sets the poison flags of the channel's 8 entries without restarting them. It sets the
+channel's error flag and raises an error report with the channel, held until the gap
+tracker takes it. The report's slot sets ``A = E - 1``, sets awaiting and leaves a
+restart pending, so the next packet or marker of the channel to take a slot carries
+the restart. The rest of the packet is discarded.
+
+Every restart clears the channel's error flag. An additive marker that carries no
+restart and finds the error flag set is dropped, because its records would be added
+to values that the failed packet left unknown. Its records are taken from the bus and
+not applied, and the snapshot stays counted as accepted.
 
 4.3 Snapshots
 -------------
 
-A snapshot header takes one slot and is accepted in additive or absolute mode, or
-rejected, by the rules of section 4.5 of the interface datasheet. ``E`` never moves
-back. An accepted snapshot with records places a marker in its lane's stream at the
-position of its slot, behind every packet of that lane checked earlier and ahead of
-every one checked later. When the marker reaches execute, the lane applies the records
-one a cycle, in order with decode operations, through the same forwarding as any
-write.
+A snapshot header takes one slot once the whole snapshot is in the re-seed buffer, and
+is accepted in additive or absolute mode, or rejected, as section 4.1 shows. ``E``
+never moves back. An accepted header with records makes a marker that carries the
+channel, the mode and a restart bit (set when a restart is due).
 
-Additive mode lets a busy channel recover. A snapshot that the host takes for the
-sequence just before a gap arrives long after later packets have been decoded. Those
-packets decoded from restarted entries, so the entries hold offsets from that
-snapshot's values, and adding the record values restores them. A record adds only to an
-entry that is still poisoned and not restarted. A poisoned entry that is still
-restarted takes the record's value, and an entry that a field has since rewritten with
-its own value is left as it is.
+The distributor gives the marker its place in the lane's stream. The marker goes
+behind every beat that is in the lane stage or checked at the ingress head when the
+header commits, and every start beat checked later goes behind the marker. The marker
+then waits while its lane is inside a packet that has not ended, unless that packet is
+a duplicate being dropped or the lane's next start beat is already in the lane stage,
+which then waits behind the marker. It needs a lane credit like a beat.
+
+In the lane the marker becomes an item-queue entry of its own. An absolute marker, or
+one with the restart bit, restarts the channel first. The sequencer then applies the
+records one a cycle from the record bus, as write operations in order with decoding
+and through the same forwarding as any write. Each record follows the rule of section
+4.5 of the interface datasheet, and an entry that the rule leaves unchanged is written
+back unchanged. The last record frees the re-seed buffer, and ``rsd_tready`` rises
+again.
+
+A snapshot without records makes no marker. The restart that it owes (always in
+absolute mode, and in additive mode when a restart was due) is kept in the channel's
+deferred flag and carried by the channel's next packet or marker. Nothing of the
+channel executes in between, and CHANNEL_STATE does not show the deferred flag.
 
 4.4 Null values
 ---------------
@@ -307,46 +441,151 @@ interface datasheet.
 4.5 Protocol models
 -------------------
 
-Two Murphi models check these rules before the gap_tracker and dictionary RTL is
-written, and ``make model`` runs them outside CI. Both are built at the smallest size
-at which requests collide.
+Two Murphi models check these rules (murphi/). ``make model`` runs six runs in about
+four minutes on 8 threads, outside CI. A run fails on any failed assertion or
+invariant, any read of an undefined value and any cover that is not hit.
 
-The message model holds the gap table, the sequencer and a lane's queue, with the
-packets of both feed lines, snapshot headers and decode-error reports on one channel.
-A message that a state does not expect is an error. It checks that every unpoisoned
-entry equals the feed's value at its point in execute order, that the table's flags
-agree, and that no pending work is blocked.
+The message model holds the exchange, two feed lines, the host, the gap-table
+sequencer, one lane queue and the lane's dictionary entries. The exchange sends
+packets of one field each and may restart its sequence once. Each line may lose any
+packet and deliver it at most one packet late, and a delivered copy may carry a decode
+error. The host sends a snapshot for any past point of the feed at any time, with all
+slots or one. The model checks the properties in the following table.
 
-The pipeline model steps one lane's dictionary unit cycle by cycle with its banks,
-flags and forwarding, with decodes and records on entries of one channel, and only the
-stalls of section 3.1. It checks that every read sees every earlier write.
+============== ========================================================================
+Check          Statement
+============== ========================================================================
+data           an unflagged field equals the feed's value, and an unpoisoned entry
+               equals the feed at its point of execute order
+re-seed        every slot with a record is unpoisoned and equal to the feed once the
+               records are applied
+order          an in-order packet follows the last one the lane executed, and ``E``
+               never moves back
+ownership      records come from the snapshot that the marker owns
+busy channel   a snapshot for the awaited sequence is accepted unless a gap or report
+               changed it, and a dropped snapshot leaves the channel awaiting or
+               reported
+deadlock       queued work, reports and a held or applying snapshot can each progress
+               without the feed or the host
+============== ========================================================================
 
-Each counterexample becomes a testbench case. What the models find, the choices they
-forced and what they leave out are recorded in this section once they have run.
+The pipeline model steps one lane's dictionary unit cycle by cycle with its bank,
+flags and forwarding. It issues any sequence of decodes, records, restarts and poisons,
+one a cycle or none, and compares every output, flag and entry with a sequential
+reference.
+
+The models are scaled down as the following table gives.
+
+========================= =============== ===========================================
+Quantity                  Design          Model
+========================= =============== ===========================================
+sequence numbers          2^32            16 (serial half range 8)
+duplicate window          65,536          2
+line skew                 below window    1 packet
+slots per channel         8               2
+values                    64 bit          3, and NULL
+lane queue                8 beats         2 or 3 items
+restart distance          above window    6 from expected, either way
+========================= =============== ===========================================
+
+The following table gives the runs of ``make model``, with wall-clock times on 8
+threads.
+
+====================== ================================================== =========== ======
+Run                    Size                                               States      Time
+====================== ================================================== =========== ======
+message/errors         1 channel, 3 packets, 1 error, 1 reset, queue 3    17,670,166  66 s
+message/restart        1 channel, 3 packets, 1 restart, queue 3           17,170,339  53 s
+message/restart-errors as restart, 1 error, whole snapshots only          20,124,100  57 s
+message/channels       2 channels, 1 packet each, 1 error, queue 3        2,329,421   11 s
+pipeline/slots         1 channel, 2 slots                                 416,790     9 s
+pipeline/channels      2 channels, 1 slot each                            520,265     13 s
+====================== ================================================== =========== ======
+
+``make model-full`` runs a restart, an error and partial snapshots together at queue
+2 (74,533,368 states in 234 s). The same run at queue 3 took 348 s and is not part of
+``make model``.
+
+The models leave out APB accesses to the gap table, more than one lane and the
+egress. Every channel shares one lane, which is the harder case for ordering. Feeds
+end after three packets, so long runs of in-order traffic between events are not
+explored. The pipeline model leaves out the template store and two channels of two
+slots together, and covers the APB write's stolen cycle as an idle cycle.
+
+Against the rules as first written the message model found five counterexamples,
+which ``make model-traces`` reproduces:
+
+#. A snapshot header accepted between a packet's check and its decode-error report
+   re-seeds entries that the error restarted.
+#. An error report that chooses its awaited sequence by serial comparison is defeated
+   by a sequence restart.
+#. An absolute snapshot that leaves out a slot keeps an unpoisoned value that lost
+   packets changed.
+#. An additive NULL record adds zero to an entry instead of making it NULL.
+#. A sequence restart inside the duplicate window decodes one series against the
+   other without a flag.
+
+The first four forced the rules of sections 4.2 and 4.3 (an error only poisons, its
+report sets ``A = E - 1`` and leaves a restart pending, an absolute snapshot restarts
+first, a NULL additive record makes the entry NULL) and are findings M1 to M4 of the
+FAST Decoder Design Review. The fifth is the window's known limit and is stated as an
+assumption on the feed (interface datasheet, section 4.3). Both models pass with the
+corrected rules, which the RTL implements.
+
+The models also fixed the following points of the design:
+
+* A header takes its slot only once the whole snapshot is buffered, and the buffer is
+  freed after its last record.
+* Verdicts and markers enter the lane's stream in slot order.
+* Every decode and record writes its entry back, and a restart or poison takes no part
+  in the forwarding match.
+* Read-during-write on one bank address is never used, and both forwarding sources are
+  needed (the pipeline model fails without either).
+
+Each counterexample is a testbench case (tests/cases/murphi_counterexamples.rst and
+section 11.1).
 
 5 Memories
 ==========
 
-The 13 macros are the kit's abstract memory views, used only through their wrappers.
+The 13 macros are the kit's placeholder memories, used only through their wrappers.
 The following table lists them.
 
-================= ============= ============ ============ ============ ===============
-Macro             Kind          Size (um)    LANES = 3    LANES = 4    Unit
-================= ============= ============ ============ ============ ===============
-dictionary bank   two-port      8.36 x 33.6  9 (3 a lane) 8 (2 a lane) decode_lane
-template store    single-port   16.72 x 21.6 3            4            decode_lane
-gap table         single-port   16.72 x 21.6 1            1            gap_tracker
-================= ============= ============ ============ ============ ===============
+================ ================== ============= ====== =================================
+Macro            Master             Size (um)     Count  Contents
+================ ================== ============= ====== =================================
+dictionary bank  fakeregfile_128x64 8.36 x 33.6   9      entries of one lane, 3 banks a
+                 (two-port)                              lane
+template store   fakeram7_128x64    16.72 x 21.6  3      16 templates of 8 descriptors,
+                 (single-port)                           one store a lane
+gap table        fakeram7_128x64    16.72 x 21.6  1      ``A`` and ``E`` of each channel
+================ ================== ============= ====== =================================
 
-Both wrappers read with one cycle of latency, and read data holds until the next read.
-Read-during-write on one two-port address returns the old data and is never relied on.
-Each template store holds one descriptor a word (16 templates of 8 fields). An APB
-template write reaches every lane's store in the same cycle, and each lane waits that
-cycle for its template read.
+The macro area is 9 x 280.9 um2 plus 4 x 361.2 um2, or 3,972.7 um2. Both wrappers
+read with one cycle of latency, and read data holds until the next read. Each bank and
+template store has a clock gate of its own, and the gap table runs on the ungated
+clock. An APB template write reaches every lane's store in the same cycle. An APB
+template read is answered from lane 0's store alone, so only lane 0 waits a cycle for
+it.
 
-The macros have only typical timing views and placeholder power tables. Timing that
-rests on them carries the 10% derate of section 3.4 and is an estimate. Their power
-for the IR analysis is given in the FAST Decoder Power and Threshold Plan, section 3.
+The kit's abstracts of these macros cannot be routed clean in either arrangement
+(section 6.3), so the layout and sign-off read run-time copies (build/kit/, rebuilt by
+``make macro-lefs`` and never committed) in which every M4 supply rectangle and the M4
+obstruction begin 0.1 um from the pin edge. The following table lists the edits (run
+r07). Size, pins and all other shapes are the kit's.
+
+=================== ================================ ===============================
+Macro               M4 supply strips                 M4 obstruction
+=================== ================================ ===============================
+fakeregfile_128x64  88 moved from x = 0.048 to 0.1   unchanged (already at 0.1)
+fakeram7_128x64     56 moved from x = 0.048 to 0.1   moved from x = 0 to 0.1
+=================== ================================ ===============================
+
+The macros have only typical timing views, which serve every corner with a 10% derate
+on their own delays (twice that of the cells), so timing through them is an estimate.
+Their Liberty carries placeholder internal power, which the run-time Liberty copies
+leave out, so each macro counts once at its power of the FAST Decoder Power and
+Threshold Plan, section 3.
 
 6 Floorplan
 ===========
@@ -354,86 +593,100 @@ for the IR analysis is given in the FAST Decoder Power and Threshold Plan, secti
 6.1 Outline
 -----------
 
-The die is a 6:1 rectangle whose long edges abut the PCIe controller (north) and the
-MAC/PCS complex (south). Utilization (cells, taps and macros over the core) is 52%.
-The core is inset from the die by 1.08 um (four rows) at each edge. The following
-table derives the outline from two estimates of cell area. The first is the
-synthesized area on which the block was first sized. The second adds the scan flops,
-the flags and logic of section 2.2, and the cells that placement, repair, the tree and
-the taps add.
+The die is 422.82 x 70.47 um, a 6:1 rectangle whose long edges abut the PCIe
+controller (north) and the MAC/PCS complex (south). It is set in the flow settings
+(``die_size`` in flow/settings.tcl). The core is inset from the die by 1.08 um (four
+rows) at every edge, which gives 420.66 x 68.31 um (28,735 um2) in 253 rows.
 
-============================ ================================ ================================
-Quantity                     Synthesis basis                  Placed estimate
-============================ ================================ ================================
-flip-flops                   15,250 x 0.292 um2 = 4,450 um2   17,750 x 0.365 um2 = 6,470 um2
-                             (DFFHQNx1)                       (SDFHx1)
-other cells                  35,950 x 0.057 um2 = 2,050 um2   46,150 x 0.07 um2 = 3,230 um2
-taps                         not counted                      120 um2
-cell area                    6,500 um2                        9,820 um2
-macro area (LANES = 3)       3,973 um2                        3,973 um2
-core area at 52%             20,140 um2                       26,530 um2
-die at 6:1 with the margin   59.2 x 355 um                    67.8 x 407 um
-============================ ================================ ================================
+The outline was sized for 52% utilization (cells, taps and macros over the core) of
+the routed design. The following table gives the derivation from the first full pass
+of the flow.
 
-The macro area is 9 x 280.9 um2 plus 4 x 361.2 um2 at ``LANES = 3`` (4,053 um2 at
-``LANES = 4``). On the synthesis basis the die is about 355 x 59 um, and the
-derivations of this document use 350 x 58 um. The first full pass measures the growth
-from synthesis to placement, the outline is sized from it, and the outline is frozen at
-RTL freeze. Its length must also satisfy the rule of section 9.4. Each 1,000 um2 of cell
-area adds about 16 um of length and 2.8 um of height. The die stays under 75 um high
-for any likely area, so one row of bumps (section 9.1) lies inside it.
+============================================ ====================================
+Quantity                                     Value
+============================================ ====================================
+standard cells after synthesis               8,164.6 um2
+standard cells at the final stage            10,806.5 um2 (1.32 times synthesis)
+macros                                       3,972.7 um2
+taps                                         0.108 um in every 25 um of row
+core needed at 52%                           28,660 um2
+die at 6:1 with the margin, whole rows       422.82 x 70.47 um
+============================================ ====================================
+
+When ``die_size`` is empty the flow derives the outline by the same rule from the
+synthesized area and the growth in ``placed_growth`` (1.19, measured from synthesis to
+placement in run r02). Each 1,000 um2 of cell area adds about 14 um of length and
+2.3 um of height, so the die stays under 75 um high and one row of bumps lies inside it
+(section 9.1).
 
 6.2 Zones
 ---------
 
-The strip follows the data flow from west to east. The following table gives the
-zones at the 350 um basis. Lane zones take what the end zones leave at the frozen
-length.
+The strip follows the data flow from west to east. The following table gives the zones
+on the current outline. The lane zones share what the end zones leave.
 
-============ ======== ============== ==============================================
-Zone         Width    x (um)         Contents
-============ ======== ============== ==============================================
-west         40 um    0 to 40        pins, ingress_stage, gap_tracker with its table
-                                     macro, distributor, APB bridge and registers
-lane 0 to 2  95 um    40 to 325      one decode lane each with its 4 macros
-             each
-east         25 um    325 to 350     egress_packer, reseed_stage and their pins
-============ ======== ============== ==============================================
-
-At ``LANES = 4`` the four lane zones are about 71 um wide each.
+============ ========= ================ ==============================================
+Zone         Width     x (um)           Contents
+============ ========= ================ ==============================================
+west         40 um     1.08 to 41.08    pins, ingress_stage, gap_tracker with its
+                                        table macro, distributor, APB bridge and
+                                        control registers
+lane 0       118.55 um 41.08 to 159.63  decode lane 0 with its 4 macros
+lane 1       118.55 um 159.63 to 278.19 decode lane 1 with its 4 macros
+lane 2       118.55 um 278.19 to 396.74 decode lane 2 with its 4 macros
+east         25 um     396.74 to 421.74 egress_packer, reseed_stage and their pins
+============ ========= ================ ==============================================
 
 6.3 Macros
 ----------
 
-Every macro lies with its long side east-west, flush with its core edge, with a 2 um
-halo on its other sides. North-edge macros are R90 and south-edge macros R270, so that
-their pin edges face the center band. The following table gives the rows at
-``LANES = 3``.
+Every macro is turned, with its long side east-west, on the north or south edge of the
+core. North-edge macros are R90 and south-edge macros R270, so that the kit's M4 pin
+edge of each faces the centre band, with a 2 um halo on every side. In each lane zone
+bank 0 sits on the north edge over the middle of the zone, with the template store
+west of it. Banks 1 and 2 sit side by side on the south edge, centred on the same x, so
+the execute logic lies between all three banks. The gap table sits on the north edge
+and abuts lane 0's template store halo to halo. Each macro moves off its core edge, and
+west, by less than one track, so that its first pin lies on an M4 track across the
+edge and an M5 track along it, since a turned M4 pin is reached by a via from M5. The
+following table gives the macro positions on the current outline.
 
-=========== ================================================= ===================== ========
-Row         Macros                                            Length in a lane zone Orient
-=========== ================================================= ===================== ========
-north edge  bank 0 and template store of each lane, and the    63.2 of 95 um         R90
-            gap table in the west zone
-south edge  banks 1 and 2 of each lane, below bank 0 and the   75.2 of 95 um         R270
-            template store
-=========== ================================================= ===================== ========
+================================ ====== ===================== =====================
+Macro                            Orient x (um)                y (um)
+================================ ====== ===================== =====================
+gap table                        R90    32.328 to 53.928      52.656 to 69.376
+lane 0 template store            R90    57.912 to 79.512      52.656 to 69.376
+lane 0 bank 0                    R90    83.544 to 117.144     61.008 to 69.368
+lane 0 banks 1 and 2             R270   64.752 to 135.936     1.120 to 9.480
+lane 1 template store            R90    176.472 to 198.072    52.656 to 69.376
+lane 1 bank 0                    R90    202.104 to 235.704    61.008 to 69.368
+lane 1 banks 1 and 2             R270   183.264 to 254.496    1.120 to 9.480
+lane 2 template store            R90    295.032 to 316.632    52.656 to 69.376
+lane 2 bank 0                    R90    320.616 to 354.216    61.008 to 69.368
+lane 2 banks 1 and 2             R270   301.824 to 373.056    1.120 to 9.480
+================================ ====== ===================== =====================
 
-With halos a two-port macro takes 37.6 x 10.36 um and a single-port macro 25.6 x
-18.72 um. The center band between the rows is therefore at least 58 - 18.72 - 10.36
-= 28.9 um high. The execute logic of each lane is placed in the band between its
-banks.
+The centre band between a template store and the south banks is 43.2 um high, or
+39.2 um between their halos.
 
-The kit puts each macro's pins on M4 along its west long edge. Rotation turns that
-edge to face the center band, where the pins are reached across M4's preferred
-direction. The first placement run must route the macro pins and show that the macro
-grid reaches the rotated M4 power pins before the floorplan is built on.
+The turned arrangement could not be routed with the kit's abstracts. No access point
+was found for 1,974 of the 2,442 macro pins (run r04). Upright macros reached every
+pin but left 1,220 markers at the fakeregfile pin edges, where 52 pins of each macro
+lie 0.024 um from its own 0.096 um M4 supply strips (run r05). With the derived
+abstracts of section 5 the turned trial route ended with no marker and every macro pin
+on a routed net (run r07), so the turned arrangement is built. Upright macros route
+clean too and remain a flow setting (``MACRO_STYLE=upright``). In runs r04 and r07 the
+macro grid landed 132 vias per rail on each fakeregfile and 168 on each fakeram7. The
+flow now removes the M4 and M5 supply shapes that fall within 0.4 um of a turned
+macro's pin edge (``macro_pin_keepout``), because a stack there leaves the pins' own
+vias no room, and each macro keeps its other stacks.
 
 6.4 Pins
 --------
 
 Pins lie on the west and east edges only, on M4 and M6, and none on the long edges.
-The following table gives the pin count of each edge at ``LANES = 3``.
+``core_clk`` lies within 1 um of the middle of the west edge, where the clock tree
+starts. The following table gives the pin count of each edge.
 
 ======= ==================================================================== =======
 Edge    Ports                                                                Pins
@@ -443,33 +696,44 @@ west    clocks and resets (4), ``ing_*`` (190, with ``ing_lane_ready``),     297
 east    ``egr_*`` (334), ``rsd_*`` (79)                                      413
 ======= ==================================================================== =======
 
-On every second track of M4 (48 nm pitch) and M6 (64 nm pitch), a 58 um edge offers
-604 + 453 = 1,057 pin places. The east edge uses about 40% of them, so pins spread
-over the whole edge without crowding the center band.
+On every second track of M4 (48 nm pitch) and M6 (64 nm pitch) a 70.47 um edge offers
+about 734 + 550 = 1,284 pin places. The east edge uses about a third of them.
 
-6.5 Routing layers and the center band
+6.5 Routing layers and the centre band
 --------------------------------------
 
-Signals use M1 to M7, and M8 and M9 carry power only. The macros block M1 to M4, so
-M5 to M7 pass over them. The ingress bus, the record bus and the error and template
-buses run east-west in the center band on M4 and on M6 over the whole height. The
-densest cut is the west edge of lane zone 0. About 850 wires cross it: 570 for the
-three lanes' input buses (190 each, with credits), 123 for error reports, 138 for
-template access and about 15 for control. The following table compares them with the
-horizontal tracks available.
+Signals use M2 to M7, and M8 and M9 carry power only. The macros block M1 to M4, so M5
+to M7 pass over them. The buses between the zones run east-west on M4 in the centre
+band and on M6 over the whole height. The following table gives the wires that cross
+the west edge of lane zone 0, counted from the RTL.
+
+============================================================ ======
+Bus                                                          Wires
+============================================================ ======
+ingress beat shared by the lanes, with each lane's valid,    180
+kind, gap, channel and credit
+template write and lane 0's template read                    138
+snapshot header between the re-seed stage and gap tracker    43
+error reports                                                27
+field count and control                                      about 5
+total                                                        about 390
+============================================================ ======
+
+The following table compares them with the horizontal tracks at the narrowest cut.
 
 ================================ ==========
-Horizontal tracks at the cut     Count
+Horizontal tracks                Count
 ================================ ==========
-M4 in the 28.9 um center band    602
-M6 over the 58 um height         906
-total                            1,508
-buses crossing                   about 850
+M4 in the 39.2 um centre band    816
+M6 over the 68.31 um core        1,067
+total                            1,883
+buses crossing                   about 390
 ================================ ==========
 
-The buses take about 56% of these tracks before the power mesh on M6 and local
-routing. Every bus that crosses the strip is registered at both ends (section 3.2,
-cycle 4).
+The buses take about a fifth of these tracks before the power mesh on M6 and local
+routing. Global routing keeps 0.10 of the M4 and M6 tracks in reserve, 0.15 of M2 and
+0.25 of the vertical layers, because with 0.25 on every layer a few gcell edges
+overflowed. Every bus that crosses the strip is registered at both ends.
 
 7 Clocks, Resets and Modes
 ==========================
@@ -482,8 +746,8 @@ The following table gives the clocks. The same uncertainties apply in both modes
 ========== =========== ===================================== ============== ===========
 Clock      Period      Corner and derate                     Uncertainty    Domain
 ========== =========== ===================================== ============== ===========
-core_clk   1.000 ns    SS, 0.63 V, 100 C, 5% OCV; hold also  setup 30 ps,   all but the
-                       met at FF                             hold 10 ps     APB bridge
+core_clk   1.000 ns    SS, 0.63 V, 100 C, 5% OCV and 10% on  setup 30 ps,   all but the
+                       the SRAMs, hold also met at FF        hold 10 ps     APB bridge
 apb_clk    10 ns       as core_clk, asynchronous to it       setup 30 ps,   APB bridge
                                                              hold 10 ps
 ========== =========== ===================================== ============== ===========
@@ -496,20 +760,25 @@ The APB bridge is the only crossing of data. The following table lists every cro
 =============================== =============== ==========================================
 Signal                          Direction       Scheme
 =============================== =============== ==========================================
-request, address, data, write   apb to core     request through ``sync_2ff``, the rest
-                                                held stable while the request is high
-acknowledge, read data, error   core to apb     acknowledge through ``sync_2ff``, the
-                                                rest held stable while it is high
-core reset state                core to apb     ``sync_2ff``; accesses end with
-                                                ``apb_pslverr`` while the core is in reset
+request, address, data, write   apb to core     request through ``sync_2ff`` in the
+                                                control registers, the rest held stable
+                                                while the request is high
+acknowledge, read data, error   core to apb     acknowledge through ``sync_2ff`` in the
+                                                bridge, the rest held stable while it is
+                                                high
+``core_rst_n``                  pin to apb      ``sync_2ff`` in the bridge, and every
+                                                access ends with ``apb_pslverr`` while
+                                                the pin is low
 ``core_rst_n``, ``apb_rst_n``   pin to domain   ``reset_sync`` in the reset's own domain
 =============================== =============== ==========================================
 
-Request and acknowledge form a four-phase level handshake, which recovers when
-either side is reset alone. The control registers capture address, data and
-direction when they take a request. If the request falls before the acknowledge
-(an APB reset), they finish the access without acknowledging and only then take a new
-request, so an old access cannot complete a new one.
+Request and acknowledge form a four-phase level handshake, which recovers when either
+side is reset alone. The control registers capture address, data and direction when
+they take a request. If the request falls before the acknowledge (an APB reset), they
+finish the access without acknowledging and only then take a new request, so an old
+access cannot complete a new one. After a core reset they wait for the bridge's
+request to fall before they take one. The bridge raises a new request only once it
+sees the previous acknowledge low.
 
 7.3 Resets
 ----------
@@ -524,8 +793,9 @@ Every unit uses the synchronized reset synchronously, because ASAP7 has no scan 
 with an asynchronous reset. Datapath registers have no reset. Every ready and valid
 output is its port register gated by the synchronized reset, so every effect of a
 reset, at the ports and inside, begins and ends on one timed ``core_clk`` edge (the
-second after the pin changes). A core reset clears the known and awaiting flags and
-the counters, poisons and restarts every entry, and keeps the templates.
+second after the pin changes). A core reset clears the gap-table flags, the channel
+error flags, the counters and every queue, poisons and restarts every entry, and keeps
+the templates and the table words.
 
 7.4 Modes
 ---------
@@ -535,24 +805,29 @@ The following table gives the two modes.
 ====== ========== ============ ========================================================
 Mode   scan_en    scan_mode    Clocks and gates
 ====== ========== ============ ========================================================
-func   0          0            both clocks as in section 7.1; held by case analysis
-shift  1          1            both clock ports at 10 ns from one tester clock; every
+func   0          0            both clocks as in section 7.1, test controls held by
+                               case analysis
+shift  1          1            both clock ports at 10 ns from one tester clock, every
                                clock gate enabled through its test pin
 ====== ========== ============ ========================================================
 
 8 Clock Tree
 ============
 
-``core_clk`` enters at the middle of the west edge and feeds a balanced trunk along
-the strip's center line, with taps to each lane zone and to the east zone. The macros'
-clock pins are hung on the register tree, not on a tree of their own, so that they see
-the same latency as the flops around them. Port registers at both ends must lie within
-the sign-off port-skew bar of the mean arrival, because the port budgets are measured
-against it. The tree is planned at about 300 ps of insertion delay and 40 ps of skew,
-both measured by the project's own script.
+``core_clk`` enters at the middle of the west edge. The tree is built from a BUFx16f
+root with BUFx4, BUFx8 and BUFx12f buffers to a skew target of 30 ps, with its wires
+estimated on M5. Each bank and template store hangs on a clock gate of its own, which
+the flow moves beside the macro's clock pin, so the macro sees the latency of the
+registers around it. The gap table runs on the ungated clock, so its clock pin is
+held off while the tree is built and then joins the nearest leaf net. Port registers
+at both ends must lie within the sign-off port-skew bar of the mean arrival, because
+the port budgets are measured against it.
 
-Clock gates sit behind the ``clock_gate`` wrapper, one for each lane stage group, FIFO
-and macro port. ``apb_clk`` has a small tree in the west zone.
+The tree was planned at about 300 ps of insertion delay. On the first clock-tree
+database the project's clock check measured 318 to 351 ps at SS with 34 ps of skew
+over the 14,347 ``core_clk`` flops, and the port registers of each interface within
+11 ps of the mean. ``apb_clk`` has a small tree of its own for the 91 flops of the APB
+bridge and its reset synchronizer.
 
 9 Power Grid and IR Drop
 ========================
@@ -561,109 +836,113 @@ and macro port. ``apb_clk`` has a small tree in the west zone.
 ---------------
 
 The chip's bumps lie on a 50 um pitch from (25, 25) um of the block origin. VDD is at
-(25 + 50i, 25 + 50j) where i + j is even, and VSS where it is odd. Only the row
-y = 25 um lies inside a die under 75 um high. The following table gives the feed
-points of the 350 um die, which are its only feed points.
+(25 + 50i, 25 + 50j) where i + j is even, and VSS where it is odd. Only the row y = 25 um
+lies inside a die under 75 um high. The following table gives the feed points of the
+current outline, which are its only feed points.
 
 ===== ==================================================
 Rail  Bumps at y = 25 um (x in um)
 ===== ==================================================
 VDD   25, 125, 225, 325
-VSS   75, 175, 275
+VSS   75, 175, 275, 375
 ===== ==================================================
 
-The grid has M1 and M2 follow-pins, an M5 and M6 mesh, M7 straps and dense M8
-straps running east-west. M9 carries the bump landings, each a group of vertical
-straps about 14 um wide under its bump across the whole height. M8 and M9 carry power
-only. A macro grid ties each rotated macro's M4 power pins to the mesh above it.
+Each bump lands on five 2 um M9 straps, 14 um in all, centred under it and running
+north-south across the core. The block's supply pins are the parts of these straps
+over the 14 um square under each bump. The following table gives the grid by layer
+(flow/settings.tcl and flow/pdn.tcl).
+
+====== ============================= =========================================
+Layer  Straps                        Role
+====== ============================= =========================================
+M1, M2 0.018 um follow-pins          cell rails
+M5     0.120 um, pitch 2.7 um        mesh
+M6     0.288 um, pitch 2.7 um        mesh, and the macros' M4 supply pins
+M7     0.544 um, pitch 5.4 um        straps
+M8     2 um, 1 um apart, east-west   current along the strip, split by segment
+M9     2 um, 1 um apart, under bumps bump landings
+====== ============================= =========================================
+
+Turned, the macros' M4 supply pins run north-south under the M5 straps, so the macro
+grid ties them to the M6 straps that cross them, away from the pin edge (section 6.3).
 
 9.2 Budget
 ----------
 
 Static drop is linear in current, so 3% at 1.25 times peak power equals 2.4% at the
-peak workload's power, or 16.8 mV at 0.7 V. The sign-off drop check is held to this
-limit at the typical corner, at which the power is computed. The FAST Decoder Power
-and Threshold Plan, section 4, estimates the peak at about 65 mW, or 93 mA in each
-rail and 0.27 mA per um of strip. The following table splits the budget by level.
-
-================================== ==========
-Levels                             Drop
-================================== ==========
-bumps, M9 and M8                   12 mV
-M7 to M5                           3 mV
-M4 to the cell rails               1.8 mV
-total                              16.8 mV
-================================== ==========
+peak workload's power, or 16.8 mV at 0.7 V. The sign-off drop check holds the whole
+drop from the bump landings to the cell rails to this limit at the typical corner, at
+which the power is computed. The FAST Decoder Power and Threshold Plan, section 4,
+estimates the peak at about 65 mW, or 93 mA in each rail. The grid was planned with
+12 mV for the bumps, M9 and M8, 3 mV for M7 to M5 and 1.8 mV below, and only the total
+is checked.
 
 9.3 M8 split
 ------------
 
 Current along the strip flows mainly in M8, because M9 runs only across the height
-under the bumps. Straps of total width W fed from one end over a length L, at a load
-of J per um and a sheet resistance of 0.4 ohm per square, drop
-``J x 0.4 x L^2 / (2 W)``. For a 75 um segment at 0.27 mA per um this is
-0.304 V um / W. VSS is the harder rail, because its end bumps at x = 75 and 275 um
-each feed a 75 um end segment from one side, while VDD has bumps 25 um from each end.
-M8 is therefore split unevenly, and it must cover about 90% of the height (52 of
-58 um). The kit allows that only with straps narrower than 0.5 um, which may stand
-40 nm apart. Straps of 1 um or more need 0.5 to 1 um of spacing and cover at most two
-thirds of the height, which would leave VSS about 29 um at the ends. The following
-table gives the split and the drop of a one-dimensional model with the bumps as ideal
-sources.
+under the bumps. At each end of the strip one rail's outermost bump lies farther in and
+feeds the end from one side. From that bump to the die edge that rail takes three of
+every four M8 straps, and between the two end segments the rails alternate. The flow
+finds these segments from the bump grid, so the split follows the outline. The kit
+allows M8 straps of at most 2 um with 1 um between long edges, so M8 covers about two
+thirds of the core height (23 straps on the 68.31 um core). The following table gives
+the segments of the current outline.
 
-================================ =========== =========== ============================
-Region                           VSS width   VDD width   Worst M8 drop
-================================ =========== =========== ============================
-end segments (x < 75, x > 275)   39 um       13 um       VSS 7.8 mV at the die ends
-middle (75 < x < 275)            26 um       26 um       VDD 7.2 mV near x = 75, 275
-================================ =========== =========== ============================
+==================== ========== ========== =============================================
+Segment (x, um)      VSS straps VDD straps End fed from one side
+==================== ========== ========== =============================================
+1.08 to 75.00        3 of 4     1 of 4     VSS from x = 75 over 73.9 um
+75.00 to 325.00      1 of 2     1 of 2
+325.00 to 421.74     1 of 4     3 of 4     VDD from x = 325 over 96.7 um
+==================== ========== ========== =============================================
 
-VSS with 29 um at the ends, from an even split or from wide straps, would drop 10.5 mV
-there. The split leaves about 4 mV of the 12 mV for the spreading at each bump landing
-and in M9. The first floorplan carries this grid, and an early IR run on the first
-placed design checks the split.
+The early IR run (run r03) solves the static drop on the placed design at 0.7 V with
+each bump as a source 14 um square, an activity of 0.2 on every standard-cell net
+(41.1 mW) and 35.0 mW for the SRAMs. The following table gives its results on the
+411.48 um outline of that run.
+
+================================= ========== ========== =========
+Grid and macros                   VDD        VSS        Verdict
+================================= ========== ========== =========
+split fixed at the 350 um plan    17.53 mV   10.13 mV   FAIL
+(die 418.0 um)
+split by bumps, die 418.0 um      10.30 mV   10.79 mV   PASS
+split by bumps, die 411.5 um      10.50 mV   10.10 mV   PASS
+upright macros, die 411.5 um      10.99 mV   11.21 mV   PASS
+================================= ========== ========== =========
+
+The worst drops lie between bumps along the north and south edges, beside the SRAMs,
+where M1 and M2 carry the current round the macros. With each bump as a single point
+the same design drops 18.27 mV on VDD and 19.39 mV on VSS, because the current then
+crowds into one M9 strap, so the sign-off run must feed every landing strap under a
+bump.
 
 9.4 Outline length
 ------------------
 
-The bumps are registered to the block origin, so the west end always has a VSS
-segment of 75 um fed from one side. The east end depends on the die length, as the
-following table shows for a height near 60 um and the 1.08 um core margin. The
-bounds move by a few um with the height, since M8 widens with it.
-
-=================== ======================================= ===============================
-Die length          East end of the strip                   Grid
-=================== ======================================= ===============================
-up to about 356 um  VSS fed from x = 275 over at most 80 um split of section 9.3, with VSS
-                                                            up to 85% of M8 beyond 75 um
-356 to about 383 um VSS fed from one side over more than    M8 alone cannot hold the budget
-                    80 um, until the landing at x = 375 um
-                    lies inside the core
-383 to about 406 um VSS fed from x = 375, VDD from x = 325  split mirrored at the east end
-                    over at most 80 um                      (VDD takes three quarters or
-                                                            more)
-=================== ======================================= ===============================
-
-The outline frozen at RTL freeze must fall in the first or third band, or the grid
-must be redesigned for its east end. Both estimates of section 6.1 lie near a bound,
-so the band is chosen with the measured area of the first full pass.
+The bumps are registered to the block origin, so the west end always has a VSS segment
+of about 74 um fed from one side. The east end depends on the die length. On the
+current outline it is a VDD segment of 96.7 um, against 85.4 um in run r03, so the drop
+on this outline must be measured again (section 12). A die longer than 425 um would
+bring a VDD bump at x = 425 um inside and turn the east end to VSS.
 
 10 Test
 =======
 
 Full scan uses mux-D flops (SDFH). These have only a QN output, so every chain inverts
 once per flop, and the shift simulation allows for each chain's parity. There are 8
-chains balanced within 10 flops. At the size estimate of section 2.2 a chain holds
-about 2,220 flops, and a load takes about 22 us at 100 MHz. Only the four flops of the
-reset synchronizers stay off the chains, and no chain ends on a synchronizer's first
-stage.
+chains balanced within 10 flops. Only the four flops of the reset synchronizers stay
+off the chains, so the 14,434 scan flops of the current RTL give chains of 1,804 or
+1,805 flops, and a load takes about 18 us at 100 MHz. No chain ends on a
+synchronizer's first stage.
 
 Flops are swapped for scan flops after the floorplan and stitched by location after
-global placement. The chain that holds the APB bridge's flops crosses to the
-``core_clk`` tree once, through a lockup latch. Every clock gate has its test enable
-on ``scan_en``, so every flop shifts in ``shift``. The scan ports stand in the RTL
-(``scan_in`` unread, ``scan_out`` tied low) and are connected when the chains are
-stitched.
+the first global placement. Chain 0 starts with the 89 ``apb_clk`` flops of the APB
+bridge and crosses to the ``core_clk`` tree once, through a DLLx1 lockup latch. Every
+clock gate has its test enable on ``scan_en``, so every flop shifts in ``shift``. The
+scan ports stand in the RTL (``scan_in`` unread, ``scan_out`` tied low) and are
+connected when the chains are stitched.
 
 11 Verification and Sign-off
 ============================
@@ -671,75 +950,149 @@ stitched.
 11.1 Testbench
 --------------
 
-This specification, the interface datasheet and a Python reference model (``ref/``)
-come before the RTL. The self-checking top-level testbench is written from the
-documents, not from the RTL, and not by the RTL's author. It has at most twelve runs,
-which together take under 40 seconds. The following table gives the runs and case
-groups.
+The interface datasheet and a Python reference model (``ref/fast_model.py``, with 25
+hand-worked tests) come before the RTL. The self-checking testbench
+(``tb/fast_decoder_tb.sv``) is written from the documents, not from the RTL. It replays
+vectors that ``ref/make_vectors.py`` generates from the model, checks every egress
+field (value, poison, null and tag) of each lane in order, every APB response, and the
+ready and valid outputs during each core reset. The twelve runs of ``tb/plusargs.txt``
+are given in the following table, and all twelve pass (sign-off bench run).
 
-============================ ================================================ ==================
-Run or case group            Content                                          Result
-============================ ================================================ ==================
-``test=peak_workload``       back-to-back one-byte delta and increment fields FIGURE
-                             in 8-field messages, distinct channels on the A  fields_per_lane_cycle,
-                             and B lines spread evenly over the lanes,        at least 0.98;
-                             64-byte packets back to back, a snapshot in      activity for power
-                             progress
-``test=latency``             single messages into an idle block with          FIGURE
-                             ``egr_tready`` high                              latency_cycles, at
-                                                                              most 13
-protocol cases               gaps, duplicates and the 65,536 window, the      every field equal
-                             2^32 wrap, snapshot modes and rejections, races  to the reference
-                             at gap-table slots, decode errors                model's
-reset cases                  each reset alone in mid-traffic, an access in    no transfer while
-                             the first cycle after each reset ends, APB       in reset, first
-                             reset during an access                           access correct
-rate cases                   1- to 3-field messages, 1,400-byte packets       rates against
-                             whole and interleaved, ``egr_tready`` bursts     section 3.3
-format cases                 NULL values, 54-bit defaults, types, item        equal to the
-                             lengths                                          reference model's
-============================ ================================================ ==================
+=================== ===============================================================
+Run                 Content
+=================== ===============================================================
+``peak_workload``   one-byte delta and increment fields in 8-field messages on both
+                    feed lines, 64-byte packets back to back, an additive re-seed of
+                    a busy channel and a stale snapshot
+``latency``         uncontended packets of several shapes, the register map and the
+                    template words
+``core_reset``      core reset in mid-packet and with egress held, a snapshot cut in
+                    half, APB accesses during and at once after the reset, a core
+                    reset in test mode
+``apb_reset``       three APB resets with a write, a read and a template write in
+                    flight, while packets flow
+``backpressure``    ``egr_tready`` in bursts of several lengths and one long stall
+``values``          every operator and type, NULL end to end, item limits, 54-bit
+                    defaults, long presence maps, a value and NULL in every entry of
+                    every channel read back across a gap
+``sequence``        duplicate window edges, the 2^32 wrap, empty packets, snapshot
+                    rules across the wrap, a restart inside the duplicate window
+``snapshots``       snapshots before and after racing packets, stale and repeated
+                    snapshots, records met at once by decodes, additive NULL records
+``table_race``      headers and APB writes on the row of packets in flight, accesses
+                    at once after a core reset
+``errors``          every decode error and its report, errors back to back on each
+                    lane, a header between a packet's check and its error report, an
+                    error report after a sequence restart
+``long_packets``    1,400-byte packets whole and interleaved, items of 1 to 10 bytes
+                    in every mix, last beats of every length
+``short_messages``  rates of 3-, 2- and 1-field messages, of a mix, and of items of 1
+                    to 7 bytes
+=================== ===============================================================
 
 Only the peak-workload run has "workload" in its name, so it gives the activity for
-the power and drop checks. Each protocol-model counterexample becomes a case, and each
-case of the design review (FAST Decoder Design Review) is covered by a run.
+the power and drop checks. The six counterexample cases of the protocol models run in
+``errors``, ``snapshots`` and ``sequence``, and each finding of the FAST Decoder Design
+Review is covered by a run. The measured figures are those of sections 3.2 and 3.3.
 
-11.2 Sign-off
+11.2 Coverage and mutants
+-------------------------
+
+The sign-off coverage check gives 99.5% of lines (1,146 of 1,152) and 97.9% of branches
+(428 of 437) over the twelve runs. The mutant check catches 29 of 30 mutants over all
+modules and 18 of 20 in control logic. The following table gives the three survivors,
+each of which changes a signal that no output of the block can observe.
+
+===== ===================================== ================================================
+No.   Change                                Why no output changes
+===== ===================================== ================================================
+30    tokenizer ``window_valid[10]`` stuck  The bit feeds only the second-item logic for an
+      at 1 in ``stop``                      item ending at window byte 10, which uses the
+                                            true byte-valid bits, and an earlier second
+                                            stop already blocks byte 10.
+95    tokenizer ``low_valid`` stuck at 1    ``has_first`` needs a valid buffer byte, and
+      in ``offer_second``                   the high half is valid only while the low half
+                                            is, so ``has_first`` is 0 whenever
+                                            ``low_valid`` is.
+103   re-seed ``rec_valid`` clear stuck at  A stale record stays on the bus, but a lane
+      1 after the last record               takes records only in its record state, entered
+                                            on a marker whose header reloads record 0 in
+                                            the same cycle.
+===== ===================================== ================================================
+
+These reasons come from reading the RTL and are not proofs. The check's one-minute
+proof did not settle them.
+
+11.3 Netlist checks
+-------------------
+
+The following table gives the checks on the netlists and layout, besides the
+sign-off command's own, and where each stands.
+
+===================== ================================================= ==================
+Check                 Content                                           Result
+===================== ================================================= ==================
+equivalence           each netlist against the RTL, with ``scan_en``    synthesized and
+                      held at 0 on a scanned netlist                    placed netlists
+                                                                        equal, final not
+                                                                        yet run
+four-state reset      short simulation from unknown state, in which no  pass
+                      control output is unknown after reset
+                      (``tb/reset_x_tb.sv``)
+scan shift            shift simulation through every chain of the       pass on the placed
+                      netlist, with each chain's parity                 netlist, 1,038
+                                                                        bits, 0 wrong
+Vt mix                SLVT cells over the placed cells, limit 28%       5.8% on the placed
+                                                                        netlist
+utilization           cells, taps and macros over the core, target 52%  46.5% on a placed
+                                                                        design of a
+                                                                        427.68 um outline,
+                                                                        judged on the
+                                                                        final layout
+clock skew            insertion and skew at SS and FF, port registers   pass on the first
+                      against the mean                                  clock tree
+IR map                drop map at 1.25 times peak from the sign-off run not yet run
+===================== ================================================= ==================
+
+Each own check is seen to fail on a bad input kept in tests/cases, and the equivalence
+check on a netlist with one gate swapped. The own checks are targets of checks.mk
+(``make checks``), with their scripts in scripts/.
+
+11.4 Sign-off
 -------------
 
 Sign-off is the installed command ``signoff``, configured in signoff/fast_decoder.toml
-on the locked limits. The project's own scripts cover the targets that it does not
-measure: the Vt mix, utilization, skew and insertion delay, the IR map at 1.25 times
-peak, a scan shift simulation through every chain, and a short four-state simulation
-in which no control output is unknown after reset.
+on the locked limits. ``make signoff`` rebuilds the block from a clean checkout to GDS
+and the hand-off views, runs the command, checks the final netlist's equivalence with
+the RTL, and runs the project's own checks on the final views. The block is signed
+off when one such run gives SIGNOFF PASS and those checks pass. Until then each miss
+stands in signoff/pending with its figure.
 
-On every landing, CI runs ``signoff run signoff/fast_decoder.toml --only
-lock,design,bench`` (with mutants from the first landing whose testbench passes, and
-coverage from RTL freeze), the flow through global placement with the equivalence
-check of its last netlist against the RTL, ``signoff run --early`` on the placed
-design, and a script that holds the placed design to the floorplan and scan targets.
-``make signoff`` rebuilds the block from a clean checkout to GDS and runs the command
-and the project's scripts. The block is signed off when one such run gives SIGNOFF
-PASS and those scripts pass. Until then each miss stands in signoff/pending with its
-figure.
+On every landing, ``make ci`` runs the reference model's tests, the vector check, the
+sign-off command's lock, design, bench, mutants and coverage checks, the flow through
+placement with the equivalence check of the placed netlist, the floorplan and scan
+check with its bad input, and the sign-off command's early run on the placed design
+(run r06).
+
+The bench, coverage and mutant figures above come from the sign-off command. Its run
+on the routed layout, and with it the drop, power, DRC, LVS and sign-off timing, is
+still to come.
 
 12 Open Points
 ==============
 
 The following points are open.
 
-* ``LANES``, the cell count and the cell area come from the first synthesis and the
-  first full pass. The outline follows and is frozen at RTL freeze, within the bands of
-  section 9.4.
-* The counted pipeline replaces the latency budget of section 3.2 once the RTL is
-  integrated.
-* The standard-cell power comes from the peak-workload activity once it is simulated.
+* The outline is frozen at RTL freeze. An RTL change that moves the cell area redoes
+  the derivation of section 6.1.
+* The early IR run must be repeated on the current outline, whose VDD end segment is
+  longer than in run r03, and the sign-off drop check must confirm the grid.
+* The supply sources of signoff/fast_decoder.toml must match the bump landings of the
+  outline. They include a VDD landing at x = 425 um, which lies inside only a die longer
+  than 425 um.
+* The standard-cell power comes from the peak-workload activity in the sign-off run.
   The power figures until then are estimates.
-* The first placement run must show that the rotated macros' M4 signal and power pins
-  are reached.
-* The early IR run must confirm the M8 split, and the sign-off drop check the budget
-  by level.
-* The results of the protocol models, and what they leave out, are added to section
-  4.5 when they have run.
+* The sign-off results, the IR map at 1.25 times peak and the equivalence of the final
+  netlist come from the sign-off run on the routed layout.
 * The block's share of the chip's IR budget must be agreed (FAST Decoder Integration
   Notes, section 6).
