@@ -17,16 +17,17 @@ REPORTS   := $(FLOW)/reports
 
 RTL         := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/hooks.tcl
 
 include tools/tools.mk
 include checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-place early-ir macro-pins picture check-floorplan \
-        test-check-floorplan ci-flow clean-flow FORCE
+.PHONY: all synth macro-lefs floorplan place cts global-route route fill eco final handoff \
+        check-place early-ir macro-pins picture check-floorplan test-check-floorplan ci-flow \
+        clean-flow FORCE
 
-all: place check-place check-floorplan early-ir picture
+all: handoff picture check-place check-floorplan early-ir
 
 # =============================================================================
 # Stage stamps
@@ -56,13 +57,25 @@ $(SYNTH_DIR)/synth.v: $(STAMPS)/synth.sum
 synth: $(SYNTH_DIR)/synth.v
 
 # =============================================================================
+# SRAM abstracts: run-time copies of the kit's, pin edges cleared
+# =============================================================================
+
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+MACRO_LEFS  := $(BUILD)/kit/fakeregfile_128x64.lef $(BUILD)/kit/fakeram7_128x64.lef
+
+$(BUILD)/kit/%.lef: $(KIT_LEF_DIR)/%.lef scripts/derive_macro_lef.py
+	$(PYTHON) scripts/derive_macro_lef.py $< $@
+
+macro-lefs: $(MACRO_LEFS)
+
+# =============================================================================
 # Floorplan: outline, macros, pins, taps, grid, scan flops
 # =============================================================================
 
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) $(MACRO_LEFS) flow/floorplan.tcl \
                     flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-$(STAMPS)/floorplan.sum: $(SYNTH_DIR)/synth.v FORCE
+$(STAMPS)/floorplan.sum: $(SYNTH_DIR)/synth.v $(MACRO_LEFS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),MACRO_STYLE=$(MACRO_STYLE) $(LAYOUT_VERSION))
 
 $(FLOW)/floorplan.odb: $(STAMPS)/floorplan.sum
@@ -83,6 +96,139 @@ $(FLOW)/place.odb: $(STAMPS)/place.sum
 	$(call run_layout,flow/place.tcl,$(FLOW)/place.log)
 
 place: $(FLOW)/place.odb
+
+# =============================================================================
+# Clock tree: trees, repair at both corners, shift-mode hold
+# =============================================================================
+
+LAYOUT_COMMON := $(CONSTRAINTS) $(FLOW_COMMON) $(MACRO_LEFS)
+CORNERS_ALL   := CORNERS="slow fast"
+
+CTS_INPUTS := $(FLOW)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_hold.tcl
+
+$(STAMPS)/cts.sum: $(FLOW)/place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION))
+
+$(FLOW)/cts.odb: $(STAMPS)/cts.sum
+	$(call run_layout,flow/cts.tcl,$(FLOW)/cts.log,$(CORNERS_ALL))
+	$(call run_layout,flow/scan_hold.tcl,$(FLOW)/scan_hold.log,$(CORNERS_ALL))
+
+cts: $(FLOW)/cts.odb
+
+# =============================================================================
+# Routing: global route with repair, detailed route, fill
+# =============================================================================
+
+GLOBAL_ROUTE_INPUTS := $(FLOW)/cts.odb $(LAYOUT_COMMON) flow/global_route.tcl
+
+$(STAMPS)/global_route.sum: $(FLOW)/cts.odb FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(FLOW)/global_route.odb: $(STAMPS)/global_route.sum
+	$(call run_layout,flow/global_route.tcl,$(FLOW)/global_route.log,$(CORNERS_ALL))
+
+global-route: $(FLOW)/global_route.odb
+
+ROUTE_INPUTS := $(FLOW)/global_route.odb $(LAYOUT_COMMON) flow/route.tcl
+
+$(STAMPS)/route.sum: $(FLOW)/global_route.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(FLOW)/route.odb: $(STAMPS)/route.sum
+	$(call run_layout,flow/route.tcl,$(FLOW)/route.log,$(CORNERS_ALL))
+
+route: $(FLOW)/route.odb
+
+FILL_INPUTS := $(FLOW)/route.odb $(LAYOUT_COMMON) flow/fill.tcl
+
+$(STAMPS)/fill.sum: $(FLOW)/route.odb FORCE
+	$(call stamp,$(FILL_INPUTS),$(LAYOUT_VERSION))
+
+$(FLOW)/fill.odb: $(STAMPS)/fill.sum
+	$(call run_layout,flow/fill.tcl,$(FLOW)/fill.log)
+
+fill: $(FLOW)/fill.odb
+
+# =============================================================================
+# ECO on the routed database
+# =============================================================================
+
+ECO_INPUTS := $(FLOW)/fill.odb $(LAYOUT_COMMON) flow/eco.tcl
+
+$(STAMPS)/eco.sum: $(FLOW)/fill.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(LAYOUT_VERSION))
+
+$(FLOW)/eco.odb: $(STAMPS)/eco.sum
+	$(call run_layout,flow/eco.tcl,$(FLOW)/eco_func.log,$(CORNERS_ALL) ECO_MODE=func)
+	$(call run_layout,flow/eco.tcl,$(FLOW)/eco_shift.log,$(CORNERS_ALL) ECO_MODE=shift)
+
+eco: $(FLOW)/eco.odb
+
+# =============================================================================
+# Final database, netlist, parasitics, constraints and GDS
+# =============================================================================
+
+FINAL     := $(FLOW)/final
+FINAL_DEF := $(FINAL)/fast_decoder.def
+FINAL_GDS := $(FINAL)/fast_decoder.gds
+
+FINAL_INPUTS := $(FLOW)/eco.odb $(LAYOUT_COMMON) flow/final.tcl
+
+$(STAMPS)/final.sum: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(LAYOUT_VERSION))
+
+$(FINAL_DEF): $(STAMPS)/final.sum
+	$(call run_layout,flow/final.tcl,$(FLOW)/final.log,$(CORNERS_ALL))
+
+KIT_DIR   := $(FLOW_HOME)/platforms/asap7
+KIT_LYT   := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_GDS   := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
+
+# KLayout's Python streams the DEF with the kit's layer map. The SRAM
+# abstracts have no layout and stay empty cells.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	$(GDS_PYTHON) scripts/def_to_gds.py --def $< --lyt $(KIT_LYT) \
+	    $(addprefix --lef ,$(abspath $(KIT_LEFS))) $(addprefix --cells ,$(KIT_GDS)) \
+	    --allow-empty 'fake.*' --out $@ > $(@:.gds=_gds.log) 2>&1 \
+	    || { tail -n 30 $(@:.gds=_gds.log); exit 1; }
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# =============================================================================
+# Hand-off views: LEF, Liberty by corner, netlist, SPEF, SDC, GDS
+# =============================================================================
+
+HANDOFF := $(FLOW)/handoff
+VIEWS   := $(FLOW)/views
+
+# The views are timed without the input driving cells, which would be
+# counted into every arc of the model.
+$(VIEWS)/constraints/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	for file in $(CONSTRAINTS); do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+
+$(VIEWS)/fast_decoder_%.lib: $(FINAL_DEF) $(VIEWS)/constraints/func.sdc flow/timing_view.tcl
+	@mkdir -p $(VIEWS)
+	$(call run_layout,flow/timing_view.tcl,$(VIEWS)/timing_view_$*.log,VIEW_DIR=$(VIEWS) VIEW_CORNER=$* \
+	    LIB_CORNER=$(if $(filter slow,$*),SS,FF))
+
+$(VIEWS)/fast_decoder.lef: $(FINAL_DEF) flow/abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(call run_layout,flow/abstract.tcl,$(VIEWS)/abstract.log,VIEW_DIR=$(VIEWS))
+
+HANDOFF_FILES := $(FINAL)/fast_decoder.v $(FINAL)/fast_decoder.sdc $(FINAL)/fast_decoder_slow.spef \
+                 $(FINAL)/fast_decoder_fast.spef $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/fast_decoder.lef \
+                 $(VIEWS)/fast_decoder_slow.lib $(VIEWS)/fast_decoder_fast.lib
+
+handoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/fast_decoder.lef $(VIEWS)/fast_decoder_slow.lib \
+         $(VIEWS)/fast_decoder_fast.lib
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 # =============================================================================
 # Checks on the placed design
@@ -151,11 +297,11 @@ macro-pins: $(FLOW)/macro_pins.odb
 # Layout picture
 # =============================================================================
 
-$(STAMPS)/picture.sum: $(FLOW)/place.odb FORCE
-	$(call stamp,$(FLOW)/place.def flow/settings.tcl flow/picture.tcl,)
+$(STAMPS)/picture.sum: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(MACRO_LEFS) flow/settings.tcl flow/picture.tcl,)
 
 $(FLOW)/layout.png: $(STAMPS)/picture.sum
-	$(call run_picture,$(FLOW)/place.def,$@)
+	$(call run_picture,$(FINAL_DEF),$@)
 
 picture: $(FLOW)/layout.png
 

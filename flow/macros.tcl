@@ -67,15 +67,26 @@ if {$macro_style eq "turned"} {
     proc span {inst}   { microns [[$inst getMaster] getHeight] }
     proc height {inst} { microns [[$inst getMaster] getWidth] }
 
-    # Turned, the M4 pins lie along the macro's edge across the M5 tracks. The
-    # macro moves west by less than a track so that its first pin sits on one.
-    set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-    set m5_origin [microns [lindex [$m5_grid getGridX] 0]]
-    set m5_pitch  [microns [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+    # Turned, the M4 pins lie along the macro's edge and are reached by V4
+    # vias from M5, so each pin must sit on an M5 track along the edge and on
+    # an M4 track across it. The macro moves west, and off its core edge
+    # towards the centre band, by less than a track until its first pin
+    # meets both.
+    proc track_grid {layer axis} {
+        set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+        set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+        return [list [microns [lindex $lines 0]] [microns [expr {[lindex $lines 1] - [lindex $lines 0]}]]]
+    }
+    lassign [track_grid M5 x] m5_origin m5_pitch
+    lassign [track_grid M4 y] m4_origin m4_pitch
+
+    proc first_pin {inst} {
+        return [lindex [[lindex [[lindex [[$inst getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
+    }
 
     proc on_track {inst x orient} {
         set master [$inst getMaster]
-        set pin [lindex [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getGeometry] 0]
+        set pin [first_pin $inst]
         set along [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
         if {$orient eq "R90"} {
             set along [expr {[microns [$master getHeight]] - $along}]
@@ -84,16 +95,32 @@ if {$macro_style eq "turned"} {
         return [expr {$::m5_origin + $track * $::m5_pitch - $along}]
     }
 
+    # Distance from the macro's lower edge to the centre of its pin row.
+    proc pin_row {inst orient} {
+        set pin [first_pin $inst]
+        set across [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        if {$orient eq "R270"} {
+            set across [expr {[height $inst] - $across}]
+        }
+        return $across
+    }
+
     # North macros are R90 and south macros R270, so the pin edge of each
     # faces the centre band.
     proc place_north {inst x} {
-        set y [expr {$::core_y1 - [height $inst]}]
+        set y     [expr {$::core_y1 - [height $inst]}]
+        set row   [pin_row $inst R90]
+        set track [expr {floor(($y + $row - $::m4_origin) / $::m4_pitch)}]
+        set y     [expr {$::m4_origin + $track * $::m4_pitch - $row}]
         place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R90] $y] \
             -orientation R90 -exact
     }
 
     proc place_south {inst x} {
-        place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R270] $::core_y0] \
+        set row   [pin_row $inst R270]
+        set track [expr {ceil(($::core_y0 + $row - $::m4_origin) / $::m4_pitch)}]
+        set y     [expr {$::m4_origin + $track * $::m4_pitch - $row}]
+        place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R270] $y] \
             -orientation R270 -exact
     }
 

@@ -57,6 +57,51 @@ if {$macro_style eq "turned"} {
 
 pdngen
 
+# -----------------------------------------------------------------------------
+# Macro pin edges
+# -----------------------------------------------------------------------------
+
+# Turned, an M6 strap can cross a macro just inside its pin edge, and the
+# stack that ties it to the macro's M4 strips there leaves the pins' own V4
+# vias no room. Stacks within the keep-out of the pin edge are removed; each
+# macro keeps its other stacks.
+if {$macro_style eq "turned"} {
+    set keepout [dbu $macro_pin_keepout]
+    set removed 0
+    foreach inst [block_instances] {
+        set box [$inst getBBox]
+        set north [expr {[$inst getOrient] eq "R90"}]
+        foreach net {VDD VSS} {
+            foreach special [[$block findNet $net] getSWires] {
+                foreach wire [$special getWires] {
+                    if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} continue
+                    if {[$wire dy] > [dbu 1.0]} continue
+                    if {$north} {
+                        set gap [expr {[$wire yMin] - [$box yMin]}]
+                    } else {
+                        set gap [expr {[$box yMax] - [$wire yMax]}]
+                    }
+                    if {$gap < 0 || $gap >= $keepout} continue
+                    if {[$wire isVia]} {
+                        set via [$wire getTechVia]
+                        if {$via eq "NULL"} {
+                            set via [$wire getBlockVia]
+                        }
+                        set layer [[$via getBottomLayer] getName]
+                    } else {
+                        set layer [[$wire getTechLayer] getName]
+                    }
+                    if {$layer in {M4 M5}} {
+                        odb::dbSBox_destroy $wire
+                        incr removed
+                    }
+                }
+            }
+        }
+    }
+    puts "Macro grid: $removed shapes removed at the pin edges"
+}
+
 # =============================================================================
 # M8 straps and bump landings
 # =============================================================================

@@ -10,10 +10,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros with the M9 landings only; the rails and the dense
-# straps of the lower layers would hide the placement.
+# Macros and the signal wires on M6 and M7, where the buses run along the
+# strip. Cells are below a pixel at this width, and the supplies and lower
+# layers would cover everything.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+foreach option {Nets/Power Nets/Ground Misc/Instances/Names} {
+    lappend options -display_option [list $option false]
+}
+save_image -width $picture_width {*}$options $::env(PICTURE_PNG)

@@ -21,14 +21,14 @@ source [file join $flow_root flow scan_stitch.tcl]
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 # Port buffers, then the design rules. The test controls are held by case
-# analysis in this mode, so buffer_ports passes them over and repair_design
-# would leave every scan enable on the port without -case_ports.
+# analysis in this mode, so buffer_ports passes them over and a plain
+# repair_design would leave every scan enable on the port.
 estimate_parasitics -placement
 buffer_ports
 foreach port {scan_en scan_mode} {
     insert_buffer -net $port -buffer_cell $test_port_buffer -buffer_name ${port}_port -net_name ${port}_buffered
 }
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 check_placement
 

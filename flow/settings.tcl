@@ -16,8 +16,11 @@ set lef_dir      $platform_dir/lef
 set tech_lef   $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs  [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
                      $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_lefs [list $lef_dir/fakeregfile_128x64.lef \
-                     $lef_dir/fakeram7_128x64.lef]
+# The SRAM abstracts are run-time copies of the kit's, with the M4 supply
+# strips and obstruction pulled back from the pin edge (derive_macro_lef.py).
+set kit_copy_dir [file join $flow_root build kit]
+set macro_lefs [list $kit_copy_dir/fakeregfile_128x64.lef \
+                     $kit_copy_dir/fakeram7_128x64.lef]
 
 set two_port_master    fakeregfile_128x64
 set single_port_master fakeram7_128x64
@@ -39,11 +42,15 @@ proc cell_liberty {corner} {
 # The SRAM views are typical only and serve every corner.
 set macro_liberty [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_128x64.lib]
 
+# Timing corners of the stages from the clock tree on, by Liberty corner.
+set timing_corners  {slow SS fast FF}
+
 set site            asap7sc7p5t
 set row_height      0.270
 set tap_master      TAPCELL_ASAP7_75t_L
 set port_driver     BUFx4_ASAP7_75t_L
 set rc_script       $platform_dir/setRC.tcl
+set rcx_rules       $platform_dir/rcx_patterns.rules
 set tracks_script   $platform_dir/openRoad/make_tracks.tcl
 
 # =============================================================================
@@ -79,8 +86,9 @@ set core_margin         1.080
 # measured on the first placement.
 set placed_growth       1.19
 
-# Fixed outline in um; empty while the outline is sized from the netlist.
-set die_size            {}
+# Frozen outline in um: 6:1, 52% utilisation at the final stage from the
+# measured growth of cell area from synthesis to the routed design.
+set die_size            {421.200 70.200}
 
 set west_zone_um        40.0
 set east_zone_um        25.0
@@ -140,6 +148,9 @@ set m8_strap_width      2.000
 set m8_strap_space      1.000
 set m8_end_share        0.75
 
+# Supply vias onto a turned macro's strips keep this far from its pin edge.
+set macro_pin_keepout   0.4
+
 set cut_pitch_m6_m7     {0.34 0.08}
 set cut_pitch_m8_m9     0.114
 
@@ -155,6 +166,54 @@ set m9_resistance       0.010
 
 set place_density       0.60
 set place_seed          1
+
+# =============================================================================
+# Clock tree and timing repair
+# =============================================================================
+
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer    M5
+set clock_max_skew      30
+
+# SRAM clock pins. One on the ungated clock is held off its net while the
+# tree is built.
+set macro_clock_pins    {clk rclk wclk}
+
+# Margins in ps. Nearly every scan hop (QN straight to SI under one leaf
+# buffer) meets hold at FF by under 20 ps, so each ps of hold margin costs
+# about 700 buffers; the margin is kept small here and hold is repaired
+# again on routed parasitics.
+set setup_margin        10
+set hold_margin         10
+
+# Hold margin of the ECO, which times extracted parasitics.
+set eco_hold_margin     5
+
+# The HB delay cells fall under the bar on xp drives. Hold repair alone may
+# use them: a trial needed a fifth fewer hold cells with them.
+set hold_cells          {HB*_ASAP7_75t_L}
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Share of each layer's tracks that global routing leaves for detailed
+# routing. The strip's buses run east-west, so the horizontal layers keep
+# less in reserve; with 0.25 on every layer a few gcells overflowed.
+set routing_adjustments {M2 0.15 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+set route_threads       8
+set route_calls         3
+
+# Fill: plain fill cells of both flavours, so that every gap matches the
+# implant of its neighbours; the taps stay.
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+
+set picture_width       1200
 
 # =============================================================================
 # Scan

@@ -8,3 +8,13 @@ r03_early_ir_bump_split,early IR (VDD 10.50 mV / VSS 10.10 mV),+56.0,0.0,+7.8,,,
 r04_macro_pins_turned,pin access (1974 pins without access),+56.0,0.0,+7.8,,,9963.8
 r05_macro_pins_upright,trial detailed route,+14.6,0.0,+4.9,0,1220,9969.4
 r06_constraints_by_mode,sign-off early checks (PASS),+56.0,0.0,+7.8,,,9963.8
+r07_derived_abstracts_turned,trial detailed route (0 markers),+19.9,0.0,+8.5,0,0,9962.5
+r07_derived_abstracts_upright,trial detailed route (0 markers),+9.8,0.0,+5.3,0,0,9960.9
+r08_cts_sram_pins_held,clock tree (SRAM gate 255 to 283 ps),-236.1,,-281.6,,,
+r08_cts_hold_margin_40,clock tree (hold repair at buffer limit),+19.9,0.0,+10.0,,,11221.9
+r09_global_route_reserve_025,global route (14 edges over),+63.7,0.0,+10.0,14,,10608.6
+r09_route_macro_grid_stacks,detailed route (141 markers left),,,,0,141,
+r10_layout_r1,sign-off slack (shift hold FAIL),+63.0,0.0,-210.7,0,0,10515.5
+r10_layout_r2,sign-off slack/electrical/clocks (PASS),+40.4,0.0,+9.1,0,0,10688.7
+r10_layout_r3,sign-off slack/electrical (slew and shift hold FAIL),+70.4,0.0,-20.5,0,0,10801.4
+r11_frozen_outline_layout_r4,sign-off slack/electrical/clocks (PASS),+70.4,0.0,+9.2,0,0,10851.1

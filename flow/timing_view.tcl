@@ -1,0 +1,20 @@
+# =============================================================================
+# timing_view.tcl : Liberty model of the block at one corner
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set corner   $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+
+read_db [file join $flow_dir final $top.odb]
+set ::clock_tree_built 1
+
+# The views are timed from a copy of the constraints without the input
+# driving cells, which would otherwise be counted into every arc.
+read_sdc [file join $view_dir constraints func.sdc]
+source $rc_script
+read_spef [file join $flow_dir final ${top}_$corner.spef]
+
+write_timing_model -library_name ${top}_$corner -cell_name $top \
+    [file join $view_dir ${top}_$corner.lib]
