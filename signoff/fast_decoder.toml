@@ -164,11 +164,10 @@ reason = "u_control holds the read data and error while the acknowledge is high,
 # -----------------------------------------------------------------------------
 
 # Bumps lie on a 50 um pitch from (25, 25) um of the block origin, VDD
-# where i + j is even. Only the row at y = 25 um falls inside the die:
-# VDD at x = 25, 125, 225, 325 and 425 um, VSS at 75, 175, 275 and 375 um.
-# A bump lands on the five 2 um M9 straps under its 16 um pad (three at
-# x = 425 um, where the core ends), and each strap is fed at three points
-# under the pad, not the bump at one point.
+# where i + j is even. Only the row at y = 25 um falls inside the 421.2 um
+# die: VDD at x = 25, 125, 225 and 325 um, VSS at 75, 175, 275 and 375 um.
+# A bump lands on the five 2 um M9 straps under its 16 um pad, and each
+# strap is fed at three points under the pad, not the bump at one point.
 [power]
 mode     = "func"
 workload = "test=peak_workload"
@@ -185,9 +184,6 @@ sources.VDD = [
     ["M9", 319.0, 19.0], ["M9", 322.0, 19.0], ["M9", 325.0, 19.0], ["M9", 328.0, 19.0], ["M9", 331.0, 19.0],
     ["M9", 319.0, 25.0], ["M9", 322.0, 25.0], ["M9", 325.0, 25.0], ["M9", 328.0, 25.0], ["M9", 331.0, 25.0],
     ["M9", 319.0, 31.0], ["M9", 322.0, 31.0], ["M9", 325.0, 31.0], ["M9", 328.0, 31.0], ["M9", 331.0, 31.0],
-    ["M9", 419.0, 19.0], ["M9", 422.0, 19.0], ["M9", 425.0, 19.0],
-    ["M9", 419.0, 25.0], ["M9", 422.0, 25.0], ["M9", 425.0, 25.0],
-    ["M9", 419.0, 31.0], ["M9", 422.0, 31.0], ["M9", 425.0, 31.0],
 ]
 sources.VSS = [
     ["M9",  69.0, 19.0], ["M9",  72.0, 19.0], ["M9",  75.0, 19.0], ["M9",  78.0, 19.0], ["M9",  81.0, 19.0],
