@@ -19,3 +19,4 @@ r10_layout_r2,sign-off slack/electrical/clocks (PASS),+40.4,0.0,+9.1,0,0,10688.7
 r10_layout_r3,sign-off slack/electrical (slew and shift hold FAIL),+70.4,0.0,-20.5,0,0,10801.4
 r11_frozen_outline_layout_r4,sign-off slack/electrical/clocks (PASS),+70.4,0.0,+9.2,0,0,10851.1
 r12_rtl_freeze,RTL freeze and outline 421.20 x 70.20 um,+70.4,0.0,+9.2,0,0,10851.1
+r13_signoff_whole,whole sign-off (all pass but record),+70.4,0.0,+9.2,0,0,10851.1

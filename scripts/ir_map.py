@@ -13,6 +13,9 @@ import zlib
 from pathlib import Path
 
 SCALE = 1.25
+# The typical corner's supply, at which the sign-off drop is computed. The
+# report's rounded share and millivolts would give it only to three digits.
+SUPPLY_V = 0.70
 LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
 ITEM = re.compile(r"^([-\d.eE+]+) % \(at most [-\d.eE+]+\), ([-\d.eE+]+) mV at (\S+) \(([-\d.eE+]+), ([-\d.eE+]+)\)")
@@ -131,9 +134,7 @@ def main():
     maps = {}
     over = []
     for rail, (share, millivolts, instance, x, y) in drops.items():
-        if share <= 0:
-            return finish("FAIL", f"{rail} drop of {share} % gives no supply voltage")
-        supply = millivolts / share / 10.0
+        supply = SUPPLY_V
         scaled_share = SCALE * share
         scaled_mv = SCALE * millivolts
         lines.append(f"{rail} {scaled_share:.2f}% ({scaled_mv:.1f} mV) at {instance} ({x:g}, {y:g})")
