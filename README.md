@@ -9,8 +9,7 @@ AXI4-Stream at the east edge. A sequence gap poisons a channel's dictionary
 entries, and snapshot records from the host restore them, also while the channel
 keeps receiving packets. The block holds 13 SRAM macros (9 two-port dictionary
 banks, 3 template stores, 1 sequence table) and 73,532 placed cells (54,078
-synthesized), and
-its power grid is fed from the chip's bumps.
+synthesized), and its power grid is fed from the chip's bumps.
 
 ![Final layout](doc/layout.png)
 
