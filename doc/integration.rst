@@ -15,7 +15,7 @@ from the UDP offload at its west edge and delivers decoded fields to the strateg
 engine at its east edge. Its ports and their behaviour are given in the FAST Decoder
 Interface Datasheet, and its architecture in the FAST Decoder Specification.
 
-The outline is a 6:1 rectangle of 422.82 x 70.47 um, sized for 52% utilization of the
+The outline is a 6:1 rectangle of 421.20 x 70.20 um, sized for 52% utilization of the
 routed design (specification, section 6.1). It is frozen at RTL freeze. Both long edges
 abut the neighbours and carry no pins.
 
