@@ -21,6 +21,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/hooks.tcl
 
 include tools/tools.mk
 include checks.mk
+include murphi/model.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth macro-lefs floorplan place cts global-route route fill eco final handoff \
