@@ -230,13 +230,16 @@ figures:
 # Every step runs, whatever an earlier one gave, so that the figures are
 # all renewed; a failed step leaves a line in build/checks/signoff.failed.
 # The sign-off run stands on a line of its own, without a sub-make, so that
-# make -n only prints it.
+# make -n only prints it. It writes its figures to runs/signoff.csv
+# (--record), which is committed after a run that moves them; the record
+# check compares later runs with that file. SIGNOFF_RECORD= leaves it out.
 SIGNOFF_FAILED := $(CHECKS)/signoff.failed
+SIGNOFF_RECORD ?= --record
 
 signoff: final handoff $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 	@mkdir -p $(CHECKS)
 	@rm -f $(SIGNOFF_FAILED)
-	-$(SIGNOFF_TOOL) run $(SIGNOFF_TOML) -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) \
+	-$(SIGNOFF_TOOL) run $(SIGNOFF_TOML) $(SIGNOFF_RECORD) -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) \
 	    || echo "sign-off run" >> $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory equiv-final || echo "equivalence of the final netlist" >> $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
