@@ -207,7 +207,12 @@ HANDOFF := $(FLOW)/handoff
 VIEWS   := $(FLOW)/views
 
 # The views are timed without the input driving cells, which would be
-# counted into every arc of the model.
+# counted into every arc of the model. One session writes one corner's
+# view. The typical view reads the slow SPEF: ASAP7 has one set of
+# extraction rules, so every corner's parasitics are the same.
+VIEW_LIB_CORNER_slow := SS
+VIEW_LIB_CORNER_typ  := TT
+VIEW_LIB_CORNER_fast := FF
 $(VIEWS)/constraints/func.sdc: $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	for file in $(CONSTRAINTS); do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
@@ -215,7 +220,7 @@ $(VIEWS)/constraints/func.sdc: $(CONSTRAINTS)
 $(VIEWS)/fast_decoder_%.lib: $(FINAL_DEF) $(VIEWS)/constraints/func.sdc flow/timing_view.tcl
 	@mkdir -p $(VIEWS)
 	$(call run_layout,flow/timing_view.tcl,$(VIEWS)/timing_view_$*.log,VIEW_DIR=$(VIEWS) VIEW_CORNER=$* \
-	    LIB_CORNER=$(if $(filter slow,$*),SS,FF))
+	    LIB_CORNER=$(VIEW_LIB_CORNER_$*) $(if $(filter typ,$*),VIEW_SPEF=$(FINAL)/fast_decoder_slow.spef))
 
 $(VIEWS)/fast_decoder.lef: $(FINAL_DEF) flow/abstract.tcl
 	@mkdir -p $(VIEWS)
@@ -223,10 +228,10 @@ $(VIEWS)/fast_decoder.lef: $(FINAL_DEF) flow/abstract.tcl
 
 HANDOFF_FILES := $(FINAL)/fast_decoder.v $(FINAL)/fast_decoder.sdc $(FINAL)/fast_decoder_slow.spef \
                  $(FINAL)/fast_decoder_fast.spef $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/fast_decoder.lef \
-                 $(VIEWS)/fast_decoder_slow.lib $(VIEWS)/fast_decoder_fast.lib
+                 $(VIEWS)/fast_decoder_slow.lib $(VIEWS)/fast_decoder_typ.lib $(VIEWS)/fast_decoder_fast.lib
 
 handoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/fast_decoder.lef $(VIEWS)/fast_decoder_slow.lib \
-         $(VIEWS)/fast_decoder_fast.lib
+         $(VIEWS)/fast_decoder_typ.lib $(VIEWS)/fast_decoder_fast.lib
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_FILES) $(HANDOFF)/
 	@ls -l $(HANDOFF)

@@ -181,11 +181,21 @@ Liberty      timing model of the block, without the port        SS (0.63 V, 100 
                                                                 FF (0.77 V, 0 C)
 netlist      final Verilog netlist with the scan chains         none
              stitched
-SPEF         parasitics of the routed design                    each extraction corner
+SPEF         parasitics of the routed design                    one set (slow and fast
+                                                                names, same content)
 SDC          clocks, port budgets and case analysis             func, shift
 IR map       static drop at 1.25 times peak, worst figure per   TT
              rail
 ============ ================================================== ======================
+
+Each Liberty model is written in a session of its own with only its corner's cell
+views loaded. With several corners loaded at once, the fast model would get the slow
+corner's clock-to-output delays and hide hold misses at the top. As a check, the
+clock-to-output arc of ``egr_tvalid`` at the smallest load reads 516 ps (SS),
+381 ps (TT) and 305 ps (FF) in the models built on 2026-12-20. The models are timed
+from a copy of the constraints without ``set_driving_cell``, so the port driver's
+delay is not counted into every arc. ASAP7 has one set of extraction rules, so the
+SPEF is the same at every corner, and the TT model reads the slow-named file.
 
 Timing and power in these views that rest on the abstract SRAM views, which have only
 a typical timing view and placeholder power, are estimates.
