@@ -20,3 +20,4 @@ r10_layout_r3,sign-off slack/electrical (slew and shift hold FAIL),+70.4,0.0,-20
 r11_frozen_outline_layout_r4,sign-off slack/electrical/clocks (PASS),+70.4,0.0,+9.2,0,0,10851.1
 r12_rtl_freeze,RTL freeze and outline 421.20 x 70.20 um,+70.4,0.0,+9.2,0,0,10851.1
 r13_signoff_whole,whole sign-off (all pass but record),+70.4,0.0,+9.2,0,0,10851.1
+r14_signoff_clean,make signoff from a clean checkout: SIGNOFF PASS,+70.4,0.0,+9.2,0,0,10851.1

@@ -13,11 +13,14 @@ synthesized), and its power grid is fed from the chip's bumps.
 
 ![Final layout](doc/layout.png)
 
-**Status: not signed off.** The RTL and the outline (421.20 x 70.20 um) are frozen.
-One whole sign-off run of the final layout passed every check but `record`, which
-needs a run made with `--record` to write `runs/signoff.csv` (runs/r13). That item
-stands in [signoff/pending](signoff/pending). Figures marked *estimate* rest on the
-SRAMs' typical-only, abstract views.
+**Status: signed off.** The RTL and the outline (421.20 x 70.20 um) are frozen.
+`make signoff` from a clean checkout rebuilt the block to GDS and gave
+`SIGNOFF PASS` with `--record`, and the project's own checks passed in the same
+run (runs/r14). The sign-off command wrote [runs/signoff.csv](runs/signoff.csv)
+in that run; later runs compare their figures with it. The pending list
+[signoff/pending](signoff/pending) is empty. The block is one flat level, so
+flat timing across a hierarchy does not apply. Figures marked *estimate* rest on
+the SRAMs' typical-only, abstract views.
 
 The floorplan uses run-time copies of the kit's SRAM abstracts whose M4 supply
 strips and obstruction start 0.1 um in from the pin edge. With the kit's own
@@ -27,9 +30,9 @@ The macros carry no layout, so the copies change no drawn shape.
 ## Targets and results
 
 The following table sets the specification's targets against the results of
-the whole sign-off run on the final layout (runs/r13) and, where the
-sign-off command does not measure a target, the project's own checks
-(`make checks`, figures in `build/checks/figures.txt`).
+the `make signoff` run from a clean checkout (runs/r14) and, where the
+sign-off command does not measure a target, the project's own checks that the
+same run made (figures in `build/checks/figures.txt`).
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -53,6 +56,29 @@ sign-off command does not measure a target, the project's own checks
 | Verification | bench passes; 90% coverage; mutant bars | 12 runs pass; 99.5% lines, 97.9% branches; mutants 29/30 and 18/20 | sign-off bench, coverage, mutants |
 | DRC and LVS | no error beyond a stock block's | DRC clean on the 69 windows the command sampled (114,504 markers in 15 rules that stock blocks also break are not judged); LVS clean | sign-off drc, lvs |
 
+## Known limits
+
+- The SRAMs have only the kit's abstract views: a typical-only timing view and
+  placeholder power. Timing through them, power and IR drop are estimates. The
+  sign-off and the floorplan read run-time copies derived at build time
+  (runs/r07; doc/power.rst for the power figure that sign-off counts).
+- Hold slack at FF is +9.2 ps. A chip that times the block flat may read a few
+  picoseconds less than the block's own run. The Liberty models are written one
+  corner a session, so the FF model carries FF delays (doc/integration.rst
+  section 7).
+- About a sixth of the 73,532 placed cells are hold buffers, mostly on scan hops.
+- Three mutants survive (tokenizer `window_valid[10]`, tokenizer `low_valid`,
+  reseed `rec_valid`). Reasoning, not a proof, says that no output can see them
+  (tb/vectors/README.rst section 9).
+- DRC is judged on the windows that the sign-off command samples (69 of 344);
+  114,504 markers in 15 rules that stock ASAP7 blocks also break are not judged.
+- Whole 1,400-byte packets sent to one lane at a time reach 0.3595 fields per
+  lane per cycle; with beats of different lanes interleaved, 1.000 (bench run
+  `long_packets`; doc/specification.rst section 3.3).
+- A check in the bench's stream player that a sync has not yet been posted cannot
+  tell a post made in its own time step from an earlier one (tb/vectors/README.rst
+  section 8).
+
 ## Building and testing
 
 The required tools are the sign-off command `signoff` (the project's sign-off;
@@ -66,8 +92,8 @@ it a link to a cache folder if the checkout is small.
 |---|---|---|
 | `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, and the early sign-off run | about 12 min |
 | `make` | synthesis through placement, with the early IR check and a picture | about 2 min |
-| `make final handoff` | clock tree, routing, ECO, fill, GDS and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/flow/handoff/` | see runs/ |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks | about an hour |
+| `make final handoff` | clock tree, routing, ECO, fill, GDS and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) under `build/flow/handoff/` | about 8 min |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out) and the project's own checks | about 50 min (runs/r14) |
 | `make model` | the Murphi protocol models (outside CI) | about 4 min |
 
 `.ci/run` installs the system packages it needs and runs `make ci`.
