@@ -137,21 +137,22 @@ relative to the bump array must be a multiple of 50 um in x and in y with an eve
 number of steps in all, or VDD and VSS change places. The block is neither mirrored
 nor rotated.
 
-The following table gives the bumps inside the 422.82 um die, the length of strip that
+The following table gives the bumps inside the 421.20 um die, the length of strip that
 each feeds, and its estimated current (FAST Decoder Power and Threshold Plan, section
-4), with each rail's 93 mA spread evenly along the strip. It is an estimate.
+4), with each rail's 93 mA (65 mW at 0.7 V) spread evenly along the strip. It is an
+estimate.
 
 ====== ========= ================= ============ =============
 Rail   x (um)    Strip fed (um)    Current at P At 1.25 P
 ====== ========= ================= ============ =============
-VDD    25        0 to 75           16.5 mA      20.6 mA
-VSS    75        0 to 125          27.5 mA      34.3 mA
-VDD    125       75 to 175         22.0 mA      27.4 mA
-VSS    175       125 to 225        22.0 mA      27.4 mA
-VDD    225       175 to 275        22.0 mA      27.4 mA
-VSS    275       225 to 325        22.0 mA      27.4 mA
-VDD    325       275 to 422.82     32.5 mA      40.6 mA
-VSS    375       325 to 422.82     21.5 mA      26.8 mA
+VDD    25        0 to 75           16.5 mA      20.7 mA
+VSS    75        0 to 125          27.6 mA      34.5 mA
+VDD    125       75 to 175         22.0 mA      27.6 mA
+VSS    175       125 to 225        22.0 mA      27.6 mA
+VDD    225       175 to 275        22.0 mA      27.6 mA
+VSS    275       225 to 325        22.0 mA      27.6 mA
+VDD    325       275 to 421.20     32.2 mA      40.3 mA
+VSS    375       325 to 421.20     21.2 mA      26.5 mA
 ====== ========= ================= ============ =============
 
 The VDD bump at x = 325 um feeds the east end of the strip from one side, and the

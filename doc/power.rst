@@ -92,7 +92,7 @@ total above (35.0 mW at ``LANES = 3``).
 =============================
 
 The following table combines the parts and derives the current in each rail at the
-0.7 V supply. The current per um is given for the 422.82 um strip of the current
+0.7 V supply. The current per um is given for the 421.20 um strip of the frozen
 outline (FAST Decoder Specification, section 6.1).
 
 =========================================== ===================== ==================

@@ -596,21 +596,22 @@ Threshold Plan, section 3.
 The die is 421.20 x 70.20 um, a 6:1 rectangle whose long edges abut the PCIe
 controller (north) and the MAC/PCS complex (south). It is set in the flow settings
 (``die_size`` in flow/settings.tcl). The core is inset from the die by 1.08 um (four
-rows) at every edge, which gives 420.66 x 68.31 um (28,735 um2) in 253 rows.
+rows) at every edge, which gives 419.04 x 68.04 um (28,512 um2) in 252 rows.
 
 The outline was sized for 52% utilization (cells, taps and macros over the core) of
-the routed design. The following table gives the derivation from the first full pass
-of the flow.
+the routed design, from the measured growth of cell area from synthesis to the final
+stage (runs/r11). The following table gives the derivation.
 
 ============================================ ====================================
 Quantity                                     Value
 ============================================ ====================================
 standard cells after synthesis               8,164.6 um2
-standard cells at the final stage            10,806.5 um2 (1.32 times synthesis)
+standard cells at the final stage            10,801.4 um2 (1.32 times synthesis)
 macros                                       3,972.7 um2
-taps                                         0.108 um in every 25 um of row
-core needed at 52%                           28,660 um2
-die at 6:1 with the margin, whole rows       421.20 x 70.20 um
+taps                                         about 80 um2
+core nearest 52% in whole rows at 6:1        252 rows, 28,512 um2 (52.1%)
+die with the margin                          421.20 x 70.20 um
+utilization of the final layout              52.3% (runs/r14)
 ============================================ ====================================
 
 When ``die_size`` is empty the flow derives the outline by the same rule from the
@@ -623,7 +624,8 @@ placement in run r02). Each 1,000 um2 of cell area adds about 14 um of length an
 ---------
 
 The strip follows the data flow from west to east. The following table gives the zones
-on the current outline. The lane zones share what the end zones leave.
+on the frozen outline (core from 1.08 to 420.12 um). The lane zones share what the end
+zones leave (``flow/macros.tcl``).
 
 ============ ========= ================ ==============================================
 Zone         Width     x (um)           Contents
@@ -631,10 +633,10 @@ Zone         Width     x (um)           Contents
 west         40 um     1.08 to 41.08    pins, ingress_stage, gap_tracker with its
                                         table macro, distributor, APB bridge and
                                         control registers
-lane 0       118.55 um 41.08 to 159.63  decode lane 0 with its 4 macros
-lane 1       118.55 um 159.63 to 278.19 decode lane 1 with its 4 macros
-lane 2       118.55 um 278.19 to 396.74 decode lane 2 with its 4 macros
-east         25 um     396.74 to 421.74 egress_packer, reseed_stage and their pins
+lane 0       118.01 um 41.08 to 159.09  decode lane 0 with its 4 macros
+lane 1       118.01 um 159.09 to 277.11 decode lane 1 with its 4 macros
+lane 2       118.01 um 277.11 to 395.12 decode lane 2 with its 4 macros
+east         25 um     395.12 to 420.12 egress_packer, reseed_stage and their pins
 ============ ========= ================ ==============================================
 
 6.3 Macros
@@ -649,25 +651,26 @@ the execute logic lies between all three banks. The gap table sits on the north 
 and abuts lane 0's template store halo to halo. Each macro moves off its core edge, and
 west, by less than one track, so that its first pin lies on an M4 track across the
 edge and an M5 track along it, since a turned M4 pin is reached by a via from M5. The
-following table gives the macro positions on the current outline.
+following table gives the macro positions on the frozen outline, read from the final
+DEF (runs/r14).
 
 ================================ ====== ===================== =====================
 Macro                            Orient x (um)                y (um)
 ================================ ====== ===================== =====================
-gap table                        R90    32.328 to 53.928      52.656 to 69.376
-lane 0 template store            R90    57.912 to 79.512      52.656 to 69.376
-lane 0 bank 0                    R90    83.544 to 117.144     61.008 to 69.368
-lane 0 banks 1 and 2             R270   64.752 to 135.936     1.120 to 9.480
-lane 1 template store            R90    176.472 to 198.072    52.656 to 69.376
-lane 1 bank 0                    R90    202.104 to 235.704    61.008 to 69.368
-lane 1 banks 1 and 2             R270   183.264 to 254.496    1.120 to 9.480
-lane 2 template store            R90    295.032 to 316.632    52.656 to 69.376
-lane 2 bank 0                    R90    320.616 to 354.216    61.008 to 69.368
-lane 2 banks 1 and 2             R270   301.824 to 373.056    1.120 to 9.480
+gap table                        R90    32.040 to 53.640      52.368 to 69.088
+lane 0 template store            R90    57.672 to 79.272      52.368 to 69.088
+lane 0 bank 0                    R90    83.256 to 116.856     60.720 to 69.080
+lane 0 banks 1 and 2             R270   64.464 to 135.648     1.120 to 9.480
+lane 1 template store            R90    175.656 to 197.256    52.368 to 69.088
+lane 1 bank 0                    R90    201.288 to 234.888    60.720 to 69.080
+lane 1 banks 1 and 2             R270   182.496 to 253.680    1.120 to 9.480
+lane 2 template store            R90    293.688 to 315.288    52.368 to 69.088
+lane 2 bank 0                    R90    319.272 to 352.872    60.720 to 69.080
+lane 2 banks 1 and 2             R270   300.480 to 371.712    1.120 to 9.480
 ================================ ====== ===================== =====================
 
-The centre band between a template store and the south banks is 43.2 um high, or
-39.2 um between their halos.
+The centre band between a template store and the south banks is 42.9 um high, or
+38.9 um between their halos.
 
 The turned arrangement could not be routed with the kit's abstracts. No access point
 was found for 1,974 of the 2,442 macro pins (run r04). Upright macros reached every
@@ -696,8 +699,8 @@ west    clocks and resets (4), ``ing_*`` (190, with ``ing_lane_ready``),     297
 east    ``egr_*`` (334), ``rsd_*`` (79)                                      413
 ======= ==================================================================== =======
 
-On every second track of M4 (48 nm pitch) and M6 (64 nm pitch) a 70.47 um edge offers
-about 734 + 550 = 1,284 pin places. The east edge uses about a third of them.
+On every second track of M4 (48 nm pitch) and M6 (64 nm pitch) a 70.20 um edge offers
+about 731 + 548 = 1,279 pin places. The east edge uses about a third of them.
 
 6.5 Routing layers and the centre band
 --------------------------------------
@@ -724,9 +727,9 @@ The following table compares them with the horizontal tracks at the narrowest cu
 ================================ ==========
 Horizontal tracks                Count
 ================================ ==========
-M4 in the 39.2 um centre band    816
-M6 over the 68.31 um core        1,067
-total                            1,883
+M4 in the 38.9 um centre band    810
+M6 over the 68.04 um core        1,063
+total                            1,873
 buses crossing                   about 390
 ================================ ==========
 
@@ -838,7 +841,7 @@ bridge and its reset synchronizer.
 The chip's bumps lie on a 50 um pitch from (25, 25) um of the block origin. VDD is at
 (25 + 50i, 25 + 50j) where i + j is even, and VSS where it is odd. Only the row y = 25 um
 lies inside a die under 75 um high. The following table gives the feed points of the
-current outline, which are its only feed points.
+frozen outline, which are its only feed points.
 
 ===== ==================================================
 Rail  Bumps at y = 25 um (x in um)
@@ -886,15 +889,16 @@ feeds the end from one side. From that bump to the die edge that rail takes thre
 every four M8 straps, and between the two end segments the rails alternate. The flow
 finds these segments from the bump grid, so the split follows the outline. The kit
 allows M8 straps of at most 2 um with 1 um between long edges, so M8 covers about two
-thirds of the core height (23 straps on the 68.31 um core). The following table gives
-the segments of the current outline.
+thirds of the core height (23 straps on the 68.04 um core). The following table gives
+the segments of the frozen outline (421.20 um die, core from 1.08 to 420.12 um), read
+from the M8 straps of the final DEF.
 
 ==================== ========== ========== =============================================
 Segment (x, um)      VSS straps VDD straps End fed from one side
 ==================== ========== ========== =============================================
 1.08 to 75.00        3 of 4     1 of 4     VSS from x = 75 over 73.9 um
 75.00 to 325.00      1 of 2     1 of 2
-325.00 to 421.74     1 of 4     3 of 4     VDD from x = 325 over 96.7 um
+325.00 to 420.12     1 of 4     3 of 4     VDD from x = 325 over 95.1 um
 ==================== ========== ========== =============================================
 
 The early IR run (run r03) solves the static drop on the placed design at 0.7 V with
@@ -923,9 +927,10 @@ bump.
 
 The bumps are registered to the block origin, so the west end always has a VSS segment
 of about 74 um fed from one side. The east end depends on the die length. On the
-current outline it is a VDD segment of 96.7 um, against 85.4 um in run r03, so the drop
-on this outline must be measured again (section 12). A die longer than 425 um would
-bring a VDD bump at x = 425 um inside and turn the east end to VSS.
+frozen outline it is a VDD segment of 95.1 um, against 85.4 um in run r03. The drop on
+this outline was measured by the sign-off run of runs/r14 at 1.07% on each rail, and
+by the own IR map at 1.34% at 1.25 times peak (estimates). A die longer than 425 um
+would bring a VDD bump at x = 425 um inside and turn the east end to VSS.
 
 10 Test
 =======
@@ -1027,31 +1032,30 @@ proof did not settle them.
 -------------------
 
 The following table gives the checks on the netlists and layout, besides the
-sign-off command's own, and where each stands.
+sign-off command's own, with their results on the final layout in the
+``make signoff`` run from a clean checkout (runs/r14).
 
 ===================== ================================================= ==================
-Check                 Content                                           Result
+Check                 Content                                           Result (r14)
 ===================== ================================================= ==================
-equivalence           each netlist against the RTL, with ``scan_en``    synthesized and
-                      held at 0 on a scanned netlist                    placed netlists
-                                                                        equal, final not
-                                                                        yet run
+equivalence           each netlist against the RTL, with ``scan_en``    final netlist
+                      held at 0 on a scanned netlist                    proved equal
 four-state reset      short simulation from unknown state, in which no  pass
                       control output is unknown after reset
                       (``tb/reset_x_tb.sv``)
-scan shift            shift simulation through every chain of the       pass on the placed
-                      netlist, with each chain's parity                 netlist, 1,038
-                                                                        bits, 0 wrong
-Vt mix                SLVT cells over the placed cells, limit 28%       5.8% on the placed
-                                                                        netlist
-utilization           cells, taps and macros over the core, target 52%  46.5% on a placed
-                                                                        design of a
-                                                                        427.68 um outline,
-                                                                        judged on the
-                                                                        final layout
-clock skew            insertion and skew at SS and FF, port registers   pass on the first
-                      against the mean                                  clock tree
-IR map                drop map at 1.25 times peak from the sign-off run not yet run
+scan shift            shift simulation through every chain of the       8 chains of 1,804
+                      netlist, with each chain's parity                 to 1,805 flops,
+                                                                        1,038 bits, 0
+                                                                        wrong
+Vt mix                SLVT cells over the placed cells, limit 28%       3.3% of 73,532
+utilization           cells, taps and macros over the core, target 52%  52.3%
+clock skew            insertion and skew at SS and FF, port registers   core_clk skew 28
+                      against the mean                                  ps (SS), 20 ps
+                                                                        (FF); port
+                                                                        registers within
+                                                                        11 ps of the mean
+IR map                drop map at 1.25 times peak from the sign-off run 1.34% on VDD and
+                                                                        on VSS (estimate)
 ===================== ================================================= ==================
 
 Each own check is seen to fail on a bad input kept in tests/cases, and the equivalence
@@ -1074,9 +1078,10 @@ placement with the equivalence check of the placed netlist, the floorplan and sc
 check with its bad input, and the sign-off command's early run on the placed design
 (run r06).
 
-The bench, coverage and mutant figures above come from the sign-off command. Its run
-on the routed layout, and with it the drop, power, DRC, LVS and sign-off timing, is
-still to come.
+The bench, coverage and mutant figures above come from the sign-off command. The
+``make signoff`` run from a clean checkout (runs/r14) gave SIGNOFF PASS, with the
+own checks above passing in the same run, and wrote runs/signoff.csv (``--record``),
+with which later runs' figures are compared.
 
 12 Open Points
 ==============
@@ -1085,12 +1090,9 @@ The following points are open.
 
 * The RTL and the outline (421.20 x 70.20 um) are frozen (runs/r12). An RTL change
   that moves the cell area redoes the derivation of section 6.1.
-* The whole sign-off run of the final layout (runs/r13) passed every check but
-  ``record``, which needs a whole run with ``--record``. Its static IR drop was 1.07%
-  on each rail at 49.3 mW, and 1.34% at 1.25 times that power (estimates, since the
-  SRAM power is the specification's figure on abstract views).
-* The end-segment lengths and bump currents of sections 9.3 and 9.4, and the bump table
-  of the FAST Decoder Integration Notes, were derived on the 422.82 um outline of an
-  earlier run. On the frozen 421.20 um die they differ by under 0.5%.
+* The static IR drop of the signed-off layout (runs/r14), 1.07% on each rail at
+  49.3 mW and 1.34% at 1.25 times that power, is an estimate until the SRAMs have
+  characterised power views: the SRAM power is the specification's figure on
+  abstract views.
 * The block's share of the chip's IR budget must be agreed (FAST Decoder Integration
   Notes, section 6).
