@@ -29,6 +29,13 @@ endef
 # scan outputs, which the RTL ties low, come off both designs.
 EQUIV_SCAN_OPTIONS := --remove-output scan_out --constant scan_en=0
 
+# A mutant of the RTL (a patch) synthesized by gatesyn and compared with the
+# RTL by eqcheck from the reset on; see tools/eqcheck/mutant_proof.py. A
+# command, not a recipe line, so that a loop can run several.
+# $(call mutant_proof_command,PATCH,OUT,EXPECT,OPTIONS)
+mutant_proof_command = $(PYTHON) tools/eqcheck/mutant_proof.py --patch $(1) --out $(2) --expect $(3) \
+    --parameter LANES=$(LANES) --threads $(CHECK_THREADS) --wall $(EQUIV_WALL_S) $(4)
+
 # -----------------------------------------------------------------------------
 # Simulation
 # -----------------------------------------------------------------------------
