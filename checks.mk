@@ -5,6 +5,7 @@
 include tools/checks.mk
 
 .PHONY: vectors check-vectors macro-liberty equiv-synth equiv-place equiv-final \
+        mutant-proofs mutant-proof test-mutant-proofs \
         check-scan-shift check-reset-x check-vt-mix check-utilisation check-clock-skew check-ir-map \
         test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
         test-check-clock-skew test-check-ir-map clock-skew-session checks test-checks figures \
@@ -222,6 +223,47 @@ figures:
 	done | awk '{ key = $$1; verdict = $$2; $$1 = $$2 = ""; sub(/^ +/, ""); \
 	    printf "%-26s %-5s %s\n", key, verdict, $$0 }' > $(FIGURES)
 	@cat $(FIGURES)
+
+# =============================================================================
+# Proofs of the surviving mutants
+# =============================================================================
+
+# Each mutant that the sign-off mutant check leaves alive is proved equal to
+# the RTL from the reset on, or shown to differ (tests/cases/mutants/
+# README.rst). The tokenizer's mutants are compared at the harness that
+# masks each output with the push that stores it; mutant 95 also holds at
+# the tokenizer's own ports. The re-seed mutant needs the lanes, so it is
+# compared at the block's top in functional mode.
+MUTANTS       := $(BUILD)/mutants
+MUTANT_CASES  := tests/cases/mutants
+MUTANT_OUT    ?= $(MUTANTS)
+MUTANT_SURVIVORS := survivor_030_window_valid survivor_095_low_valid survivor_103_rec_valid
+
+TOKENIZER_LEVEL := --clock clk --reset rst=1 --reset-cycles 2
+MUTANT_OPTIONS_survivor_030_window_valid := --top tokenizer_observed \
+    --harness $(MUTANT_CASES)/tokenizer_observed.sv $(TOKENIZER_LEVEL)
+MUTANT_OPTIONS_survivor_095_low_valid    := --top tokenizer $(TOKENIZER_LEVEL)
+MUTANT_OPTIONS_survivor_103_rec_valid    := --constant scan_mode=0 --constant scan_en=0
+MUTANT_OPTIONS_killed_031_has_first      := $(MUTANT_OPTIONS_survivor_030_window_valid)
+
+mutant-proofs:
+	@rm -rf $(MUTANT_OUT)
+	@mkdir -p $(MUTANT_OUT)
+	@status=0; for mutant in $(MUTANT_SURVIVORS); do \
+	    $(MAKE) --no-print-directory mutant-proof MUTANT=$$mutant MUTANT_OUT=$(MUTANT_OUT) \
+	        >> $(MUTANT_OUT)/verdicts.txt 2>&1 || status=1; \
+	done; grep -h "^PASS\|^FAIL" $(MUTANT_OUT)/*/verdict.txt; \
+	proved=$$(grep -l "^PASS" $(MUTANT_OUT)/*/verdict.txt 2>/dev/null | wc -l); \
+	echo "mutant proofs: $$proved of $(words $(MUTANT_SURVIVORS)) proved equivalent"; exit $$status
+
+mutant-proof:
+	$(call mutant_proof_command,$(MUTANT_CASES)/$(MUTANT).patch,$(MUTANT_OUT)/$(MUTANT),equivalent,\
+	    $(MUTANT_OPTIONS_$(MUTANT)))
+
+# A mutant that the bench kills must not be proved equivalent.
+test-mutant-proofs:
+	$(call expect_failure,mutant_proof,$(MAKE) --no-print-directory mutant-proof \
+	    MUTANT=killed_031_has_first MUTANT_OUT=$(CHECKS)/cases/mutant_proof,FAIL killed_031_has_first: different)
 
 # =============================================================================
 # Sign-off: final layout, the sign-off run and the own checks

@@ -1025,8 +1025,11 @@ No.   Change                                Why no output changes
                                             the same cycle.
 ===== ===================================== ================================================
 
-These reasons come from reading the RTL and are not proofs. The check's one-minute
-proof did not settle them.
+These reasons come from reading the RTL. The check's one-minute proof did not settle
+them. ``make mutant-proofs`` proves mutants 30 and 95 equivalent to the RTL from the
+reset on, at the tokenizer's outputs as the item queue reads them (30) and at its own
+ports (95). For mutant 103 the proof at the block's top gives no answer within 30
+minutes, so its reason stays unproved (tests/cases/mutants/README.rst).
 
 11.3 Netlist checks
 -------------------

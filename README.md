@@ -67,9 +67,11 @@ same run made (figures in `build/checks/figures.txt`).
   corner a session, so the FF model carries FF delays (doc/integration.rst
   section 7).
 - About a sixth of the 73,532 placed cells are hold buffers, mostly on scan hops.
-- Three mutants survive (tokenizer `window_valid[10]`, tokenizer `low_valid`,
-  reseed `rec_valid`). Reasoning, not a proof, says that no output can see them
-  (tb/vectors/README.rst section 9).
+- Three mutants survive the sign-off mutant check. `make mutant-proofs` proves
+  two of them (tokenizer `window_valid[10]` and `low_valid`) equivalent to the
+  RTL from the reset on. For the third (re-seed `rec_valid`) the proof gives no
+  answer within 30 minutes, so only reasoning says that no output can see it
+  (tests/cases/mutants/README.rst, tb/vectors/README.rst section 9).
 - DRC is judged on the windows that the sign-off command samples (69 of 344);
   114,504 markers in 15 rules that stock ASAP7 blocks also break are not judged.
 - Whole 1,400-byte packets sent to one lane at a time reach 0.3595 fields per
@@ -95,6 +97,7 @@ it a link to a cache folder if the checkout is small.
 | `make final handoff` | clock tree, routing, ECO, fill, GDS and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) under `build/flow/handoff/` | about 8 min |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out) and the project's own checks | about 50 min (runs/r14) |
 | `make model` | the Murphi protocol models (outside CI) | about 4 min |
+| `make mutant-proofs` | proofs of the surviving mutants against the RTL (outside CI; fails while mutant 103 has no proof); `make test-mutant-proofs` runs its bad input | about 26 min |
 
 `.ci/run` installs the system packages it needs and runs `make ci`.
 
