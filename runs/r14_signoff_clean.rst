@@ -94,7 +94,37 @@ The own checks in the same ``make signoff`` passed:
 
 The equivalence of the final netlist with the RTL (scan_en held at 0) was proved.
 
-3 Not run
+3 Report excerpts
+=================
+
+The worst setup path (``timing/func/SS/setup.rpt`` of the run) starts at the gap
+table's SRAM, whose read time comes from its typical-only view (an estimate):
+
+::
+
+    Startpoint: u_gap_tracker.u_gap_table.u_macro (clocked by core_clk)
+    Endpoint:   u_gap_tracker.commit_deferred$_DFF_P_ (clocked by core_clk)
+      0.3585 ^ u_gap_tracker.u_gap_table.u_macro/clk (fakeram7_128x64)
+      0.5983 v u_gap_tracker.u_gap_table.u_macro/rd_out[4]
+      ...      22 cells, 8 of them a chain of FAx1 carries (sequence compare)
+      1.2116 ^ u_gap_tracker.commit_deferred$_DFF_P_/D
+               -0.0300 clock uncertainty, +0.0427 reconvergence pessimism,
+               -0.0260 library setup time
+      1.2820   data required time
+      0.0704   slack (MET)
+
+The worst hold path (``timing/func/FF/hold.rpt``) is a scan hop inside a clock
+gate's branch, QN straight to SI:
+
+::
+
+    Startpoint: gen_lane[0].u_lane.u_dictionary.execute_addend[54]$_DFF_P_
+    Endpoint:   gen_lane[0].u_lane.u_dictionary.execute_addend[42]$_DFF_P_ (SI)
+      0.2176   data arrival time
+      0.2083   data required time (0.0100 uncertainty, 0.0071 library hold)
+      0.0092   slack (MET)
+
+4 Not run
 =========
 
 - The block is one flat level, so flat timing across a hierarchy does not apply.
