@@ -106,7 +106,7 @@ table's SRAM, whose read time comes from its typical-only view (an estimate):
     Endpoint:   u_gap_tracker.commit_deferred$_DFF_P_ (clocked by core_clk)
       0.3585 ^ u_gap_tracker.u_gap_table.u_macro/clk (fakeram7_128x64)
       0.5983 v u_gap_tracker.u_gap_table.u_macro/rd_out[4]
-      ...      22 cells, 8 of them a chain of FAx1 carries (sequence compare)
+      ...      23 cells, 8 of them a chain of FAx1 carries
       1.2116 ^ u_gap_tracker.commit_deferred$_DFF_P_/D
                -0.0300 clock uncertainty, +0.0427 reconvergence pessimism,
                -0.0260 library setup time
