@@ -10,7 +10,7 @@ include tools/checks.mk
         test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
         test-check-clock-skew test-check-ir-map clock-skew-session checks test-checks figures \
         signoff ci ci-step-signoff ci-step-model ci-step-vectors ci-step-flow ci-step-early \
-        ci-step-floorplan ci-step-floorplan-bad ci-step-equiv
+        ci-step-floorplan ci-step-floorplan-bad ci-step-equiv ci-step-mutant-proofs ci-step-mutant-bad
 
 SIGNOFF_TOOL  := signoff
 SIGNOFF_TOML  := signoff/fast_decoder.toml
@@ -334,11 +334,20 @@ ci-step-floorplan-bad: ci-step-floorplan
 ci-step-equiv: ci-step-floorplan-bad
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv-place)
 
-CI_STEPS := signoff model vectors flow floorplan floorplan-bad equiv early
+# The two tokenizer mutant proofs take about a minute and a half together;
+# the re-seed one (about 25 minutes, no answer yet) stays outside CI.
+ci-step-mutant-proofs: ci-step-equiv
+	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory mutant-proofs \
+	    MUTANT_SURVIVORS="survivor_030_window_valid survivor_095_low_valid" MUTANT_OUT=$(CI)/mutants)
+
+ci-step-mutant-bad: ci-step-mutant-proofs
+	$(call ci_step,mutant-bad,$(MAKE) --no-print-directory test-mutant-proofs)
+
+CI_STEPS := signoff model vectors flow floorplan floorplan-bad equiv mutant-proofs mutant-bad early
 
 ci:
 	@rm -rf $(CI)
-	@$(MAKE) --no-print-directory -j 3 ci-step-signoff ci-step-early ci-step-equiv
+	@$(MAKE) --no-print-directory -j 3 ci-step-signoff ci-step-early ci-step-mutant-bad
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "failed: $$step (log $(CI)/$$step.log)"; fi; \

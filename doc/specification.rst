@@ -1078,8 +1078,8 @@ stands in signoff/pending with its figure.
 On every landing, ``make ci`` runs the reference model's tests, the vector check, the
 sign-off command's lock, design, bench, mutants and coverage checks, the flow through
 placement with the equivalence check of the placed netlist, the floorplan and scan
-check with its bad input, and the sign-off command's early run on the placed design
-(run r06).
+check with its bad input, the proofs of mutants 30 and 95 with the bad mutant of
+section 11.2, and the sign-off command's early run on the placed design (run r06).
 
 The bench, coverage and mutant figures above come from the sign-off command. The
 ``make signoff`` run from a clean checkout (runs/r14) gave SIGNOFF PASS, with the

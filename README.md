@@ -92,12 +92,12 @@ it a link to a cache folder if the checkout is small.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, and the early sign-off run | about 12 min |
+| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the proofs of mutants 30 and 95 with the bad mutant, and the early sign-off run | about 12 min |
 | `make` | synthesis through placement, with the early IR check and a picture | about 2 min |
 | `make final handoff` | clock tree, routing, ECO, fill, GDS and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) under `build/flow/handoff/` | about 8 min |
 | `make signoff` | rebuilds to GDS, runs the whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out) and the project's own checks | about 50 min (runs/r14) |
 | `make model` | the Murphi protocol models (outside CI) | about 4 min |
-| `make mutant-proofs` | proofs of the surviving mutants against the RTL (outside CI; fails while mutant 103 has no proof); `make test-mutant-proofs` runs its bad input | about 26 min |
+| `make mutant-proofs` | proofs of the three surviving mutants against the RTL (fails while mutant 103 has no proof; CI runs the other two); `make test-mutant-proofs` runs its bad input | about 26 min |
 
 `.ci/run` installs the system packages it needs and runs `make ci`.
 
