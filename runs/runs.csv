@@ -21,3 +21,4 @@ r11_frozen_outline_layout_r4,sign-off slack/electrical/clocks (PASS),+70.4,0.0,+
 r12_rtl_freeze,RTL freeze and outline 421.20 x 70.20 um,+70.4,0.0,+9.2,0,0,10851.1
 r13_signoff_whole,whole sign-off (all pass but record),+70.4,0.0,+9.2,0,0,10851.1
 r14_signoff_clean,make signoff from a clean checkout: SIGNOFF PASS,+70.4,0.0,+9.2,0,0,10851.1
+r15_signoff_repeat,make signoff repeated from a clean checkout: SIGNOFF PASS,+70.4,0.0,+9.2,0,0,10851.1

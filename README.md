@@ -16,7 +16,8 @@ synthesized), and its power grid is fed from the chip's bumps.
 **Status: signed off.** The RTL and the outline (421.20 x 70.20 um) are frozen.
 `make signoff` from a clean checkout rebuilt the block to GDS and gave
 `SIGNOFF PASS` with `--record`, and the project's own checks passed in the same
-run (runs/r14). The sign-off command wrote [runs/signoff.csv](runs/signoff.csv)
+run (runs/r14). A second such run after the last flow change gave the same
+verdict and figures (runs/r15). The sign-off command wrote [runs/signoff.csv](runs/signoff.csv)
 in that run; later runs compare their figures with it. The pending list
 [signoff/pending](signoff/pending) is empty. The block is one flat level, so
 flat timing across a hierarchy does not apply. Figures marked *estimate* rest on
