@@ -83,3 +83,9 @@ min    = 0.98
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 13
+
+# Outline fixed at RTL freeze: 421.20 x 70.20 um, 6:1, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 29568.0
+max    = 29568.5
