@@ -4,10 +4,9 @@
 
 LANES       ?= 3
 THREADS     ?= 8
-MACRO_STYLE ?=
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
-export FLOW_HOME MACRO_STYLE
+export FLOW_HOME
 
 BUILD     := build
 FLOW      := $(BUILD)/flow
@@ -77,7 +76,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) $(MACRO_L
                     flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(STAMPS)/floorplan.sum: $(SYNTH_DIR)/synth.v $(MACRO_LEFS) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),MACRO_STYLE=$(MACRO_STYLE) $(LAYOUT_VERSION))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
 
 $(FLOW)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,$(FLOW)/floorplan.log)

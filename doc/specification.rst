@@ -677,8 +677,9 @@ was found for 1,974 of the 2,442 macro pins (run r04). Upright macros reached ev
 pin but left 1,220 markers at the fakeregfile pin edges, where 52 pins of each macro
 lie 0.024 um from its own 0.096 um M4 supply strips (run r05). With the derived
 abstracts of section 5 the turned trial route ended with no marker and every macro pin
-on a routed net (run r07), so the turned arrangement is built. Upright macros route
-clean too and remain a flow setting (``MACRO_STYLE=upright``). In runs r04 and r07 the
+on a routed net (run r07), so the turned arrangement is built. Upright macros routed
+clean too in run r07, but they turn the macros' long sides across the strip, so the
+flow builds only the turned arrangement. In runs r04 and r07 the
 macro grid landed 132 vias per rail on each fakeregfile and 168 on each fakeram7. The
 flow now removes the M4 and M5 supply shapes that fall within 0.4 um of a turned
 macro's pin edge (``macro_pin_keepout``), because a stack there leaves the pins' own

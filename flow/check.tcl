@@ -109,11 +109,7 @@ foreach inst [block_instances] {
         fault "macro $name is flush with neither long core edge"
         set edge none
     }
-    if {$macro_style eq "turned"} {
-        set wanted [dict get {north R90 south R270 none {}} $edge]
-    } else {
-        set wanted {R0 MY}
-    }
+    set wanted [dict get {north R90 south R270 none {}} $edge]
     if {$edge ne "none" && [$inst getOrient] ni $wanted} {
         fault "macro $name is [$inst getOrient], not [join $wanted { or }]"
     }

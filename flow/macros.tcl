@@ -62,158 +62,94 @@ proc other_banks {lane} {
 # Turned macros: long side east-west
 # =============================================================================
 
-if {$macro_style eq "turned"} {
+proc span {inst}   { microns [[$inst getMaster] getHeight] }
+proc height {inst} { microns [[$inst getMaster] getWidth] }
 
-    proc span {inst}   { microns [[$inst getMaster] getHeight] }
-    proc height {inst} { microns [[$inst getMaster] getWidth] }
+# Turned, the M4 pins lie along the macro's edge and are reached by V4
+# vias from M5, so each pin must sit on an M5 track along the edge and on
+# an M4 track across it. The macro moves west, and off its core edge
+# towards the centre band, by less than a track until its first pin
+# meets both.
+proc track_grid {layer axis} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    return [list [microns [lindex $lines 0]] [microns [expr {[lindex $lines 1] - [lindex $lines 0]}]]]
+}
+lassign [track_grid M5 x] m5_origin m5_pitch
+lassign [track_grid M4 y] m4_origin m4_pitch
 
-    # Turned, the M4 pins lie along the macro's edge and are reached by V4
-    # vias from M5, so each pin must sit on an M5 track along the edge and on
-    # an M4 track across it. The macro moves west, and off its core edge
-    # towards the centre band, by less than a track until its first pin
-    # meets both.
-    proc track_grid {layer axis} {
-        set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-        set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
-        return [list [microns [lindex $lines 0]] [microns [expr {[lindex $lines 1] - [lindex $lines 0]}]]]
-    }
-    lassign [track_grid M5 x] m5_origin m5_pitch
-    lassign [track_grid M4 y] m4_origin m4_pitch
-
-    proc first_pin {inst} {
-        return [lindex [[lindex [[lindex [[$inst getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
-    }
-
-    proc on_track {inst x orient} {
-        set master [$inst getMaster]
-        set pin [first_pin $inst]
-        set along [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-        if {$orient eq "R90"} {
-            set along [expr {[microns [$master getHeight]] - $along}]
-        }
-        set track [expr {floor(($x + $along - $::m5_origin) / $::m5_pitch)}]
-        return [expr {$::m5_origin + $track * $::m5_pitch - $along}]
-    }
-
-    # Distance from the macro's lower edge to the centre of its pin row.
-    proc pin_row {inst orient} {
-        set pin [first_pin $inst]
-        set across [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-        if {$orient eq "R270"} {
-            set across [expr {[height $inst] - $across}]
-        }
-        return $across
-    }
-
-    # North macros are R90 and south macros R270, so the pin edge of each
-    # faces the centre band.
-    proc place_north {inst x} {
-        set y     [expr {$::core_y1 - [height $inst]}]
-        set row   [pin_row $inst R90]
-        set track [expr {floor(($y + $row - $::m4_origin) / $::m4_pitch)}]
-        set y     [expr {$::m4_origin + $track * $::m4_pitch - $row}]
-        place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R90] $y] \
-            -orientation R90 -exact
-    }
-
-    proc place_south {inst x} {
-        set row   [pin_row $inst R270]
-        set track [expr {ceil(($::core_y0 + $row - $::m4_origin) / $::m4_pitch)}]
-        set y     [expr {$::m4_origin + $track * $::m4_pitch - $row}]
-        place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R270] $y] \
-            -orientation R270 -exact
-    }
-
-    # Bank 0 sits on the north edge over the middle of the zone, with the
-    # template store west of it. The other banks sit side by side on the
-    # south edge, centred on the same x, so execute lies between all banks.
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-        set bank0    [dict get $banks $lane 0]
-        set template [dict get $templates $lane]
-        set bank0_x  [expr {[lane_centre $lane] - [span $bank0] / 2.0}]
-        set template_x [expr {$bank0_x - $gap - [span $template]}]
-        place_north $bank0 $bank0_x
-        place_north $template $template_x
-        if {$lane == 0} {
-            set template0_x $template_x
-        }
-
-        set south_width [expr {-$gap}]
-        foreach inst [other_banks $lane] {
-            set south_width [expr {$south_width + $gap + [span $inst]}]
-        }
-        set x [expr {[lane_centre $lane] - $south_width / 2.0}]
-        foreach inst [other_banks $lane] {
-            place_south $inst $x
-            set x [expr {$x + [span $inst] + $gap}]
-        }
-    }
-
-    # The gap table abuts lane 0's template store, halo to halo, so no short
-    # row piece is left between them.
-    place_north $gap_table [expr {$template0_x - $gap - [span $gap_table]}]
+proc first_pin {inst} {
+    return [lindex [[lindex [[lindex [[$inst getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
 }
 
-# =============================================================================
-# Upright macros: long side north-south
-# =============================================================================
-
-if {$macro_style eq "upright"} {
-
-    proc span {inst}   { microns [[$inst getMaster] getWidth] }
-    proc height {inst} { microns [[$inst getMaster] getHeight] }
-
-    # R0 has the pins on the west edge and MY on the east edge. The M4 pins
-    # are reached along their tracks, so each macro moves in from its core
-    # edge by less than a track until its first pin sits on one.
-    set m4_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-    set m4_origin [microns [lindex [$m4_grid getGridY] 0]]
-    set m4_pitch  [microns [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]]
-
-    proc place_upright {inst x edge pins} {
-        set pin [lindex [[lindex [[lindex [[$inst getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
-        set along [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-        if {$edge eq "north"} {
-            set y [expr {$::core_y1 - [height $inst]}]
-            set track [expr {floor(($y + $along - $::m4_origin) / $::m4_pitch)}]
-        } else {
-            set y $::core_y0
-            set track [expr {ceil(($y + $along - $::m4_origin) / $::m4_pitch)}]
-        }
-        set y [expr {$::m4_origin + $track * $::m4_pitch - $along}]
-        set orient [expr {$pins eq "west" ? "R0" : "MY"}]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+proc on_track {inst x orient} {
+    set master [$inst getMaster]
+    set pin [first_pin $inst]
+    set along [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {$orient eq "R90"} {
+        set along [expr {[microns [$master getHeight]] - $along}]
     }
-
-    # The banks stand side by side on the south edge, the template store on
-    # the north edge west of them. Channels between the banks are wide
-    # enough for tapped rows, and the banks' pins face into them.
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-        set template [dict get $templates $lane]
-        set order [concat [lindex [other_banks $lane] 0] [dict get $banks $lane 0] \
-                          [lrange [other_banks $lane] 1 end]]
-        set group [expr {[span $template] + $bank_channel}]
-        foreach inst $order {
-            set group [expr {$group + [span $inst]}]
-        }
-        set group [expr {$group + ([llength $order] - 1) * $bank_channel}]
-
-        set x [expr {[lane_centre $lane] - $group / 2.0}]
-        place_upright $template $x north east
-        if {$lane == 0} {
-            set template0_x $x
-        }
-        set x [expr {$x + [span $template] + $bank_channel}]
-        set index 0
-        foreach inst $order {
-            place_upright $inst $x south [expr {$index % 2 ? "west" : "east"}]
-            set x [expr {$x + [span $inst] + $bank_channel}]
-            incr index
-        }
-    }
-
-    place_upright $gap_table [expr {$template0_x - $bank_channel - [span $gap_table]}] north east
+    set track [expr {floor(($x + $along - $::m5_origin) / $::m5_pitch)}]
+    return [expr {$::m5_origin + $track * $::m5_pitch - $along}]
 }
+
+# Distance from the macro's lower edge to the centre of its pin row.
+proc pin_row {inst orient} {
+    set pin [first_pin $inst]
+    set across [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    if {$orient eq "R270"} {
+        set across [expr {[height $inst] - $across}]
+    }
+    return $across
+}
+
+# North macros are R90 and south macros R270, so the pin edge of each
+# faces the centre band.
+proc place_north {inst x} {
+    set y     [expr {$::core_y1 - [height $inst]}]
+    set row   [pin_row $inst R90]
+    set track [expr {floor(($y + $row - $::m4_origin) / $::m4_pitch)}]
+    set y     [expr {$::m4_origin + $track * $::m4_pitch - $row}]
+    place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R90] $y] \
+        -orientation R90 -exact
+}
+
+proc place_south {inst x} {
+    set row   [pin_row $inst R270]
+    set track [expr {ceil(($::core_y0 + $row - $::m4_origin) / $::m4_pitch)}]
+    set y     [expr {$::m4_origin + $track * $::m4_pitch - $row}]
+    place_macro -macro_name [$inst getName] -location [list [on_track $inst $x R270] $y] \
+        -orientation R270 -exact
+}
+
+# Bank 0 sits on the north edge over the middle of the zone, with the
+# template store west of it. The other banks sit side by side on the
+# south edge, centred on the same x, so execute lies between all banks.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set bank0    [dict get $banks $lane 0]
+    set template [dict get $templates $lane]
+    set bank0_x  [expr {[lane_centre $lane] - [span $bank0] / 2.0}]
+    set template_x [expr {$bank0_x - $gap - [span $template]}]
+    place_north $bank0 $bank0_x
+    place_north $template $template_x
+    if {$lane == 0} {
+        set template0_x $template_x
+    }
+
+    set south_width [expr {-$gap}]
+    foreach inst [other_banks $lane] {
+        set south_width [expr {$south_width + $gap + [span $inst]}]
+    }
+    set x [expr {[lane_centre $lane] - $south_width / 2.0}]
+    foreach inst [other_banks $lane] {
+        place_south $inst $x
+        set x [expr {$x + [span $inst] + $gap}]
+    }
+}
+
+# The gap table abuts lane 0's template store, halo to halo, so no short
+# row piece is left between them.
+place_north $gap_table [expr {$template0_x - $gap - [span $gap_table]}]
 
 # -----------------------------------------------------------------------------
 # Fix in place

@@ -44,16 +44,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 # Macro grid
 # -----------------------------------------------------------------------------
 
-# Turned, the macros' M4 supply pins run north-south under the M5 straps,
-# so they are tied to the M6 straps that cross them; upright, the M5 straps
-# cross them.
+# The turned macros' M4 supply pins run east-west across the M6 straps
+# and are tied to them.
 define_pdn_grid -name macros -macro -cells [list $two_port_master $single_port_master] \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
-if {$macro_style eq "turned"} {
-    add_pdn_connect -grid macros -layers {M4 M6}
-} else {
-    add_pdn_connect -grid macros -layers {M4 M5}
-}
+add_pdn_connect -grid macros -layers {M4 M6}
 
 pdngen
 
@@ -61,46 +56,44 @@ pdngen
 # Macro pin edges
 # -----------------------------------------------------------------------------
 
-# Turned, an M6 strap can cross a macro just inside its pin edge, and the
+# An M6 strap can cross a macro just inside its pin edge, and the
 # stack that ties it to the macro's M4 strips there leaves the pins' own V4
 # vias no room. Stacks within the keep-out of the pin edge are removed; each
 # macro keeps its other stacks.
-if {$macro_style eq "turned"} {
-    set keepout [dbu $macro_pin_keepout]
-    set removed 0
-    foreach inst [block_instances] {
-        set box [$inst getBBox]
-        set north [expr {[$inst getOrient] eq "R90"}]
-        foreach net {VDD VSS} {
-            foreach special [[$block findNet $net] getSWires] {
-                foreach wire [$special getWires] {
-                    if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} continue
-                    if {[$wire dy] > [dbu 1.0]} continue
-                    if {$north} {
-                        set gap [expr {[$wire yMin] - [$box yMin]}]
-                    } else {
-                        set gap [expr {[$box yMax] - [$wire yMax]}]
+set keepout [dbu $macro_pin_keepout]
+set removed 0
+foreach inst [block_instances] {
+    set box [$inst getBBox]
+    set north [expr {[$inst getOrient] eq "R90"}]
+    foreach net {VDD VSS} {
+        foreach special [[$block findNet $net] getSWires] {
+            foreach wire [$special getWires] {
+                if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} continue
+                if {[$wire dy] > [dbu 1.0]} continue
+                if {$north} {
+                    set gap [expr {[$wire yMin] - [$box yMin]}]
+                } else {
+                    set gap [expr {[$box yMax] - [$wire yMax]}]
+                }
+                if {$gap < 0 || $gap >= $keepout} continue
+                if {[$wire isVia]} {
+                    set via [$wire getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$wire getBlockVia]
                     }
-                    if {$gap < 0 || $gap >= $keepout} continue
-                    if {[$wire isVia]} {
-                        set via [$wire getTechVia]
-                        if {$via eq "NULL"} {
-                            set via [$wire getBlockVia]
-                        }
-                        set layer [[$via getBottomLayer] getName]
-                    } else {
-                        set layer [[$wire getTechLayer] getName]
-                    }
-                    if {$layer in {M4 M5}} {
-                        odb::dbSBox_destroy $wire
-                        incr removed
-                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$wire getTechLayer] getName]
+                }
+                if {$layer in {M4 M5}} {
+                    odb::dbSBox_destroy $wire
+                    incr removed
                 }
             }
         }
     }
-    puts "Macro grid: $removed shapes removed at the pin edges"
 }
+puts "Macro grid: $removed shapes removed at the pin edges"
 
 # =============================================================================
 # M8 straps and bump landings

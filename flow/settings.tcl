@@ -94,14 +94,8 @@ set west_zone_um        40.0
 set east_zone_um        25.0
 set macro_halo          2.0
 
-# turned: long sides east-west, pin edges to the centre band (R90 north,
-# R270 south). upright: long sides north-south (R0 or MY), banks on the
-# south edge with channels between them for their pins.
-set macro_style         turned
-if {[info exists ::env(MACRO_STYLE)] && $::env(MACRO_STYLE) ne ""} {
-    set macro_style $::env(MACRO_STYLE)
-}
-set bank_channel        18.0
+# Macros lie with their long sides east-west and their pin edges to the
+# centre band (R90 north, R270 south).
 
 # Row pieces shorter than this beside a macro would get no tap, so they go.
 set row_min_width       14.0

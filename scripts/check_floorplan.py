@@ -17,14 +17,14 @@ SETTINGS = [
     "west_ports", "east_ports", "signal_layers", "top_signal_layer",
     "scan_chains", "scan_balance", "lockup_master", "synchronizer_first_stages",
     "scan_exclude_patterns", "two_port_master", "single_port_master",
-    "tech_lef", "cell_lefs", "macro_lefs", "macro_style",
+    "tech_lef", "cell_lefs", "macro_lefs",
 ]
 
 SUPPLY_LAYERS = {"M8", "M9"}
 
 # A macro within one M4 track of its core edge counts as flush: no row fits
-# in between, and the flow moves upright macros by up to that much so that
-# their pins sit on tracks.
+# in between, and the flow moves macros by up to that much so that their
+# pins sit on tracks.
 TRACK = 0.048
 SLVT_LIMIT = 0.28
 
@@ -213,11 +213,10 @@ def check_halos(report, design, masters, settings):
 
 
 def check_macros(report, design, masters, settings):
-    """Each macro flush with a long core edge, in the orientation of the
-    flow's macro style, fixed in place."""
+    """Each macro flush with a long core edge, long side east-west, pin edge
+    to the centre band, fixed in place."""
     core = core_box(design)
     wanted = {settings["two_port_master"], settings["single_port_master"]}
-    turned = settings["macro_style"] == "turned"
     faults = []
     macros = macros_of(design, masters)
     for name, component in macros.items():
@@ -234,18 +233,14 @@ def check_macros(report, design, masters, settings):
         else:
             faults.append(f"{name} is flush with neither long core edge")
             continue
-        if turned:
-            expected = {"R90"} if edge == "north" else {"R270"}
-            long_side_ok = box[2] - box[0] > box[3] - box[1]
-        else:
-            expected = {"R0", "MY"}
-            long_side_ok = box[3] - box[1] > box[2] - box[0]
+        expected = {"R90"} if edge == "north" else {"R270"}
+        long_side_ok = box[2] - box[0] > box[3] - box[1]
         if orient not in expected:
             faults.append(f"{name} on the {edge} edge is {orient}, not {'/'.join(sorted(expected))}")
         if not long_side_ok:
-            faults.append(f"{name} has its long side the wrong way for {settings['macro_style']} macros")
+            faults.append(f"{name} has its long side north-south")
     report.result("macro", not faults and len(macros) == 13,
-                  f"{len(macros)} {settings['macro_style']} macros"
+                  f"{len(macros)} macros"
                   + (f"; {'; '.join(faults[:4])}" if faults else ", each flush with a long edge"))
 
 
