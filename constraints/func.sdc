@@ -86,15 +86,17 @@ set_false_path -hold -to $scan_outputs
 # Resets
 # =============================================================================
 
-# core_rst_n is asserted asynchronously: it enters a two-flop synchronizer
-# and gates the ready and valid outputs directly. Its paths are held to one
-# core_clk period of wire and gate delay, and have no hold requirement.
+# core_rst_n is asynchronous and reaches only the first stage of two
+# synchronizers, the core one and the bridge's copy on apb_clk. With
+# scan_mode at 0 the bypass is off, so the ready and valid gates and every
+# flop's reset see the synchronized reset. The pin is bounded to one core_clk
+# period of wire and buffer delay.
 set_max_delay 1000 -ignore_clock_latency -from $core_reset
 # core_rst_n has no clock of its own, so hold is not checked.
 set_false_path -hold -from $core_reset
 
-# apb_rst_n is asserted asynchronously into its own synchronizer and gates
-# the APB outputs directly; same bound as core_rst_n.
+# apb_rst_n reaches only the first stage of its own synchronizer, and the
+# bridge's pready gate uses the synchronized reset. Bounded like core_rst_n.
 set_max_delay 1000 -ignore_clock_latency -from $apb_reset
 # apb_rst_n has no clock of its own, so hold is not checked.
 set_false_path -hold -from $apb_reset
@@ -104,14 +106,16 @@ set_false_path -hold -from $apb_reset
 # =============================================================================
 
 # The bridge request and acknowledge pass two-flop synchronizers, and the
-# address, data and read data are held stable while the request is high.
-# Each crossing path is bounded to one core_clk period without the clock
-# trees, so the held words settle before the synchronized request.
+# address, write data, read data and error are held stable while the
+# request is high. Each crossing path is bounded to one core_clk period
+# without the clock trees, so the held words settle before the synchronized
+# request. Chain 0's scan hop from the APB flops through the lockup latch
+# into the core flops falls in this group too, and scan_en = 0 deselects it.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Held words and synchronizer inputs have no hold relation across clocks.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
-# Acknowledge and read data back to the bridge, bounded as above.
+# Acknowledge, read data and error back to the bridge, bounded as above.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Held words and synchronizer inputs have no hold relation across clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

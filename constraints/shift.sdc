@@ -48,6 +48,8 @@ set idle_outputs [list {*}$ingress_outputs {*}$reseed_outputs {*}$egress_outputs
 
 # The tester holds the functional inputs and resets while the chains
 # shift, so their paths are bounded to one tester period and have no budget.
+# With scan_mode at 1 the reset pins pass the bypass straight to the flops'
+# resets and to the ready and valid gates.
 set_max_delay 10000 -ignore_clock_latency -from $held_inputs
 # Held inputs do not change during shift, so hold is not checked.
 set_false_path -hold -from $held_inputs
