@@ -24,7 +24,7 @@ include murphi/model.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth macro-lefs floorplan place cts global-route route fill eco final handoff \
-        check-place early-ir macro-pins picture check-floorplan test-check-floorplan ci-flow \
+        check-place early-ir macro-pins picture clock-tree check-floorplan test-check-floorplan ci-flow \
         clean-flow FORCE
 
 all: handoff picture check-place check-floorplan early-ir
@@ -309,6 +309,28 @@ $(FLOW)/layout.png: $(STAMPS)/picture.sum
 	$(call run_picture,$(FINAL_DEF),$@)
 
 picture: $(FLOW)/layout.png
+
+# =============================================================================
+# Clock tree: levels, taps, arrivals and worst paths on the final layout
+# =============================================================================
+
+TREE := $(REPORTS)/clock_tree
+
+$(TREE)/tree_%.tsv: $(FINAL_DEF) flow/clock_tree_report.tcl
+	@mkdir -p $(TREE)
+	$(call run_layout,flow/clock_tree_report.tcl,$(TREE)/tree_$*.log,LIB_CORNER=$* \
+	    TREE_DB=$(FINAL)/fast_decoder.odb TREE_SPEF=$(FINAL)/fast_decoder_$(TREE_SPEF_$*).spef \
+	    TREE_TABLE=$@ TREE_PATHS=$(TREE)/paths_$*.txt)
+	@grep "Clock tree:" $(TREE)/tree_$*.log
+
+TREE_SPEF_SS := slow
+TREE_SPEF_FF := fast
+
+$(TREE)/clock_tree.png: $(TREE)/tree_SS.tsv scripts/clock_tree_picture.py
+	$(PYTHON) scripts/clock_tree_picture.py --tree $< --out $@ \
+	    --title "core_clk tree of the final layout, arrivals at SS (levels 1 to 4 labelled)"
+
+clock-tree: $(TREE)/tree_SS.tsv $(TREE)/tree_FF.tsv $(TREE)/clock_tree.png
 
 # =============================================================================
 # CI: synthesis through placement, with its checks

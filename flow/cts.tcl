@@ -59,7 +59,8 @@ puts "Clock tree: [llength $held_clock_pins] SRAM clock pins held off the tree"
 clock_tree_synthesis \
     -root_buf  $clock_root_buffer \
     -buf_list  $clock_buffers \
-    -max_skew  $clock_max_skew
+    -max_skew  $clock_max_skew \
+    -apply_ndr none
 
 # The tree builder names the buffers at the register clock pins
 # clkbuf_leaf_*; the held pin joins the net of the nearest one.
@@ -95,6 +96,49 @@ foreach clock_port {core_clk apb_clk} {
         -buffer_name ${clock_port}_root -net_name ${clock_port}_root
     puts "Clock tree: root buffer added on $clock_port"
 }
+
+# -----------------------------------------------------------------------------
+# Trunk rule
+# -----------------------------------------------------------------------------
+
+# Every clock net that drives only tree buffers gets the trunk rule; the
+# leaf nets, which reach registers, clock gates and SRAMs, keep the default.
+# The walk starts at the clock ports and passes through buffers, inverters
+# and clock gates.
+proc is_tree_cell {inst} {
+    return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+create_ndr -name clock_trunk -spacing $clock_trunk_rule
+set trunk_nets 0
+set queue {}
+foreach clock_port {core_clk apb_clk} {
+    lappend queue [[$block findBTerm $clock_port] getNet]
+}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set loads 0
+    set tree_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        incr loads
+        if {[is_tree_cell $inst]} {
+            incr tree_loads
+        }
+        if {[is_tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    if {$loads == 0 || $tree_loads < $loads} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+}
+puts "Clock tree: trunk rule on $trunk_nets nets"
 
 # =============================================================================
 # Timing repair on the built tree

@@ -16,7 +16,7 @@ set congestion_report [file join $report_dir global_route_congestion.rpt]
 # Route
 # =============================================================================
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -37,6 +37,13 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# The incremental route adds its markers to those of the first route and
+# writes them all, so the first route's markers go before it ends.
+set category [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+}
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 

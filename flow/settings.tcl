@@ -170,6 +170,12 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_wire_layer    M5
 set clock_max_skew      30
 
+# Nets of the tree above the leaf buffers run on M5 to M7 at twice the
+# spacing. The kit's width tables allow only 0.024, 0.12 um and up on M5
+# and 0.032, 0.16 um and up on M6 and M7, so the width stays single.
+set clock_trunk_layers  M5-M7
+set clock_trunk_rule    {M5:M7 *2}
+
 # SRAM clock pins. One on the ungated clock is held off its net while the
 # tree is built.
 set macro_clock_pins    {clk rclk wclk}
