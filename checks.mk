@@ -8,7 +8,7 @@ include tools/checks.mk
         mutant-proofs mutant-proof test-mutant-proofs \
         check-scan-shift check-reset-x check-vt-mix check-utilisation check-clock-skew check-ir-map \
         test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
-        test-check-clock-skew test-check-ir-map clock-skew-session checks test-checks figures \
+        test-check-clock-skew test-check-ir-map test-early-ir clock-skew-session checks test-checks figures \
         signoff ci ci-step-signoff ci-step-model ci-step-vectors ci-step-flow ci-step-early \
         ci-step-floorplan ci-step-floorplan-bad ci-step-equiv ci-step-mutant-proofs ci-step-mutant-bad
 
@@ -192,15 +192,31 @@ test-check-clock-skew:
 # IR drop map at 1.25 times peak power
 # -----------------------------------------------------------------------------
 
-IR_OUT ?= $(CHECKS)/ir_map
+# The map names its run by IR_RUN_NAME (such as r16), else by the run's folder.
+IR_OUT      ?= $(CHECKS)/ir_map
+IR_RUN_NAME ?=
+IR_MAP      := $(PYTHON) scripts/ir_map.py --config $(SIGNOFF_TOML) --lef $(MACRO_ABSTRACT)
 
-check-ir-map:
+check-ir-map: $(MACRO_ABSTRACT)
 	@rm -rf $(IR_OUT)
-	$(PYTHON) scripts/ir_map.py --run $(CHECK_SIGNOFF) --out $(IR_OUT)
+	$(IR_MAP) --run $(CHECK_SIGNOFF) --out $(IR_OUT) $(if $(IR_RUN_NAME),--name '$(IR_RUN_NAME)')
 
-test-check-ir-map:
-	$(call expect_failure,ir_map,$(PYTHON) scripts/ir_map.py --run tests/cases/ir_over \
-	    --out $(CHECKS)/cases/ir_map,VSS .* over)
+# The cut row lies in a copy that is otherwise within the limit.
+test-check-ir-map: $(MACRO_ABSTRACT)
+	$(call expect_failure,ir_map,$(IR_MAP) --run tests/cases/ir_over --out $(CHECKS)/cases/ir_map,VSS .* over)
+	$(call expect_failure,ir_map_row,$(IR_MAP) --run tests/cases/ir_damaged_row \
+	    --out $(CHECKS)/cases/ir_map_row,VDD.voltage.csv line 3: cannot read)
+
+# -----------------------------------------------------------------------------
+# Early IR report on a damaged result
+# -----------------------------------------------------------------------------
+
+# The report step writes into the folder that it reads, so the case is
+# copied first.
+test-early-ir:
+	$(call expect_failure,early_ir,cp -r tests/cases/early_ir_damaged/. $(CHECKS)/cases/early_ir \
+	    && $(PYTHON) scripts/early_ir.py report --out $(CHECKS)/cases/early_ir \
+	    --def tests/cases/early_ir_damaged/fast_decoder.def,VSS.voltage.csv line 4: cannot read)
 
 # -----------------------------------------------------------------------------
 # All own checks and their figures
@@ -212,7 +228,7 @@ checks:
 	done; $(MAKE) --no-print-directory figures; exit $$status
 
 test-checks: test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
-             test-check-clock-skew test-check-ir-map
+             test-check-clock-skew test-check-ir-map test-early-ir
 
 # A check that left no figure did not run, and counts as failed.
 figures:

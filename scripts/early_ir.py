@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import math
 import re
 import struct
 import sys
@@ -95,13 +96,24 @@ def prepare(out, def_file):
 # -----------------------------------------------------------------------------
 
 def read_voltages(path):
+    """Every pin as (x, y, volts) after the header; a row that cannot be read is an error."""
     points = []
-    with open(path) as handle:
-        for row in csv.reader(handle):
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if not header or header[-3:] != ["X location", "Y location", "Voltage"]:
+            raise ValueError(f"{path} line 1: no header ending in X location, Y location, Voltage")
+        for row in reader:
             try:
-                points.append((float(row[-3]), float(row[-2]), float(row[-1])))
-            except (ValueError, IndexError):
-                continue
+                if len(row) != len(header):
+                    raise ValueError
+                point = (float(row[-3]), float(row[-2]), float(row[-1]))
+                if not all(math.isfinite(value) for value in point):
+                    raise ValueError
+            except ValueError:
+                raise ValueError(f"{path} line {reader.line_num}: cannot read the row "
+                                 f"'{','.join(row)}'") from None
+            points.append(point)
     return points
 
 
@@ -174,7 +186,11 @@ def report(out, def_file):
     lines = []
     worst_pct = 0.0
     for net in ("VDD", "VSS"):
-        points = read_voltages(out / f"{net}.voltage.csv")
+        try:
+            points = read_voltages(out / f"{net}.voltage.csv")
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            return 1
         if not points:
             print(f"no voltages for {net} in {out}")
             return 1
