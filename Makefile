@@ -299,16 +299,30 @@ $(FLOW)/macro_pins.odb: $(STAMPS)/macro_pins.sum
 macro-pins: $(FLOW)/macro_pins.odb
 
 # =============================================================================
-# Layout picture
+# Layout pictures: floorplan by unit, routed wires
 # =============================================================================
 
-$(STAMPS)/picture.sum: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) $(MACRO_LEFS) flow/settings.tcl flow/picture.tcl,)
+# Both pictures name the run that made the final DEF, so PICTURE_RUN is
+# set anew whenever the layout is rebuilt.
+PICTURES    := $(BUILD)/pictures
+PICTURE_RUN ?= r15
 
-$(FLOW)/layout.png: $(STAMPS)/picture.sum
+$(STAMPS)/picture.sum: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(MACRO_LEFS) flow/settings.tcl flow/picture.tcl \
+	    scripts/floorplan_picture.py,PICTURE_RUN=$(PICTURE_RUN))
+
+doc/layout.png: $(STAMPS)/picture.sum
+	$(PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --run $(PICTURE_RUN) --out $@
+
+$(PICTURES)/layout_routed.png: $(STAMPS)/picture.sum
+	@mkdir -p $(PICTURES)
 	$(call run_picture,$(FINAL_DEF),$@)
 
-picture: $(FLOW)/layout.png
+runs/layout_routed.png: $(PICTURES)/layout_routed.png
+	$(PYTHON) scripts/floorplan_picture.py --routed $< --def $(FINAL_DEF) --run $(PICTURE_RUN) --out $@
+
+picture: doc/layout.png runs/layout_routed.png
 
 # =============================================================================
 # Clock tree: levels, taps, arrivals and worst paths on the final layout

@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl : layout picture from a stage's DEF
+# picture.tcl : routed-wire picture from a stage's DEF
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
