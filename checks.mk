@@ -219,6 +219,16 @@ test-early-ir:
 	    --def tests/cases/early_ir_damaged/fast_decoder.def,VSS.voltage.csv line 4: cannot read)
 
 # -----------------------------------------------------------------------------
+# Cells by kind
+# -----------------------------------------------------------------------------
+
+.PHONY: test-cell-kinds
+
+test-cell-kinds:
+	$(call expect_failure,cell_kinds,$(PYTHON) scripts/cell_kinds.py tests/cases/cell_kinds_unknown.def,no known kind.*spare_flop_3)
+	$(call expect_failure,cell_kinds_line,$(PYTHON) scripts/cell_kinds.py tests/cases/cell_kinds_broken.def,cannot parse: line 14)
+
+# -----------------------------------------------------------------------------
 # All own checks and their figures
 # -----------------------------------------------------------------------------
 
