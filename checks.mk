@@ -292,6 +292,31 @@ test-mutant-proofs:
 	    MUTANT=killed_031_has_first MUTANT_OUT=$(CHECKS)/cases/mutant_proof,FAIL killed_031_has_first: different)
 
 # =============================================================================
+# Integration notes: figures read from the final views and a sign-off run
+# =============================================================================
+
+.PHONY: integration-figures test-integration-figures
+
+INTEGRATION_DOC  ?= doc/integration.rst
+INTEGRATION_RUN  ?= $(SIGNOFF_OUT)
+INTEGRATION_LIBS  = $(foreach corner,slow typ fast,$(VIEWS)/fast_decoder_$(corner).lib)
+FIGURE_TIMEOUT   := timeout 900
+
+# Rewrites the generated tables of the notes, which are then committed.
+integration-figures:
+	$(FIGURE_TIMEOUT) $(PYTHON) scripts/liberty_figures.py $(INTEGRATION_LIBS) --doc $(INTEGRATION_DOC)
+	$(FIGURE_TIMEOUT) $(PYTHON) scripts/pin_table.py $(FINAL_DEF) --doc $(INTEGRATION_DOC)
+	$(FIGURE_TIMEOUT) $(PYTHON) scripts/bump_currents.py --run $(INTEGRATION_RUN) --doc $(INTEGRATION_DOC)
+
+test-integration-figures:
+	$(call expect_failure,liberty_figures,$(FIGURE_TIMEOUT) $(PYTHON) scripts/liberty_figures.py \
+	    tests/cases/liberty_truncated.lib,liberty_truncated.lib:43: cannot parse)
+	$(call expect_failure,pin_table,$(FIGURE_TIMEOUT) $(PYTHON) scripts/pin_table.py \
+	    tests/cases/pin_table_unparsed.def,unparsed shape of egr_tvalid)
+	$(call expect_failure,bump_currents,$(FIGURE_TIMEOUT) $(PYTHON) scripts/bump_currents.py \
+	    --run tests/cases/bump_currents_short,the load is 2.000 mA)
+
+# =============================================================================
 # Sign-off: final layout, the sign-off run and the own checks
 # =============================================================================
 

@@ -9,48 +9,84 @@ FAST Decoder Integration Notes
 1 Block
 =======
 
-``fast_decoder`` is one flat hard block in ASAP7 at 1.0 GHz. It sits in a strip
-between the PCIe controller (north) and the MAC/PCS complex (south), takes packets
-from the UDP offload at its west edge and delivers decoded fields to the strategy
-engine at its east edge. Its ports and their behaviour are given in the FAST Decoder
-Interface Datasheet, and its architecture in the FAST Decoder Specification.
+``fast_decoder`` is one flat hard block in ASAP7 at 1.0 GHz, 421.20 x 70.20 um, in the
+strip between the PCIe controller (north) and the MAC/PCS complex (south). It takes
+packets from the UDP offload at its west edge, snapshots from the host at its east
+edge, and delivers decoded fields to the strategy engine at its east edge. Its ports
+and their behaviour are given in the FAST Decoder Interface Datasheet, and its design
+in the FAST Decoder Specification. Both long edges abut the neighbours and carry no
+pins. Signals inside the block use M2 to M7, M8 and M9 carry its power grid only, and
+the chip routes nothing over the block.
 
-The outline is a 6:1 rectangle of 421.20 x 70.20 um, sized for 52% utilization of the
-routed design (specification, section 6.1). It is frozen at RTL freeze. Both long edges
-abut the neighbours and carry no pins.
+The block was signed off on its final layout by ``make signoff`` from a clean checkout
+(runs/r14), and a second such run gave the same layout and figures (runs/r15). The
+figures in these notes come from that layout unless a section names another run.
+Figures marked *estimate* rest on the SRAMs' placeholder views (section 9).
 
-Signals inside the block use M2 to M7, and M8 and M9 carry its power grid only. The
-chip routes nothing over the block. The block contains 13 SRAM macros, which are the
-kit's placeholder memories. Their layout uses copies of the kit's abstracts in which
-the M4 supply strips and obstruction start 0.1 um from the pin edge, because the kit's
-own abstracts leave the pins unreachable (specification, section 5). The chip must
-replace them with production memories of the same size and pins, check that their pin
-edges can be routed, and repeat timing and power with their views, since every figure
-that rests on the placeholder views is an estimate.
+Three tables are generated from the build by the scripts named in their marker
+comments, and ``make integration-figures`` rewrites them. After a new final layout or
+sign-off run they must be rewritten before the notes are handed over. ``make
+test-integration-figures`` shows each script failing on a bad input.
 
 2 Pins
 ======
 
-Pins lie on the west and east edges only, on M4 and M6. The following table gives the
-pin count of each edge at ``LANES = 3``.
+Signal pins lie on the west and east edges only, on M4 and M6, 297 on the west edge and
+413 on the east edge at ``LANES = 3``. The following table gives them by bus, read from
+the final DEF. The span runs along the edge from the south-west or south-east corner
+of the die.
 
-====== ============================================================ ======= ==========
-Edge   Ports                                                        Pins    Layers
-====== ============================================================ ======= ==========
-west   ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``,    297     M4, M6
-       ``ing_*``, ``apb_p*``, ``scan_*``
-east   ``egr_*``, ``rsd_*``                                         413     M4, M6
-north  none                                                         0
-south  none                                                         0
-====== ============================================================ ======= ==========
+.. begin generated pin_table: written by scripts/pin_table.py build/flow/final/fast_decoder.def, do not edit
 
-At ``LANES = 4`` the west edge has one more pin (``ing_lane_ready`` is one bit per
-lane).
+==== ======================= ====== ==== ============== ========================
+Edge Bus                     Dir    Pins Layers (pins)  Span along the edge (um)
+==== ======================= ====== ==== ============== ========================
+west ``scan_in[7:0]``        input  8    M4 4, M6 4     1.024 to 69.024
+west ``scan_out[7:0]``       output 8    M4 6, M6 2     7.200 to 8.184
+west ``ing_tdata[127:0]``    input  128  M4 73, M6 55   17.024 to 53.152
+west ``ing_tkeep[15:0]``     input  16   M4 9, M6 7     23.520 to 46.368
+west ``scan_en``             input  1    M6 1           33.024 to 33.056
+west ``ing_tready``          output 1    M6 1           34.688 to 34.720
+west ``core_clk``            input  1    M4 1           34.752 to 34.776
+west ``apb_prdata[31:0]``    output 32   M4 18, M6 14   38.208 to 41.504
+west ``ing_lane_ready[2:0]`` output 3    M4 2, M6 1     40.448 to 45.432
+west ``ing_tvalid``          input  1    M4 1           40.896 to 40.920
+west ``apb_pslverr``         output 1    M6 1           41.216 to 41.248
+west ``core_rst_n``          input  1    M4 1           41.472 to 41.496
+west ``scan_mode``           input  1    M4 1           41.568 to 41.592
+west ``apb_rst_n``           input  1    M6 1           41.600 to 41.632
+west ``ing_tlast``           input  1    M4 1           41.760 to 41.784
+west ``apb_pready``          output 1    M4 1           41.952 to 41.976
+west ``apb_pwdata[31:0]``    input  32   M4 21, M6 11   41.984 to 52.632
+west ``apb_paddr[15:0]``     input  16   M4 11, M6 5    42.048 to 69.152
+west ``ing_tuser[39:0]``     input  40   M4 19, M6 21   42.112 to 51.960
+west ``apb_psel``            input  1    M6 1           42.240 to 42.272
+west ``apb_penable``         input  1    M4 1           42.720 to 42.744
+west ``apb_pwrite``          input  1    M4 1           43.776 to 43.800
+west ``apb_clk``             input  1    M6 1           44.032 to 44.064
+east ``egr_tuser[75:0]``     output 76   M4 44, M6 32   2.048 to 26.904
+east ``egr_tdata[255:0]``    output 256  M4 146, M6 110 2.112 to 26.912
+east ``egr_tready``          input  1    M6 1           27.904 to 27.936
+east ``egr_tvalid``          output 1    M4 1           28.128 to 28.152
+east ``rsd_tdata[63:0]``     input  64   M4 35, M6 29   38.528 to 54.456
+east ``rsd_tuser[11:0]``     input  12   M4 7, M6 5     38.592 to 51.480
+east ``rsd_tready``          output 1    M4 1           48.192 to 48.216
+east ``rsd_tvalid``          input  1    M6 1           48.384 to 48.416
+east ``rsd_tlast``           input  1    M4 1           49.056 to 49.080
+==== ======================= ====== ==== ============== ========================
 
-3 Clocks
-========
+.. end generated pin_table
 
-The following table gives the clocks and where they come from.
+The placer put ``apb_paddr[1:0]``, which the block does not read, at the north end of
+the west edge, so that bus spans most of the edge. ``egr_tdata[255:192]`` and
+``egr_tuser[75:57]`` belong to field slot 3, which is tied low at ``LANES = 3``. At
+``LANES = 4`` the west edge has one more pin (``ing_lane_ready[3]``), and that variant
+has not been laid out.
+
+3 Clocks and Port Budgets
+=========================
+
+The following table gives the clocks.
 
 =========== ========== ============================================ ===================
 Clock       Frequency  Source                                       Relation
@@ -62,50 +98,35 @@ apb_clk     100 MHz    the chip's APB clock                         asynchronous
                                                                     core_clk
 =========== ========== ============================================ ===================
 
-In shift mode both clock ports run at 10 ns from one tester clock. The port budgets
-are measured against the mean clock arrival at the block's port registers. The chip's
-clock tree must therefore balance the block's ``core_clk`` pin, plus the insertion
-delay given in the block's Liberty view (about 300 ps planned), against the clock of
-the neighbours' registers.
+The port budgets are measured against the mean clock arrival at the block's port
+registers. The chip's clock tree must therefore balance the block's ``core_clk`` pin
+plus the block's insertion delay against the clock of the neighbours' registers. The
+plan assumed about 300 ps. The following table gives the insertion delay from each clock
+pin to the block's registers, as the minimum and maximum clock-tree paths of the
+hand-off Liberty models, at 20 ps input transition. These models are byte for byte
+those of runs/r15, and the SS and FF models also those of runs/r14.
 
-4 Resets
-========
+.. begin generated liberty_figures: written by scripts/liberty_figures.py --slew 20 build/flow/views/fast_decoder_slow.lib build/flow/views/fast_decoder_typ.lib build/flow/views/fast_decoder_fast.lib, do not edit
 
-The following table gives the rules for the two reset pins.
+============ ================= ============= ============= ============= =============
+Clock        Corner            Rise min (ps) Rise max (ps) Fall min (ps) Fall max (ps)
+============ ================= ============= ============= ============= =============
+``core_clk`` SS, 0.63 V, 100 C 278.3         320.9         288.4         335.6
+``core_clk`` TT, 0.70 V, 25 C  212.5         242.8         219.8         253.8
+``core_clk`` FF, 0.77 V, 0 C   174.5         198.7         180.6         209.0
+``apb_clk``  SS, 0.63 V, 100 C 48.5          57.2          52.5          60.4
+``apb_clk``  TT, 0.70 V, 25 C  38.0          44.3          40.3          46.4
+``apb_clk``  FF, 0.77 V, 0 C   31.5          36.5          33.2          38.1
+============ ================= ============= ============= ============= =============
 
-=========== ======= =========================== ==========================================
-Reset       Active  Minimum pulse               Synchronization
-=========== ======= =========================== ==========================================
-core_rst_n  low     4 ``apb_clk`` cycles (40    two flops on assertion and release, in
-                    ns), both clocks running    the ``core_clk`` domain
-apb_rst_n   low     4 ``apb_clk`` cycles (40    two flops on assertion and release, in
-                    ns), both clocks running    the ``apb_clk`` domain
-=========== ======= =========================== ==========================================
+.. end generated liberty_figures
 
-Either reset may be asserted alone, at any time and in mid-traffic. The pins may
-change asynchronously. Every effect of a core reset at the ports begins at the second
-``core_clk`` edge after ``core_rst_n`` falls and ends at the second edge after it
-rises, so the neighbours see it on timed edges. In test mode ``scan_mode`` bypasses
-the synchronizers. What each reset does is given in section 8 of the interface
-datasheet. For the neighbours this means the following:
+The registers capture on the rising edge. Sign-off measured a mean ``core_clk``
+latency of 322 ps with 28 ps of skew at SS, and the port registers of every interface
+within 11 ps of the mean (runs/r14).
 
-* During a core reset, ``ing_tready``, ``ing_lane_ready``, ``rsd_tready`` and
-  ``egr_tvalid`` are low, and every packet, field and snapshot in flight is discarded.
-* After a core reset, the block discards ingress beats until a start-of-packet beat
-  for each lane and re-seed beats until a header, so the sources may simply restart
-  at a packet boundary.
-* A core reset keeps the templates, clears the counters and forgets every channel, so
-  each channel's first packet afterwards is a gap and its fields are flagged until a
-  snapshot restores it.
-* An APB reset alone abandons an access in flight, and the first access after it is
-  carried out correctly.
-
-5 Port Budgets
-==============
-
-The following table gives the port budgets, against the mean clock arrival at the
-block's port registers, with minimum delays of 0 everywhere. Every input is driven by
-``BUFx4_ASAP7_75t_L`` in the budgets.
+The following table gives the port budgets, with minimum delays of 0 everywhere. Every
+input is driven by ``BUFx4_ASAP7_75t_L`` in the budgets.
 
 ==================== ====== ================ ================= =============== =======
 Ports                Mode   Input delay      Output delay      Clock           Load
@@ -119,127 +140,286 @@ Ports                Mode   Input delay      Output delay      Clock           L
 ==================== ====== ================ ================= =============== =======
 
 The ready outputs carry their interface's budget (``ing_tready`` and
-``ing_lane_ready`` 0.400 ns, ``rsd_tready`` 0.500 ns), so each neighbour spends the
-same share of the cycle in both directions. Every stream port is registered at the
-block edge. Of a 1.000 ns cycle with 30 ps of setup uncertainty, the block keeps 0.570
-ns for an ingress input, 0.470 ns for a re-seed input and 0.520 ns for an egress
-output. The reset pins carry no budget because they are synchronized inside, and
-``scan_en`` and ``scan_mode`` are constant in each mode.
+``ing_lane_ready`` 0.400 ns, ``rsd_tready`` 0.500 ns). Every stream port is
+registered at the block edge. The reset pins carry no budget because they are
+synchronized inside, and ``scan_en`` and ``scan_mode`` are constant in each mode.
 
-6 Power Feed and IR Share
-=========================
+4 Resets
+========
+
+Each reset pin enters a two-flop synchronizer (``reset_sync``) in its own clock
+domain, which synchronizes both assertion and release. Every unit then uses the
+synchronized reset synchronously, and every ready and valid output is its port
+register gated by it. The following table gives the rules for the two pins.
+
+=========== ======= ============================== ======================================
+Reset       Active  Minimum pulse                  Synchronizer
+=========== ======= ============================== ======================================
+core_rst_n  low     4 ``apb_clk`` cycles (40 ns),  ``u_core_reset``, two flops on
+                    both clocks running            ``core_clk``
+apb_rst_n   low     4 ``apb_clk`` cycles (40 ns),  ``u_apb_reset``, two flops on
+                    both clocks running            ``apb_clk``
+=========== ======= ============================== ======================================
+
+Either reset may be asserted alone, at any time and in mid-traffic, and the pins may
+change asynchronously. Every effect of a core reset at the ports begins at the second
+``core_clk`` edge after ``core_rst_n`` falls and ends at the second edge after it
+rises, so the neighbours see it on timed edges. The block behaves as follows during and
+after each reset (interface datasheet, section 8):
+
+* During a core reset, ``ing_tready``, ``ing_lane_ready``, ``rsd_tready`` and
+  ``egr_tvalid`` are low, and every packet, field and snapshot in flight is discarded.
+  Every dictionary entry is poisoned and restarted, the sequence table's flags and the
+  counters are cleared, and the template stores and the sequence table's words keep
+  their contents.
+* After a core reset, ingress discards beats until a start-of-packet beat for each
+  lane, and re-seed discards beats until a header, so the sources may restart at a
+  packet boundary. Each channel's first packet is then a gap, and its fields are
+  flagged until a snapshot restores the channel.
+* An APB access ends at once with ``apb_pslverr`` from at most 3 ``apb_clk`` cycles
+  after a core reset asserts until at most 3 cycles after it is released. A write that
+  ends so may already have taken effect. The core takes no new request until the
+  bridge's request has fallen, so the first access after the core reset is carried
+  out whole.
+* During an APB reset ``apb_pready`` is low and an access in flight is abandoned. A
+  write so cut may or may not take effect. The core finishes that access without
+  acknowledging it before it takes a new request, so the first access after the APB
+  reset is carried out correctly.
+
+The testbench runs ``core_reset``, ``apb_reset`` and ``table_race`` check these rules,
+with accesses at once after each reset, and the four-state reset check finds no
+control output unknown after reset (all passed in runs/r14).
+
+5 Scan
+======
+
+Full scan uses mux-D flops (SDFH), which have only a QN output, so each chain inverts
+once per flop. The following table gives the scan structure of the final netlist.
+
+==================== ==============================================================
+Item                 Value
+==================== ==============================================================
+chains               8, ``scan_in[k]`` to ``scan_out[k]``, 1,804 or 1,805 flops
+                     each (own scan shift check, runs/r14)
+flops off the chains the four flops of the two reset synchronizers
+chain 0              the 89 ``apb_clk`` flops of the APB bridge, then the lockup
+                     latch ``scan_lockup_latch`` (DLLx1, open while ``apb_clk`` is
+                     low), then ``core_clk`` flops
+chains 1 to 7        ``core_clk`` flops only
+clock gates          test enable on ``scan_en``, so every flop shifts
+==================== ==============================================================
+
+The following table gives the test controls in the two signed-off modes. There is no
+capture mode in the constraints.
+
+====== ========== ============ =========================================================
+Mode   scan_en    scan_mode    Constraints
+====== ========== ============ =========================================================
+func   0          0            constraints/func.sdc
+shift  1          1            constraints/shift.sdc: one 100 MHz tester clock on both
+                               clock ports with the same waveform, scan ports at the
+                               budgets of section 3, functional inputs and outputs
+                               bounded to one tester period without hold checks
+====== ========== ============ =========================================================
+
+Both clock ports must be driven from the one tester clock in shift. The lockup latch
+holds chain 0's bit for half a cycle where the short ``apb_clk`` tree hands over to the
+much later ``core_clk`` tree (section 3). Sign-off met shift at SS, TT and FF, with
++4,892 ps of setup slack at SS (runs/r14). The report of the runs/r13 sign-off run, on
+the same layout, gives the worst shift setup path at the lockup latch and +9.2 ps of
+shift hold slack at FF. The
+shift simulation of the final netlist moved 1,038 bits out of the chains with none
+wrong (runs/r14).
+
+With ``scan_mode`` high both reset pins bypass their synchronizers and reach the
+registers directly, so the tester drives them as ordinary data inputs. It holds them,
+like every functional input, steady while the chains shift, and may change them only
+between shifts. A core reset then acts at once: the ready outputs are low at the first
+``core_clk`` edge, every control output at the second, and nothing stays low after the
+pin rises (testbench run ``core_reset``).
+
+6 UDP Offload
+=============
+
+The UDP offload must keep to section 5.1 of the interface datasheet. In particular:
+
+* Every beat carries its channel in ``ing_tuser[38:32]``. The first beat of each packet
+  has ``ing_tuser[39]`` set and carries the sequence number.
+* Channel ``c`` belongs to lane ``c mod 3``. The beats of one lane's packets come in
+  order, one packet after the other, and only a packet's last beat may be partial, with
+  ``ing_tkeep`` contiguous from bit 0.
+* Beats of packets for different lanes may be interleaved. The offload should offer a
+  beat for lane ``l`` only in a cycle in which ``ing_lane_ready[l]`` is high, and is
+  then never stalled by a full lane. A beat for a full lane holds ``ing_tready`` low
+  until that lane has room, which blocks the ingress for every lane.
+* A new packet may start every third cycle at most, because the sequence table takes
+  one packet check every 3 cycles.
+* After a core reset the offload may restart at any packet boundary (section 4).
+
+Interleaving decides the rate for long packets. The testbench measured 1.000 fields per
+lane per cycle with 1,400-byte packets interleaved by ``ing_lane_ready``, and 0.3595
+with the same packets sent whole, one after the other (run ``long_packets``, sign-off
+bench in runs/r14). Packets of up to 64 bytes keep every lane busy even when sent whole
+(interface datasheet, section 5.4), and the peak workload's 64-byte packets back to
+back gave 0.9954 (run ``peak_workload``).
+
+7 Host and Strategy Engine
+==========================
+
+The host software must write every template, or mark it unused by operator 7 in its
+first descriptor, before traffic starts. No reset clears the template stores, and a
+template in use must not be changed. A snapshot is a header beat with the snapshot
+sequence number and at most 8 record beats of one slot each, with ``rsd_tlast`` on the
+final beat (interface datasheet, section 5.3). After a gap or a decode error the host
+reads the awaited sequence number (register AWAITED) and sends the snapshot for that
+sequence, which is then applied however far the live traffic has moved on.
+
+The strategy engine receives one field per lane in each egress beat, with slot ``k``
+for lane ``k``. Fields of one channel arrive in order, and the order between lanes is
+free. The engine may hold ``egr_tready`` low at any time, and the block buffers 4
+fields a lane without loss.
+
+8 Power Feed
+============
 
 The block's power grid is fed only from the chip's bumps, on a 50 um pitch from
 (25, 25) um of the block origin, with VDD where i + j is even and VSS where it is odd.
-The block's M9 has a landing under each bump that lies inside it. The block must
-therefore be placed with its origin 25 um west and 25 um south of a VDD bump. A move
-relative to the bump array must be a multiple of 50 um in x and in y with an even
-number of steps in all, or VDD and VSS change places. The block is neither mirrored
-nor rotated.
+Only the row at y = 25 um lies inside the block: VDD bumps at x = 25, 125, 225 and
+325 um, and VSS bumps at x = 75, 175, 275 and 375 um. Under each bump the block has five
+2 um M9 straps, and its supply pins are the parts of these straps over the 14 um square
+under the bump. The block must be placed with its origin 25 um west and 25 um south of
+a VDD bump. A move relative to the bump array must be a multiple of 50 um in x and in
+y with an even number of steps in all, or VDD and VSS change places. The block is
+neither mirrored nor rotated.
 
-The following table gives the bumps inside the 421.20 um die, the length of strip that
-each feeds, and its estimated current (FAST Decoder Power and Threshold Plan, section
-4), with each rail's 93 mA (65 mW at 0.7 V) spread evenly along the strip. It is an
-estimate.
+The following table gives the current of each bump at the peak workload
+(``test=peak_workload`` at 1.0 GHz, TT, 0.7 V), 49.28 mW in all, of which sign-off
+counted 36.7 mW for the SRAMs (*estimate*). Each figure is the net current between the
+grid and the bump's 15 feed points in the sign-off IR results of runs/r14 (the same
+files in runs/r13 and r15). Those results give each grid segment's current without its
+direction, so the script orients the segments by Kirchhoff's current law and fails
+unless the bumps of each rail carry the whole load to within 0.5%.
 
-====== ========= ================= ============ =============
-Rail   x (um)    Strip fed (um)    Current at P At 1.25 P
-====== ========= ================= ============ =============
-VDD    25        0 to 75           16.5 mA      20.7 mA
-VSS    75        0 to 125          27.6 mA      34.5 mA
-VDD    125       75 to 175         22.0 mA      27.6 mA
-VSS    175       125 to 225        22.0 mA      27.6 mA
-VDD    225       175 to 275        22.0 mA      27.6 mA
-VSS    275       225 to 325        22.0 mA      27.6 mA
-VDD    325       275 to 421.20     32.2 mA      40.3 mA
-VSS    375       325 to 421.20     21.2 mA      26.5 mA
-====== ========= ================= ============ =============
+.. begin generated bump_currents: written by scripts/bump_currents.py --run build/signoff/fast_decoder, do not edit
 
-The VDD bump at x = 325 um feeds the east end of the strip from one side, and the
-block's M8 grid gives VDD three quarters of its straps there (specification, section
-9.3).
+==== ====== ====== ============ =============
+Rail x (um) y (um) Current (mA) Share of rail
+==== ====== ====== ============ =============
+VDD  25     25     11.22        15.9%
+VSS  75     25     22.85        32.4%
+VDD  125    25     19.01        27.0%
+VSS  175    25     17.32        24.6%
+VDD  225    25     18.72        26.6%
+VSS  275    25     17.96        25.5%
+VDD  325    25     21.46        30.5%
+VSS  375    25     12.27        17.4%
+==== ====== ====== ============ =============
 
-The block holds static drop to 3% at 1.25 times its peak power, from the bumps to its
-cell rails (2.4%, or 16.8 mV at 0.7 V, at peak). Drops in a hierarchy add, so the
-package, the bumps and the chip's supply above them come on top of the block's own.
-The block's share of the chip's IR budget must therefore be agreed with the chip, and
-this share is still open. The hand-off includes the block's drop map at 1.25 times
-peak with its worst figure for each rail.
+.. end generated bump_currents
 
-7 Hand-off Views
-================
+At each end of the strip the outermost bump of one rail feeds the end from one side
+and carries the largest share of its rail: VSS at x = 75 um the west end, and VDD at
+x = 325 um the east end, where the block's M8 grid gives that rail three of every four
+straps (specification, section 9.3). The outermost bumps of the other rail carry the
+smallest share.
 
-The Makefile builds the views in the following table from a clean checkout.
+The peak workload's power is being run again on the peak window
+(``build/signoff/peak_power``). The bump currents, the power and the drop in this
+section will change with it. ``make integration-figures
+INTEGRATION_RUN=build/signoff/peak_power`` then rewrites the table, and the power and
+drop figures must be taken from the same run.
 
-============ ================================================== ======================
-View         Content                                            Corners or modes
-============ ================================================== ======================
-GDS          routed layout, merged with the kit's cell layouts  none
-LEF          abstract: outline, signal pins on M4 and M6, VDD   none
-             and VSS pins on the M9 landings, obstructions
-Liberty      timing model of the block, without the port        SS (0.63 V, 100 C),
-             drivers' delay                                     TT (0.7 V, 25 C),
-                                                                FF (0.77 V, 0 C)
-netlist      final Verilog netlist with the scan chains         none
-             stitched
-SPEF         parasitics of the routed design                    one set (slow and fast
-                                                                names, same content)
-SDC          clocks, port budgets and case analysis             func, shift
-IR map       static drop at 1.25 times peak, worst figure per   TT
-             rail
-============ ================================================== ======================
+Sign-off measured a static drop of 1.07% on each rail at the peak (7.50 mV on VDD and
+7.48 mV on VSS, limit 2.4%), and the own drop map gives 1.34% on each rail at 1.25
+times the peak (limit 3%), both from the bump landings to the cell rails (runs/r14,
+*estimates*). Drops in a hierarchy add, so the package, the bumps and the chip's supply
+above them come on top of the block's own, and the block's share of the chip's IR
+budget must still be agreed with the chip.
 
-Each Liberty model is written in a session of its own with only its corner's cell
-views loaded. With several corners loaded at once, the fast model would get the slow
-corner's clock-to-output delays and hide hold misses at the top. As a check, the
-clock-to-output arc of ``egr_tvalid`` at the smallest load reads 516 ps (SS),
-381 ps (TT) and 305 ps (FF) in the models built on 2026-12-20. The models are timed
-from a copy of the constraints without ``set_driving_cell``, so the port driver's
-delay is not counted into every arc. ASAP7 has one set of extraction rules, so the
-SPEF is the same at every corner, and the TT model reads the slow-named file.
+9 SRAM Placeholders
+===================
 
-Timing and power in these views that rest on the abstract SRAM views, which have only
-a typical timing view and placeholder power, are estimates.
+The block's 13 macros are the kit's placeholder memories, which have an abstract, a
+typical-only timing view and placeholder power, and no layout. The following table
+lists them.
 
-8 Obligations of the Neighbours
-===============================
+================== ========== ===== ============== ================================ ======
+Master             Kind       Count Size (um)      Signal pins                      Power
+================== ========== ===== ============== ================================ ======
+fakeregfile_128x64 two-port   9     8.36 x 33.6    210 on M4 at the west edge of    3.0 mW
+                   128 x 64                        the abstract
+fakeram7_128x64    one-port   4     16.72 x 21.6   138 on M4 at the west edge of    2.0 mW
+                   128 x 64                        the abstract
+================== ========== ===== ============== ================================ ======
 
-8.1 UDP offload
----------------
+Every macro is turned (R90 on the north core edge, R270 on the south), so that its pin
+edge faces the centre band. The layout and sign-off read run-time copies of the kit's
+abstracts, rebuilt by ``make macro-lefs`` and never committed, in which every M4
+supply strip and the M4 obstruction start 0.1 um in from the pin edge. With the kit's
+own abstracts 1,974 of the 2,442 macro pins had no router access when turned
+(runs/r04), and with the copies every pin was routed (runs/r07). The copies change no
+drawn shape, since the macros have none. The power column gives each macro's figure for an access every cycle, which the specification
+fixes and sign-off counts in place of the Liberty's placeholder tables.
 
-The ingress source must keep to section 5.1 of the interface datasheet. In particular:
+Production memories must match the placeholders in the following points, or the
+block's floorplan, routing and sign-off must be redone:
 
-* every beat carries its channel, and the first beat of each packet carries the
-  start-of-packet bit and the sequence number;
-* the beats of one lane's packets come in order, one packet after the other, and only
-  a packet's last beat may be partial;
-* packets longer than 64 bytes keep every lane busy only when their beats are
-  interleaved across lanes by ``ing_lane_ready``, offering a beat for lane ``l`` only
-  in a cycle in which ``ing_lane_ready[l]`` is high;
-* a new packet can start every third cycle at most.
+* Size. The outline must be that of the placeholder, since every macro sits against
+  a core edge with a 2 um halo (specification, section 6.3).
+* Pins. The names, directions and widths must be the same, with one cycle of read
+  latency and read data held until the next read.
+* Pin edge and layer. Every signal pin must lie on M4 along the same long edge, at the
+  placeholder's positions, with no supply metal or obstruction on M4 within 0.1 um of
+  that edge.
+* Timing. The worst setup paths at SS start at SRAM reads, timed from the typical view
+  with a 10% derate (239.8 ps from clock to read data), and keep +70.4 ps (runs/r14,
+  *estimate*). The production memory's SS and FF views must be timed in the block
+  again, for setup and for hold.
+* Power. Each two-port memory may draw at most 3.0 mW and each one-port memory 2.0 mW
+  when accessed every cycle at TT, the figures with which the grid was checked.
 
-8.2 Host
---------
+10 Hand-off Views
+=================
 
-The host software must keep to the following rules:
+``make final handoff`` builds the hand-off views from a clean checkout: the GDS merged
+with the kit's cell layouts, the LEF abstract with signal pins on M4 and M6 and the
+supply pins on the M9 landings, the final netlist with the scan chains stitched, the
+SPEF, the SDC, and a Liberty model at each of SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+FF (0.77 V, 0 C). Each Liberty model is written in a session of its own with only its
+corner's cell views loaded, because with several corners loaded the fast model would
+get the slow corner's clock-to-output delays and hide hold misses at the top. The
+models are timed without the port driver, so its delay is not counted into every arc.
+ASAP7 has one set of extraction rules, so the SPEF is the same at every corner and the
+TT model reads the slow-named file. Timing and power in these views that rest on the
+SRAMs are *estimates*.
 
-* Every template is written, or marked unused by operator 7 in its first descriptor,
-  before traffic starts. The template stores are not cleared by any reset, and a
-  template in use must not be changed.
-* A snapshot has the format of section 5.3 of the interface datasheet: a header beat
-  with the snapshot sequence number, then at most 8 record beats of one slot each, with
-  ``rsd_tlast`` on the final beat (on the header if there are no records). A snapshot
-  with more records is rejected.
-* After a gap or a decode error, the host reads the awaited sequence number (register
-  AWAITED) and sends the snapshot for exactly that sequence. It is then applied however
-  far the live traffic has moved on. The host learns of a gap from the poison flags at
-  egress or from CHANNEL_STATE.
+11 Not Checked
+==============
 
-8.3 Strategy engine
--------------------
+The following were not checked, each for the reason given:
 
-The egress sink receives one field per lane in each beat, with slot ``k`` for lane
-``k`` (slot 3 is never valid at ``LANES = 3``). Fields of one channel arrive in order,
-while the order between lanes is free. Each field carries its poison and null bits
-(interface datasheet, section 5.2). The sink may hold ``egr_tready`` low at any time,
-and the block buffers 4 fields a lane without loss.
+* Electromigration and current density: the sign-off command does not judge them and
+  the project has no check of its own, although the IR results hold every segment's
+  current.
+* Crosstalk and noise: no coupling delay or noise analysis was run, in the flow or
+  at sign-off.
+* Dynamic IR drop: only the static drop at the peak workload's mean power was
+  computed, by sign-off and the own drop map.
+* SRAM timing: every path through the 13 macros at SS and FF rests on their
+  typical-only views with a 10% derate, including the worst setup path of the block.
+* SRAM power and drop: the macro power is the specification's figure on placeholder
+  views, so the power, the bump currents and the drop are estimates.
+* DRC outside the sampled windows: sign-off judged 69 of 344 windows, and 114,504
+  markers in 15 rules that stock ASAP7 blocks also break were not judged (runs/r14).
+* Antennas: the kit has no antenna rules, so sign-off had nothing to judge.
+* Production memory abstracts: their pin access is untried, since only the derived
+  placeholder copies have been routed.
+* Flat timing at the top: the block was timed alone. Hold at FF is +9.2 ps, and a chip
+  that times the block flat may read a few picoseconds less.
+* Skew between the two clock pins in shift: the shift constraints give both pins one
+  waveform, and no skew between them at the pins was analysed.
+* Scan patterns: no test patterns or fault coverage were generated, and no capture
+  cycle was timed.
+* ``LANES = 4``: built only to synthesis and placement (runs/r01).
+* Mutant 103 of the re-seed stage: its reason for changing no output rests on reading
+  the RTL, because its proof gave no answer within 30 minutes.
