@@ -105,12 +105,14 @@ set_false_path -hold -from $apb_reset
 # apb_clk and core_clk crossing
 # =============================================================================
 
-# The bridge request and acknowledge pass two-flop synchronizers, and the
-# address, write data, read data and error are held stable while the
-# request is high. Each crossing path is bounded to one core_clk period
-# without the clock trees, so the held words settle before the synchronized
-# request. Chain 0's scan hop from the APB flops through the lockup latch
-# into the core flops falls in this group too, and scan_en = 0 deselects it.
+# The bridge request and acknowledge pass two-flop synchronizers. The
+# address and write data are held while the request is high, and the read
+# data and error from the edge that raises the acknowledge until the next
+# request. Each crossing path is bounded to one core_clk period without the
+# clock trees, so the held words settle before the synchronized request or
+# acknowledge is seen. Chain 0's scan hop from the APB flops through the
+# lockup latch into the core flops falls in this group too, and scan_en = 0
+# deselects it.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Held words and synchronizer inputs have no hold relation across clocks.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
