@@ -258,19 +258,23 @@ figures:
 # the RTL from the reset on, or shown to differ (tests/cases/mutants/
 # README.rst). The tokenizer's mutants are compared at the harness that
 # masks each output with the push that stores it; mutant 95 also holds at
-# the tokenizer's own ports. The re-seed mutant needs the lanes, so it is
-# compared at the block's top in functional mode.
+# the tokenizer's own ports. The re-seed mutant is compared at the harness
+# that passes the record bus as the lanes take it, with the gap tracker's
+# answers and the lanes' readies as their RTL gives them.
 MUTANTS       := $(BUILD)/mutants
 MUTANT_CASES  := tests/cases/mutants
 MUTANT_OUT    ?= $(MUTANTS)
 MUTANT_SURVIVORS := survivor_030_window_valid survivor_095_low_valid survivor_103_rec_valid
 
-TOKENIZER_LEVEL := --clock clk --reset rst=1 --reset-cycles 2
+UNIT_LEVEL := --clock clk --reset rst=1 --reset-cycles 2
 MUTANT_OPTIONS_survivor_030_window_valid := --top tokenizer_observed \
-    --harness $(MUTANT_CASES)/tokenizer_observed.sv $(TOKENIZER_LEVEL)
-MUTANT_OPTIONS_survivor_095_low_valid    := --top tokenizer $(TOKENIZER_LEVEL)
-MUTANT_OPTIONS_survivor_103_rec_valid    := --constant scan_mode=0 --constant scan_en=0
+    --harness $(MUTANT_CASES)/tokenizer_observed.sv $(UNIT_LEVEL)
+MUTANT_OPTIONS_survivor_095_low_valid    := --top tokenizer $(UNIT_LEVEL)
+MUTANT_OPTIONS_survivor_103_rec_valid    := --top reseed_observed \
+    --harness $(MUTANT_CASES)/reseed_observed.sv $(UNIT_LEVEL)
 MUTANT_OPTIONS_killed_031_has_first      := $(MUTANT_OPTIONS_survivor_030_window_valid)
+MUTANT_OPTIONS_killed_010_ready          := $(MUTANT_OPTIONS_survivor_103_rec_valid)
+MUTANT_OPTIONS_killed_rec_valid_early    := $(MUTANT_OPTIONS_survivor_103_rec_valid)
 
 mutant-proofs:
 	@rm -rf $(MUTANT_OUT)
@@ -286,10 +290,16 @@ mutant-proof:
 	$(call mutant_proof_command,$(MUTANT_CASES)/$(MUTANT).patch,$(MUTANT_OUT)/$(MUTANT),equivalent,\
 	    $(MUTANT_OPTIONS_$(MUTANT)))
 
-# A mutant that the bench kills must not be proved equivalent.
+# A mutant that the bench kills must not be proved equivalent, at either
+# harness.
 test-mutant-proofs:
 	$(call expect_failure,mutant_proof,$(MAKE) --no-print-directory mutant-proof \
 	    MUTANT=killed_031_has_first MUTANT_OUT=$(CHECKS)/cases/mutant_proof,FAIL killed_031_has_first: different)
+	$(call expect_failure,mutant_proof_ready,$(MAKE) --no-print-directory mutant-proof \
+	    MUTANT=killed_010_ready MUTANT_OUT=$(CHECKS)/cases/mutant_proof_ready,FAIL killed_010_ready: different)
+	$(call expect_failure,mutant_proof_record,$(MAKE) --no-print-directory mutant-proof \
+	    MUTANT=killed_rec_valid_early \
+	    MUTANT_OUT=$(CHECKS)/cases/mutant_proof_record,FAIL killed_rec_valid_early: different)
 
 # =============================================================================
 # Integration notes: figures read from the final views and a sign-off run
