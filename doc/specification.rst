@@ -11,8 +11,8 @@ FAST Decoder Specification
 
 ``fast_decoder`` turns FAST-encoded market-data packets from the A and B feed lines
 into decoded 64-bit field values. It is one flat block in ASAP7 at 1.0 GHz with three
-decode lanes (``LANES = 3``) and 13 SRAM macros. Synthesis gives 54,091 cells and
-placement about 59,000 (section 2.2). The block is a strip of 421.20 x 70.20 um
+decode lanes (``LANES = 3``) and 13 SRAM macros. Synthesis gives 54,078 cells and
+the final layout 73,532 (section 2.2). The block is a strip of 421.20 x 70.20 um
 between the PCIe controller (north) and the MAC/PCS complex (south), and its power
 grid is fed from the chip's bumps. Data flows from the UDP offload at the west edge to
 the strategy engine at the east edge.
@@ -147,17 +147,43 @@ reset synchronizers            4
 total                          14,438
 ============================== ========= ===========================================
 
-The synthesized netlist holds 54,091 cells, 13 of them SRAM macros and 206 clock
-gates, with 8,164.6 um2 of standard-cell area. Before the last RTL change synthesis
-gave 54,289 cells and 15,510 registers (run r01). Placement adds port buffers, the
-scan-enable tree and design-rule repair, 9.3% in run r02, so the current RTL places at
-about 59,000 cells besides the taps. Clock-tree and hold buffers come on top, and the
-sign-off run counts the total against the ceiling of 100,000 cells.
+The synthesized netlist holds 54,078 standard cells besides the 13 SRAM macros, with
+8,164.6 um2 of standard-cell area. Before the last RTL change synthesis gave 54,289
+cells and 15,510 registers (run r01).
+
+The final layout places 73,532 cells, besides 1,576 well taps, 1,158 end caps, the fill
+and the macros (runs r14 and r18). The sign-off run counts them against the ceiling of
+100,000 cells. The following table gives them by kind.
+
+================================  ========  =========
+Kind                              Final     Synthesis
+================================  ========  =========
+logic                             38,825    39,432
+flops (4 of them not on scan)     14,438    14,438
+hold cells                        13,421
+setup repair buffers and gates    4,513
+clock tree buffers                862
+port and test-control buffers     613
+ties                              577       2
+clock gates                       206       206
+design-rule repair buffers        76
+scan lockup latch                 1
+total                             73,532    54,078
+================================  ========  =========
 
 ``LANES`` was set at the first synthesis to the value whose placed count comes nearest
-50,000. At ``LANES = 4`` synthesis gave 63,557 cells and placement 69,624 (run r01),
-so the block is built at ``LANES = 3``. It then decodes 3 G fields/s, about 1.5 times
-the field rate of both feed lines at their average density.
+the estimate of about 50,000 placed cells. At ``LANES = 4`` synthesis gave 63,557 cells
+and placement 69,624 before the clock tree and hold repair (run r01), so the block is
+built at ``LANES = 3``, the smallest value that the RTL allows. It then decodes 3 G
+fields/s, about 1.5 times the field rate of both feed lines at their average density.
+
+The block places 47% more cells than the estimate. Synthesis alone is 8% over it,
+because the registers of three lanes and their logic already take 54,078 cells. Layout
+adds 20,061 cells and removes 607. Most of the addition is hold cells on the scan hops,
+where a flop's QN drives the next flop's SI with almost no wire between. Such a hop
+meets hold at FF by less than 20 ps before repair, so nearly every hop falls under the
+flow's hold margin of 10 ps, and 11,082 hold cells delay scan hops alone. The estimate
+allowed 1,000 to 1,500 hold cells (design review finding R9).
 
 3 Pipeline
 ==========
