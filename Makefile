@@ -199,11 +199,15 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
 final: $(FINAL_DEF) $(FINAL_GDS)
 
 # =============================================================================
-# Hand-off views: LEF, Liberty by corner, netlist, SPEF, SDC, GDS
+# Hand-off views: GDS, netlist, DEF, LEF, Liberty, SPEF, SDC, IR drop map
 # =============================================================================
 
-HANDOFF := $(FLOW)/handoff
-VIEWS   := $(FLOW)/views
+HANDOFF    := $(FLOW)/handoff
+VIEWS      := $(FLOW)/views
+HANDOFF_IR := $(VIEWS)/ir_map
+
+# Each view built here keeps the commit it was built from beside itself.
+record_build = $(PYTHON) scripts/handoff_manifest.py record $(1)
 
 # The views are timed without the input driving cells, which would be
 # counted into every arc of the model. One session writes one corner's
@@ -220,20 +224,80 @@ $(VIEWS)/fast_decoder_%.lib: $(FINAL_DEF) $(VIEWS)/constraints/func.sdc flow/tim
 	@mkdir -p $(VIEWS)
 	$(call run_layout,flow/timing_view.tcl,$(VIEWS)/timing_view_$*.log,VIEW_DIR=$(VIEWS) VIEW_CORNER=$* \
 	    LIB_CORNER=$(VIEW_LIB_CORNER_$*) $(if $(filter typ,$*),VIEW_SPEF=$(FINAL)/fast_decoder_slow.spef))
+	@$(call record_build,$@)
 
 $(VIEWS)/fast_decoder.lef: $(FINAL_DEF) flow/abstract.tcl
 	@mkdir -p $(VIEWS)
 	$(call run_layout,flow/abstract.tcl,$(VIEWS)/abstract.log,VIEW_DIR=$(VIEWS))
+	@$(call record_build,$@)
 
-HANDOFF_FILES := $(FINAL)/fast_decoder.v $(FINAL)/fast_decoder.sdc $(FINAL)/fast_decoder_slow.spef \
-                 $(FINAL)/fast_decoder_fast.spef $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/fast_decoder.lef \
-                 $(VIEWS)/fast_decoder_slow.lib $(VIEWS)/fast_decoder_typ.lib $(VIEWS)/fast_decoder_fast.lib
+# Each mode's constraints in one file, read from the same copies: the parts
+# are inlined, and the mean clock arrival becomes the register clock pin
+# nearest it at both corners of the final layout.
+$(VIEWS)/fast_decoder_%.sdc: $(FINAL_DEF) $(VIEWS)/constraints/func.sdc flow/handoff_sdc.tcl
+	$(call run_layout,flow/handoff_sdc.tcl,$(VIEWS)/handoff_sdc_$*.log,$(CORNERS_ALL) VIEW_DIR=$(VIEWS) \
+	    HANDOFF_MODE=$* HANDOFF_SDC=$@)
+	@$(call record_build,$@)
 
-handoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/fast_decoder.lef $(VIEWS)/fast_decoder_slow.lib \
-         $(VIEWS)/fast_decoder_typ.lib $(VIEWS)/fast_decoder_fast.lib
-	@mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	@ls -l $(HANDOFF)
+# The IR drop map at 1.25 times peak and each rail's worst figure come from
+# the sign-off run (CHECK_SIGNOFF) through make check-ir-map. The manifest
+# refuses a run that judged another DEF.
+$(CHECK_SIGNOFF)/report.json:
+	@echo "no sign-off run in $(CHECK_SIGNOFF), whose IR drop map the hand-off takes: run make signoff"; exit 1
+
+$(HANDOFF_IR)/ir_map.png: $(CHECK_SIGNOFF)/report.json scripts/ir_map.py
+	$(MAKE) --no-print-directory check-ir-map IR_OUT=$(HANDOFF_IR) CHECK_SIGNOFF=$(CHECK_SIGNOFF)
+	@test -s $@ -a -s $(HANDOFF_IR)/figure.txt || { echo "check-ir-map left no map in $(HANDOFF_IR)"; exit 1; }
+	@$(call record_build,$@ $(HANDOFF_IR)/figure.txt)
+
+# The final stage writes these beside its DEF.
+$(FINAL)/fast_decoder.v $(FINAL)/fast_decoder_slow.spef $(FINAL)/fast_decoder_fast.spef: $(FINAL_DEF) ;
+
+HANDOFF_FROM_FINAL := fast_decoder.gds fast_decoder.def fast_decoder.v fast_decoder_slow.spef fast_decoder_fast.spef
+HANDOFF_FROM_VIEWS := fast_decoder.lef fast_decoder_slow.lib fast_decoder_typ.lib fast_decoder_fast.lib \
+                      fast_decoder_func.sdc fast_decoder_shift.sdc
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_FROM_FINAL)): $(HANDOFF)/%: $(FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_FROM_VIEWS)): $(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/ir_map.png: $(HANDOFF_IR)/ir_map.png
+	cp $< $@
+
+$(HANDOFF)/ir_map.txt: $(HANDOFF_IR)/ir_map.png
+	cp $(HANDOFF_IR)/figure.txt $@
+
+# make signoff builds the hand-off ahead of its own run, so the IR drop map
+# of that run joins at the next make handoff.
+HANDOFF_IR_FILES := $(if $(filter signoff,$(MAKECMDGOALS)),,$(HANDOFF)/ir_map.png $(HANDOFF)/ir_map.txt)
+
+# View, stage and source of each file in the manifest.
+HANDOFF_MANIFEST := \
+    fast_decoder.gds,final-gds,$(FINAL_GDS) \
+    fast_decoder.def,final,$(FINAL_DEF) \
+    fast_decoder.v,final,$(FINAL)/fast_decoder.v \
+    fast_decoder_slow.spef,final,$(FINAL)/fast_decoder_slow.spef \
+    fast_decoder_fast.spef,final,$(FINAL)/fast_decoder_fast.spef \
+    fast_decoder.lef,abstract,$(VIEWS)/fast_decoder.lef \
+    fast_decoder_slow.lib,timing-view-SS,$(VIEWS)/fast_decoder_slow.lib \
+    fast_decoder_typ.lib,timing-view-TT,$(VIEWS)/fast_decoder_typ.lib \
+    fast_decoder_fast.lib,timing-view-FF,$(VIEWS)/fast_decoder_fast.lib \
+    fast_decoder_func.sdc,constraints-func,$(VIEWS)/fast_decoder_func.sdc \
+    fast_decoder_shift.sdc,constraints-shift,$(VIEWS)/fast_decoder_shift.sdc \
+    $(if $(HANDOFF_IR_FILES),ir_map.png$(comma)signoff-ir$(comma)$(HANDOFF_IR)/ir_map.png \
+                             ir_map.txt$(comma)signoff-ir$(comma)$(HANDOFF_IR)/figure.txt)
+
+$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FROM_FINAL) $(HANDOFF_FROM_VIEWS)) $(HANDOFF_IR_FILES) \
+                         scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py write --folder $(HANDOFF) --out $@ --final-def $(FINAL_DEF) \
+	    --final-stamp $(STAMPS)/final.sum $(if $(HANDOFF_IR_FILES),--signoff $(CHECK_SIGNOFF)) \
+	    $(foreach entry,$(HANDOFF_MANIFEST),--view $(subst $(comma), ,$(entry)))
+
+handoff: $(HANDOFF)/MANIFEST.txt
 
 # =============================================================================
 # Checks on the placed design

@@ -327,6 +327,135 @@ test-integration-figures:
 	    --run tests/cases/bump_currents_short,the load is 2.000 mA)
 
 # =============================================================================
+# Hand-off views: abstract against the DEF, Liberty model against flat
+# =============================================================================
+
+.PHONY: check-handoff handoff-abstract handoff-model handoff-model-session handoff-sdc \
+        test-check-handoff
+
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+HANDOFF_WALL_S := 900
+TECH_LEF        = $(call flow_setting,$$tech_lef)
+
+# Each view is checked once, on the copy in the hand-off folder.
+check-handoff: handoff
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-abstract || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory handoff-model || status=1; \
+	if [ $$status -eq 0 ]; then echo "hand-off views checked"; else echo "hand-off views FAILED"; fi; exit $$status
+
+# -----------------------------------------------------------------------------
+# LEF abstract: pins, sides, layers and obstructions against the final DEF
+# -----------------------------------------------------------------------------
+
+ABSTRACT_LEF ?= $(HANDOFF)/fast_decoder.lef
+ABSTRACT_OUT ?= $(HANDOFF_CHECKS)/abstract.txt
+check_abstract = timeout $(HANDOFF_WALL_S) $(PYTHON) scripts/check_abstract.py --lef $(1) \
+    --def $(HANDOFF)/fast_decoder.def --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS)
+
+handoff-abstract:
+	@mkdir -p $(dir $(ABSTRACT_OUT))
+	@$(call check_abstract,$(ABSTRACT_LEF)) > $(ABSTRACT_OUT) 2>&1; status=$$?; cat $(ABSTRACT_OUT); exit $$status
+
+# -----------------------------------------------------------------------------
+# Constraints: each mode's file read on its own with the final netlist
+# -----------------------------------------------------------------------------
+
+# A name that matches nothing, or any other warning of the timer, fails.
+handoff-sdc:
+	@rm -rf $(HANDOFF_CHECKS)/sdc
+	@status=0; for mode in func shift; do \
+	    $(MAKE) --no-print-directory handoff-model-session MODEL_SESSION=flat MODEL_CORNER=SS \
+	        MODEL_SDC=$(HANDOFF)/fast_decoder_$$mode.sdc MODEL_OUT=$(HANDOFF_CHECKS)/sdc MODEL_NAME=$$mode \
+	        || status=1; \
+	    if grep -h "WARNING STA\|ERROR" $(HANDOFF_CHECKS)/sdc/$${mode}_SS.log; then status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS sdc: func and shift read with the final netlist, no warning"; \
+	else echo "FAIL sdc: see $(HANDOFF_CHECKS)/sdc"; fi; exit $$status
+
+# -----------------------------------------------------------------------------
+# Liberty model against flat timing, one corner a session
+# -----------------------------------------------------------------------------
+
+# A wrapper top holds the block as one cell of its model, with the block's
+# func constraints; the flat run reads the final netlist and SPEF with the
+# same file. Inputs agree within 0.1 ps and outputs within 1 ps (runs/r19):
+# the remainder is the tables' interpolation between load points, their
+# 0.01 ps rounding and one derate on a whole arc where the flat run
+# derates each stage. 3 ps is a few times that, and far below a wrong
+# corner or a shifted arc. Outputs are compared without the CRPR credit
+# that the flat run takes against the reference pin inside the block,
+# which no top can have. The reset and scan ports are bounded by
+# set_max_delay -ignore_clock_latency, which the model cannot carry (its
+# arcs hold the clock tree), so they are listed and not judged.
+MODEL_CORNERS   ?= SS FF
+MODEL_TOLERANCE := 3
+MODEL_UNJUDGED  := resets scan
+MODEL_OUT       ?= $(HANDOFF_CHECKS)/model
+MODEL_LIBERTY   ?=
+MODEL_SDC       ?= $(HANDOFF)/fast_decoder_func.sdc
+MODEL_NAME      ?= $(MODEL_SESSION)
+MODEL_VIEW_SS   := slow
+MODEL_VIEW_FF   := fast
+
+handoff-model:
+	@rm -rf $(MODEL_OUT)
+	@mkdir -p $(MODEL_OUT)
+	@status=0; for corner in $(MODEL_CORNERS); do \
+	    for session in flat model; do \
+	        $(MAKE) --no-print-directory handoff-model-session MODEL_SESSION=$$session MODEL_CORNER=$$corner \
+	            || status=1; \
+	    done; \
+	done; \
+	$(PYTHON) scripts/compare_model.py --tolerance $(MODEL_TOLERANCE) --unjudged $(MODEL_UNJUDGED) \
+	    $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(MODEL_OUT)/flat_$(corner).txt \
+	    $(MODEL_OUT)/model_$(corner).txt) --out $(MODEL_OUT)/comparison.txt || status=1; exit $$status
+
+# The session ends after HANDOFF_WALL_S seconds: timeout closes its environment.
+handoff-model-session:
+	@mkdir -p $(MODEL_OUT)
+	$(call run_session,flow/model_check.tcl,$(MODEL_OUT)/$(MODEL_NAME)_$(MODEL_CORNER).log,\
+	    CHECK_VIEW=$(MODEL_SESSION) CHECK_CORNER=$(MODEL_CORNER) CHECK_NETLIST=$(HANDOFF)/fast_decoder.v \
+	    CHECK_SDC=$(MODEL_SDC) CHECK_SPEF=$(HANDOFF)/fast_decoder_$(MODEL_VIEW_$(MODEL_CORNER)).spef \
+	    CHECK_LIBERTY=$(or $(MODEL_LIBERTY),$(HANDOFF)/fast_decoder_$(MODEL_VIEW_$(MODEL_CORNER)).lib) \
+	    CHECK_LEF=$(HANDOFF)/fast_decoder.lef CHECK_FLAT=$(MODEL_OUT)/flat_$(MODEL_CORNER).txt \
+	    CHECK_REPORT=$(MODEL_OUT)/$(MODEL_NAME)_$(MODEL_CORNER).txt timeout $(HANDOFF_WALL_S))
+
+# -----------------------------------------------------------------------------
+# Bad views
+# -----------------------------------------------------------------------------
+
+# Each bad view is made from the hand-off's own: a pin mirrored onto the
+# other edge, the M5 obstruction taken out, a file cut short, and the
+# clock-to-output arc of the egress port on the worst flat path at SS
+# shifted by 50 ps. The logs stay in build/handoff_checks/cases.
+HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
+test-check-handoff: CHECKS := $(HANDOFF_CHECKS)
+test-check-handoff:
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) tests/cases/handoff_abstract_damage.py --lef $(HANDOFF)/fast_decoder.lef \
+	    --out $(HANDOFF_BAD)/pin_side.lef --move-pin egr_tvalid
+	$(PYTHON) tests/cases/handoff_abstract_damage.py --lef $(HANDOFF)/fast_decoder.lef \
+	    --out $(HANDOFF_BAD)/obstruction.lef --drop-obstruction M5
+	head -c 50000 $(HANDOFF)/fast_decoder.lef > $(HANDOFF_BAD)/cut.lef
+	head -c 200000 $(HANDOFF)/fast_decoder_slow.lib > $(HANDOFF_BAD)/cut.lib
+	$(call expect_failure,handoff_pin_side,$(call check_abstract,$(HANDOFF_BAD)/pin_side.lef),FAIL pin side: .*egr_tvalid west for east)
+	$(call expect_failure,handoff_obstruction,$(call check_abstract,$(HANDOFF_BAD)/obstruction.lef),not covered: M5)
+	$(call expect_failure,handoff_abstract_missing,$(call check_abstract,$(HANDOFF_BAD)/none.lef),FAIL input: missing)
+	$(call expect_failure,handoff_abstract_cut,$(call check_abstract,$(HANDOFF_BAD)/cut.lef),no complete MACRO)
+	$(MAKE) --no-print-directory handoff-model-session MODEL_SESSION=flat MODEL_CORNER=SS MODEL_OUT=$(HANDOFF_BAD)
+	$(PYTHON) tests/cases/handoff_liberty_shift.py --lib $(HANDOFF)/fast_decoder_slow.lib \
+	    --out $(HANDOFF_BAD)/shifted.lib --flat $(HANDOFF_BAD)/flat_SS.txt --group egress --shift 50
+	$(call expect_failure,handoff_liberty_shift,$(MAKE) --no-print-directory handoff-model MODEL_CORNERS=SS \
+	    MODEL_LIBERTY=$(HANDOFF_BAD)/shifted.lib MODEL_OUT=$(CHECKS)/cases/handoff_liberty_shift,FAIL SS port egr_)
+	$(call expect_failure,handoff_liberty_missing,$(MAKE) --no-print-directory handoff-model MODEL_CORNERS=SS \
+	    MODEL_LIBERTY=$(HANDOFF_BAD)/none.lib MODEL_OUT=$(CHECKS)/cases/handoff_liberty_missing,missing input)
+	$(call expect_failure,handoff_liberty_cut,$(MAKE) --no-print-directory handoff-model MODEL_CORNERS=SS \
+	    MODEL_LIBERTY=$(HANDOFF_BAD)/cut.lib MODEL_OUT=$(CHECKS)/cases/handoff_liberty_cut,FAIL SS: .*incomplete\|FAIL SS: missing)
+
+# =============================================================================
 # Sign-off: final layout, the sign-off run and the own checks
 # =============================================================================
 
