@@ -524,11 +524,9 @@ ci-step-floorplan-bad: ci-step-floorplan
 ci-step-equiv: ci-step-floorplan-bad
 	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv-place)
 
-# The two tokenizer mutant proofs take about a minute and a half together;
-# the re-seed one (about 25 minutes, no answer yet) stays outside CI.
+# The three proofs take about seven minutes, most of it the re-seed one.
 ci-step-mutant-proofs: ci-step-equiv
-	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory mutant-proofs \
-	    MUTANT_SURVIVORS="survivor_030_window_valid survivor_095_low_valid" MUTANT_OUT=$(CI)/mutants)
+	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory mutant-proofs MUTANT_OUT=$(CI)/mutants)
 
 ci-step-mutant-bad: ci-step-mutant-proofs
 	$(call ci_step,mutant-bad,$(MAKE) --no-print-directory test-mutant-proofs)

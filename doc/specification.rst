@@ -1052,11 +1052,14 @@ No.   Change                                Why no output changes
                                             the same cycle.
 ===== ===================================== ================================================
 
-These reasons come from reading the RTL. The check's one-minute proof did not settle
-them. ``make mutant-proofs`` proves mutants 30 and 95 equivalent to the RTL from the
-reset on, at the tokenizer's outputs as the item queue reads them (30) and at its own
-ports (95). For mutant 103 the proof at the block's top gives no answer within 30
-minutes, so its reason stays unproved (tests/cases/mutants/README.rst).
+The check's one-minute proof did not settle these reasons. ``make mutant-proofs``
+proves all three equivalent to the RTL from the reset on: mutant 30 at the tokenizer's
+outputs as the item queue reads them, mutant 95 at the tokenizer's own ports, and
+mutant 103 at a harness of the re-seed stage that models the gap tracker's header
+answers and the lanes' record readies. That the item queue, the gap tracker and the
+lanes behave as these harnesses assume is read from their RTL, not proved
+(tests/cases/mutants/README.rst). A proof of mutant 103 at the block's top gave no
+answer within 30 minutes.
 
 11.3 Netlist checks
 -------------------
