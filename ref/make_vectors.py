@@ -43,6 +43,11 @@ EITHER = 16
 
 EGRESS_HIGH, EGRESS_LOW, EGRESS_BURSTS = range(3)
 
+# Third argument of the window steps: bit 0 applies the rate minimum to each
+# lane, bit 1 selects the peak window
+EACH_LANE = 1
+PEAK_WINDOW = 2
+
 # Names of the rate figures, by the index that the testbench prints them under
 FIGURES = [
     "fields_per_lane_cycle",
@@ -366,7 +371,16 @@ class Run:
         self.ctl(CTL_MEASURE_START)
 
     def measure_stop(self, figure, minimum=0.0, each_lane=False):
-        self.ctl(CTL_MEASURE_STOP, FIGURES.index(figure), round(minimum * 1000), int(each_lane))
+        self.ctl(CTL_MEASURE_STOP, FIGURES.index(figure), round(minimum * 1000),
+                 EACH_LANE if each_lane else 0)
+
+    def peak_start(self):
+        """Opens the peak window, in which every lane must send a field each
+        cycle and a whole snapshot with records must be taken on re-seed."""
+        self.ctl(CTL_MEASURE_START, 0, 0, PEAK_WINDOW)
+
+    def peak_stop(self):
+        self.ctl(CTL_MEASURE_STOP, 0, 0, PEAK_WINDOW)
 
     def latency(self, maximum):
         self.ctl(CTL_LATENCY, maximum)
@@ -459,6 +473,10 @@ def split_peak(rng, template, messages, turn=0):
 # peak_workload
 # -----------------------------------------------------------------------------
 
+PEAK_SETTLE_FIELDS = 16
+PEAK_MARGIN_FIELDS = 8
+
+
 def peak_workload():
     """Both feed lines at full rate, with an additive re-seed of a busy channel."""
     run = Run("peak_workload")
@@ -483,13 +501,9 @@ def peak_workload():
     seen = run.new_sync()
     per_lane = 16 * 64
     after = run.new_sync()
-    run.fields_all(128)
-    run.measure_start()
-    run.fields_any(per_lane - 160)
-    run.measure_stop("fields_per_lane_cycle", 0.98)
-    run.ctl_post(after)
 
     base = None
+    reseed_fields = None
     order = [(round_, channel) for round_ in range(1, 9) for channel in channels]
     order.append((9, busy))
     for seq, channel in order:
@@ -506,10 +520,24 @@ def peak_workload():
             run.rsd_idle(10)
             records = [(slot, value, null) for slot, (value, null) in enumerate(base)]
             run.snapshot(busy, lost, records, "additive")
+            reseed_fields = run.lane_fields[busy % LANES]
         if (channel, seq) == (1, 6):
             stale = seed_records(rng, [0, 4])
             run.rsd_idle(50)
             run.snapshot(1, 0, stale, "rejected")
+
+    # The peak window opens once every lane's pipeline is full, and closes a
+    # few fields before the busy channel's records take cycles of its lane.
+    # The snapshot crosses the re-seed port well inside it.
+    run.fields_all(PEAK_SETTLE_FIELDS)
+    run.peak_start()
+    run.fields_all(128)
+    run.measure_start()
+    run.fields_any(reseed_fields - PEAK_MARGIN_FIELDS)
+    run.peak_stop()
+    run.fields_any(per_lane - 160)
+    run.measure_stop("fields_per_lane_cycle", 0.98)
+    run.ctl_post(after)
 
     # Register traffic on rows that no packet uses, then template reads
     # once the window has closed

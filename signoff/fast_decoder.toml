@@ -171,6 +171,10 @@ reason = "u_control holds the read data and error while the acknowledge is high,
 [power]
 mode     = "func"
 workload = "test=peak_workload"
+# Averaged over the run's peak window, which the bench prints and checks,
+# not over its reset, template loading and drain
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
 sources.VDD = [
     ["M9",  19.0, 19.0], ["M9",  22.0, 19.0], ["M9",  25.0, 19.0], ["M9",  28.0, 19.0], ["M9",  31.0, 19.0],
     ["M9",  19.0, 25.0], ["M9",  22.0, 25.0], ["M9",  25.0, 25.0], ["M9",  28.0, 25.0], ["M9",  31.0, 25.0],

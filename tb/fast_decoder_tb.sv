@@ -73,6 +73,9 @@ module fast_decoder_tb;
     localparam int EGRESS_LOW    = 1;
     localparam int EGRESS_BURSTS = 2;
 
+    localparam int EACH_LANE   = 1;
+    localparam int PEAK_WINDOW = 2;
+
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
@@ -208,6 +211,15 @@ module fast_decoder_tb;
 
     longint unsigned measure_cycle = 0;
     int              measure_counts [LANES];
+
+    bit              peak_open     = 1'b0;
+    bit              peak_done     = 1'b0;
+    realtime         peak_start_ns = 0.0;
+    longint unsigned peak_cycles   = 0;
+    int              peak_snapshots = 0;
+    int              peak_records   = 0;
+    bit              peak_header    = 1'b0;
+    int              peak_pending   = 0;
 
     // ------------------------------------------------------------------------
     // Reports
@@ -359,6 +371,62 @@ module fast_decoder_tb;
         hold_data    = egr_tdata;
         hold_user    = egr_tuser;
     end
+
+    // ------------------------------------------------------------------------
+    // Peak window
+    // ------------------------------------------------------------------------
+
+    // Every beat taken in the window must hold a field of every lane, and a
+    // snapshot counts only when its header, records and last beat are all
+    // taken inside the window.
+    always @(posedge core_clk) begin
+        if (peak_open) begin
+            peak_cycles++;
+            for (int lane = 0; lane < LANES; lane++)
+                if (egr_tvalid !== 1'b1 || egr_tready !== 1'b1 || egr_tuser[19 * lane + 18] !== 1'b1)
+                    fail($sformatf("peak window: lane %0d sent no field", lane));
+
+            if (rsd_tvalid === 1'b1 && rsd_tready === 1'b1) begin
+                if (rsd_tuser[0]) begin
+                    peak_header  = 1'b1;
+                    peak_pending = 0;
+                end else if (peak_header) begin
+                    peak_pending++;
+                end
+                if (rsd_tlast) begin
+                    if (peak_header && peak_pending > 0) begin
+                        peak_snapshots++;
+                        peak_records += peak_pending;
+                    end
+                    peak_header = 1'b0;
+                end
+            end
+        end
+    end
+
+    task automatic peak_window_start();
+        if (peak_open || peak_done)
+            fail("the peak window was opened twice");
+        peak_open     = 1'b1;
+        peak_start_ns = $realtime;
+        peak_cycles   = 0;
+        peak_header   = 1'b0;
+    endtask
+
+    task automatic peak_window_stop();
+        if (!peak_open)
+            fail("the peak window was closed without being opened");
+        peak_open = 1'b0;
+        peak_done = 1'b1;
+        $display("FIGURE peak_start_ns %0.1f", peak_start_ns);
+        $display("FIGURE peak_end_ns %0.1f", $realtime);
+        $display("peak window of %0d cycles, %0d snapshots with %0d records taken on re-seed",
+                 peak_cycles, peak_snapshots, peak_records);
+        if (peak_cycles == 0)
+            fail("the peak window holds no cycle");
+        if (peak_snapshots == 0)
+            fail("no snapshot with records was taken on re-seed in the peak window");
+    endtask
 
     function automatic bit drained(int step);
         for (int lane = 0; lane < LANES; lane++)
@@ -895,12 +963,20 @@ module fast_decoder_tb;
                     end while (!reached);
                 end
                 CTL_MEASURE_START: begin
-                    measure_cycle = cycle;
-                    for (int lane = 0; lane < LANES; lane++)
-                        measure_counts[lane] = received[lane];
+                    if ((arg3 & PEAK_WINDOW) != 0) begin
+                        peak_window_start();
+                    end else begin
+                        measure_cycle = cycle;
+                        for (int lane = 0; lane < LANES; lane++)
+                            measure_counts[lane] = received[lane];
+                    end
                 end
-                CTL_MEASURE_STOP:
-                    measure_stop(arg, arg2, word[48]);
+                CTL_MEASURE_STOP: begin
+                    if ((arg3 & PEAK_WINDOW) != 0)
+                        peak_window_stop();
+                    else
+                        measure_stop(arg, arg2, (arg3 & EACH_LANE) != 0);
+                end
                 CTL_LATENCY: begin
                     $display("FIGURE latency_cycles %0d", max_latency);
                     if (latency_samples == 0)
@@ -996,6 +1072,8 @@ module fast_decoder_tb;
 
         for (lane = 0; lane < LANES; lane++)
             $display("lane %0d: %0d fields checked", lane, lane_head[lane]);
+        if (peak_open)
+            fail("the peak window was never closed");
         $display("FIGURE cycles %0d", cycle);
         if (failures == 0)
             $display("BENCH PASS");
