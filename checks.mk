@@ -250,6 +250,22 @@ figures:
 	    printf "%-26s %-5s %s\n", key, verdict, $$0 }' > $(FIGURES)
 	@cat $(FIGURES)
 
+# -----------------------------------------------------------------------------
+# Standard-cell power by unit
+# -----------------------------------------------------------------------------
+
+.PHONY: power-by-unit test-power-by-unit
+
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_OUT ?= $(CHECKS)/power_by_unit.txt
+
+power-by-unit:
+	$(PYTHON) scripts/power_by_unit.py --run $(POWER_RUN) --out $(POWER_OUT)
+
+test-power-by-unit:
+	$(call expect_failure,power_by_unit,$(PYTHON) scripts/power_by_unit.py \
+	    --instances tests/cases/power_bad_row/instances.tsv,line 5: cannot read the row)
+
 # =============================================================================
 # Proofs of the surviving mutants
 # =============================================================================
