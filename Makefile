@@ -294,7 +294,7 @@ HANDOFF_MANIFEST := \
 $(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FROM_FINAL) $(HANDOFF_FROM_VIEWS)) $(HANDOFF_IR_FILES) \
                          scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py write --folder $(HANDOFF) --out $@ --final-def $(FINAL_DEF) \
-	    --final-stamp $(STAMPS)/final.sum $(if $(HANDOFF_IR_FILES),--signoff $(CHECK_SIGNOFF)) \
+	    --final-gds $(FINAL_GDS) --final-stamp $(STAMPS)/final.sum $(if $(HANDOFF_IR_FILES),--signoff $(CHECK_SIGNOFF)) \
 	    $(foreach entry,$(HANDOFF_MANIFEST),--view $(subst $(comma), ,$(entry)))
 
 handoff: $(HANDOFF)/MANIFEST.txt

@@ -79,8 +79,8 @@ def stamp_check(stamp):
     return changed
 
 
-def signoff_run(run, final_def):
-    """Verdict of the sign-off run, and whether it judged this DEF."""
+def signoff_run(run, final_def, final_gds):
+    """Verdict of the sign-off run, whether it judged this DEF, and this GDS."""
     report = Path(run) / "report.json"
     if not report.is_file():
         raise LookupError(f"no sign-off report in {run}")
@@ -93,7 +93,13 @@ def signoff_run(run, final_def):
     failed = sorted(name for name, check in data.get("checks", {}).items()
                     if check.get("status") not in ("pass", "n/a", None))
     verdict = data.get("verdict", "unknown") + (f" (failed: {', '.join(failed)})" if failed else "")
-    return verdict, digest
+    gds = judged.get(Path(final_gds).name)
+    if gds == sha256(final_gds):
+        gds_note = "and this GDS"
+    else:
+        gds_note = (f"and a GDS of sha256 {(gds or 'none')[:16]}, not this one (a later merge "
+                    f"of the DEF, not compared with it)")
+    return verdict, digest, gds_note
 
 
 def write(args):
@@ -115,9 +121,9 @@ def write(args):
     faults = []
     if args.signoff:
         try:
-            verdict, digest = signoff_run(args.signoff, args.final_def)
-            lines.append(f"sign-off run   {args.signoff}, verdict {verdict}, judged this DEF "
-                         f"(sha256 {digest[:16]})")
+            verdict, digest, gds_note = signoff_run(args.signoff, args.final_def, args.final_gds)
+            lines.append(f"sign-off run   {args.signoff}, verdict {verdict}")
+            lines.append(f"               judged this DEF (sha256 {digest[:16]}) {gds_note}")
         except (OSError, ValueError, LookupError) as error:
             faults.append(str(error))
             lines.append(f"sign-off run   {error}")
@@ -165,6 +171,7 @@ def main():
     writer.add_argument("--folder", required=True)
     writer.add_argument("--out", required=True)
     writer.add_argument("--final-def", required=True)
+    writer.add_argument("--final-gds", required=True)
     writer.add_argument("--final-stamp", required=True)
     writer.add_argument("--signoff", help="sign-off run whose IR map is handed off")
     writer.add_argument("--view", nargs=3, action="append", required=True, metavar=("NAME", "STAGE", "SOURCE"))
