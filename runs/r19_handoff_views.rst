@@ -247,7 +247,9 @@ hand-off takes``.
 6 Notes for the chip
 ====================
 
-The same flat session in OpenROAD, with the same netlist, SPEF and SDC, gave input
+The flat session was also run in OpenROAD 26Q2 on the same netlist, SPEF and SDC,
+from a copy of ``flow/model_check.tcl`` without the arrival measurement (OpenROAD's
+``report_arrival`` printed nothing into the session's variable). It gave input
 slacks within 0.3 ps of the layout tool's, but egress output setup of 155.8 ps at
 SS against 123.9 ps with credit. OpenROAD captures an output at the reference pin's
 late arrival (315.1 ps), where the layout tool takes its early arrival (271.3 ps)
