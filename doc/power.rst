@@ -22,14 +22,26 @@ leakage power, ``P = a C V^2 f + V I_off`` (CMOS Low Power Cell Library for Digi
 Design, section 3.1). Short-circuit power, the third component listed in section 2 of
 that paper, is contained in the cells' internal-power tables.
 
-Until the peak workload has been simulated on the final netlist, the standard-cell
-figure is an estimate. The sign-off power check then runs that workload at the typical
-corner, with the activity of at least 95% of the pins from the simulation. Its
-standard-cell figure is its total less its macro figure (``power_mw`` less
-``macro_power_mw``), and it replaces the estimate of section 2.
+The sign-off power check runs that workload on the final netlist at the typical
+corner, with the activity of at least 95% of the pins from the simulation, and counts
+the activity over the run's peak window only. In every cycle of the window each lane
+sends a field, and a snapshot crosses the re-seed port inside it. The testbench checks
+both and fails the run otherwise, as section 11.1 of the FAST Decoder Specification
+describes, and prints the window's bounds as ``FIGURE peak_start_ns`` and
+``FIGURE peak_end_ns``. ``from_ns`` and ``to_ns`` under ``[power]`` in
+signoff/fast_decoder.toml name these two figures. In the sign-off power run of
+runs/r16 the window ran from 1,328.0 to 1,870.0 ns, 542 cycles of the run's 4,810.
+Without a window the check averaged the whole run, of which about 1,030 cycles
+decode, and counted 12.6 mW of standard cells (runs/r14).
+
+The standard-cell figure is the check's total less its macro figure (``power_mw``
+less ``macro_power_mw``). Section 2.2 sets it against the estimate of section 2.1.
 
 2 Standard Cells
 ================
+
+2.1 Estimate
+------------
 
 The following table builds the standard-cell estimate at ``LANES = 3`` from the size
 estimate made before the RTL (17,750 flip-flops and 46,150 other cells) and the kit's
@@ -64,6 +76,78 @@ than a quarter of the cells are flops.
 The estimate rests on assumed activity and wire loads. The grid is therefore sized for
 30 mW, the middle of a range of 25 to 35 mW.
 
+2.2 Sign-off Figure by Unit
+---------------------------
+
+Over the peak window the sign-off power check counted 22.3 mW of standard cells
+(runs/r16, on the layout of runs/r14), below the range of section 2.1. The following
+table breaks it down by instance name (``scripts/power_by_unit.py``, run as
+``make power-by-unit POWER_RUN=RUN``), beside the whole-run average of runs/r14.
+Synthesis keeps unit names only on registers and clock gates, so the gates it made
+form a row of their own, and most of them lie in the lanes. The repair and hold rows
+are the layout's buffers and restructured gates, which carry no unit name either.
+
+====================================== ====== ========= ========= ====== =========
+Unit                                   Cells  Registers Peak      Share  Whole run
+                                                        window           (r14)
+                                                        (r16)
+====================================== ====== ========= ========= ====== =========
+clock tree buffers                     862    0         6.35 mW   28.5%  5.22 mW
+hold buffers                           13,421 0         0.43 mW   1.9%   0.10 mW
+timing and design-rule repair          4,589  0         2.97 mW   13.3%  0.65 mW
+port buffers                           613    0         0.17 mW   0.8%   0.04 mW
+scan lockup latch                      1      1         0.00 mW   0.0%   0.00 mW
+ingress stage                          376    375       0.31 mW   1.4%   0.44 mW
+gap tracker                            643    643       0.81 mW   3.6%   0.80 mW
+distributor                            373    373       0.49 mW   2.2%   0.46 mW
+decode lane 0                          3,854  3,596     1.67 mW   7.5%   0.66 mW
+decode lane 1                          3,787  3,530     1.57 mW   7.0%   0.58 mW
+decode lane 2                          3,762  3,505     1.55 mW   7.0%   0.57 mW
+egress packer                          1,264  1,264     1.87 mW   8.4%   1.62 mW
+re-seed stage                          753    745       0.26 mW   1.2%   0.26 mW
+APB bridge and control registers       403    403       0.42 mW   1.9%   0.41 mW
+reset synchronizers                    4      4         0.00 mW   0.0%   0.00 mW
+synthesized gates without a unit name  38,827 0         3.40 mW   15.3%  0.77 mW
+standard cells                         73,532 14,439    22.27 mW  100.0% 12.57 mW
+====================================== ====== ========= ========= ====== =========
+
+The clock tree runs in every cycle of either span, so it changes least. The lanes and
+the gates and buffers between the registers work only while fields are decoded, which
+is about a fifth of the whole run. In the window the lanes take 2.5 to 2.7 times their
+whole-run average, and the gates and buffers without a unit name 4.3 to 4.6 times. The
+ingress stage takes less in the window, because
+the lanes' input FIFOs are full there and it moves a beat only about every fifth
+cycle.
+
+The following table sets the same figure, by kind of cell, against the parts of the
+estimate. Each kind of the sign-off figure includes its leakage, which the estimate
+counts apart. The flops' figure includes the switching of their outputs, which the
+estimate counts under logic.
+
+====================================== ============== ============ ============
+Part                                   Estimate (2.1) Peak window  Whole run
+                                                      (r16)        (r14)
+====================================== ============== ============ ============
+flip-flops and the latch               12.0 mW        8.44 mW      5.49 mW
+clock tree buffers and clock gates     2.5 mW         6.86 mW      5.54 mW
+gates, buffers and inverters           10.1 mW        6.97 mW      1.55 mW
+leakage                                0.2 mW         (0.13 mW)    (0.14 mW)
+total                                  25 mW          22.27 mW     12.57 mW
+====================================== ============== ============ ============
+
+The sign-off figure lies 2.5 mW below the estimate's 24.8 mW before rounding, as the
+net of three larger differences. The flops take 3.6 mW less, because the design has
+14,438 flops and the lockup latch instead of 17,750 flops, and each takes 0.58 fJ a
+cycle on average instead of 0.68 fJ (0.9 fJ in 75% of the cycles). The clock tree
+takes 4.4 mW more. It was built to a skew of 30 ps with 862 buffers, 709 of them
+BUFx12f or BUFx16f, and switches the equivalent of about 14 pF a cycle, not the 4 pF
+assumed. The gates, buffers and inverters take 3.1 mW less
+than the logic and long buses of the estimate. Over their 57,448 cells that is about
+0.13 transitions a cycle at 0.95 fJ each, against the 0.15 assumed. This part includes
+2.97 mW of timing-repair cells and 0.43 mW of hold buffers, which the estimate did not
+count apart. The activity comes from a simulation without cell delays, so glitches are
+not counted, and this part is a lower bound.
+
 3 SRAM Macros
 =============
 
@@ -86,27 +170,36 @@ for the single-port macro. At 1.0 GHz that would add about 5.4 mW to each two-po
 macro (whose two clock pins share ``core_clk``) and 2.8 mW to each single-port macro,
 about 60 mW in all at ``LANES = 3``, nearly doubling the peak. The power analysis must
 therefore not count the Liberty's macro tables, and its macro figure must equal the
-total above (35.0 mW at ``LANES = 3``).
+total above (35.0 mW at ``LANES = 3``). The run-time Liberty copies leave out the
+internal power but keep the leakage, so the sign-off macro figure is 36.8 mW: the
+35.0 mW above, 1.68 mW of leakage (0.129 mW on each of the 13 macros) and 0.15 mW of
+switching on their pins (runs/r16).
 
 4 Peak Total and Rail Current
 =============================
 
 The following table combines the parts and derives the current in each rail at the
-0.7 V supply. The current per um is given for the 421.20 um strip of the frozen
-outline (FAST Decoder Specification, section 6.1).
+0.7 V supply, for the plan and for the sign-off power run of runs/r16 over the peak
+window. The current per um is given for the 421.20 um strip of the frozen outline
+(FAST Decoder Specification, section 6.1).
 
-=========================================== ===================== ==================
-Quantity                                    Value                 Range
-=========================================== ===================== ==================
-SRAM macros                                 35.0 mW
-standard cells (estimate)                   30 mW                 25 to 35 mW
-peak power P                                65 mW                 60 to 70 mW
-1.25 P                                      81 mW                 75 to 88 mW
-current in each rail at P                   93 mA                 86 to 100 mA
-current per um of strip at P                0.22 mA/um            0.20 to 0.24 mA/um
-current in each rail at 1.25 P              116 mA                107 to 125 mA
-drop limit at P (3% at 1.25 P)              2.4%, 16.8 mV
-=========================================== ===================== ==================
+================================= ============== ================== ====================
+Quantity                          Plan           Range              Sign-off (r16)
+================================= ============== ================== ====================
+SRAM macros                       35.0 mW                           36.8 mW (section 3)
+standard cells                    30 mW          25 to 35 mW        22.3 mW
+peak power P                      65 mW          60 to 70 mW        59.1 mW
+1.25 P                            81 mW          75 to 88 mW        73.9 mW
+current in each rail at P         93 mA          86 to 100 mA       84.4 mA
+current per um of strip at P      0.22 mA/um     0.20 to 0.24 mA/um 0.20 mA/um
+current in each rail at 1.25 P    116 mA         107 to 125 mA      105.5 mA
+drop at P                         at most 2.4%,                     1.15% VDD, 1.21% VSS
+                                  16.8 mV                           (8.44 mV)
+================================= ============== ================== ====================
+
+The sign-off figures are estimates, because the SRAM power is the specification's
+figure on abstract views. At 1.25 times the sign-off peak the project's IR map gives
+1.44% on VDD and 1.51% on VSS (10.5 mV), against the limit of 3%.
 
 The figure per um spreads this current evenly along the strip. The SRAM current, more
 than half of the total, is drawn at the macros in the lane zones and the west zone,

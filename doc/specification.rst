@@ -903,7 +903,9 @@ Static drop is linear in current, so 3% at 1.25 times peak power equals 2.4% at 
 peak workload's power, or 16.8 mV at 0.7 V. The sign-off drop check holds the whole
 drop from the bump landings to the cell rails to this limit at the typical corner, at
 which the power is computed. The FAST Decoder Power and Threshold Plan, section 4,
-estimates the peak at about 65 mW, or 93 mA in each rail. The grid was planned with
+estimates the peak at about 65 mW, or 93 mA in each rail. The sign-off power check
+takes the peak over the peak window of the bench run (section 11.1), and gave 59.1 mW,
+or 84 mA in each rail (runs/r16, an estimate). The grid was planned with
 12 mV for the bumps, M9 and M8, 3 mV for M7 to M5 and 1.8 mV below, and only the total
 is checked.
 
@@ -954,9 +956,11 @@ bump.
 
 The bumps are registered to the block origin, so the west end always has a VSS segment
 of about 74 um fed from one side. The east end depends on the die length. On the
-frozen outline it is a VDD segment of 95.1 um, against 85.4 um in run r03. The drop on
-this outline was measured by the sign-off run of runs/r14 at 1.07% on each rail, and
-by the own IR map at 1.34% at 1.25 times peak (estimates). A die longer than 425 um
+frozen outline it is a VDD segment of 95.1 um, against 85.4 um in run r03. At the peak
+window's 59.1 mW the sign-off drop check measured 1.15% on VDD and 1.21% on VSS on
+this outline, and the own IR map 1.44% and 1.51% at 1.25 times peak (runs/r16,
+estimates). Averaged over the whole bench run (49.3 mW, runs/r14) the drop was 1.07%
+on each rail. A die longer than 425 um
 would bring a VDD bump at x = 425 um inside and turn the east end to VSS.
 
 10 Test
@@ -995,7 +999,8 @@ Run                 Content
 =================== ===============================================================
 ``peak_workload``   one-byte delta and increment fields in 8-field messages on both
                     feed lines, 64-byte packets back to back, an additive re-seed of
-                    a busy channel and a stale snapshot
+                    a busy channel and a stale snapshot, and the peak window of the
+                    power and drop checks
 ``latency``         uncontended packets of several shapes, the register map and the
                     template words
 ``core_reset``      core reset in mid-packet and with egress held, a snapshot cut in
@@ -1023,7 +1028,36 @@ Run                 Content
 =================== ===============================================================
 
 Only the peak-workload run has "workload" in its name, so it gives the activity for
-the power and drop checks. The six counterexample cases of the protocol models run in
+the power and drop checks, which count it over its peak window only. The run takes
+4,810 cycles, of which about 1,030 decode its 48 packets of 64 fields, and the rest
+is reset, template loading over APB, seeding, register reads and drain. The window
+opens when every lane has sent 16 fields, so that each lane's pipeline is full from
+ingress to egress, and closes when one lane has sent 568 fields. Lane 0 applies the
+8 records of the additive re-seed of channel 66 after its 576th field. The window
+therefore closes 8 cycles before the gap that these record writes leave in lane 0's
+egress fields, and 5 cycles before the first of them executes, because egress trails
+execute by 3 cycles (section 3.2). The following table gives the window of the
+sign-off power run (runs/r16).
+
+================================ =======================================================
+Item                             Value
+================================ =======================================================
+window                           1,328.0 to 1,870.0 ns, 542 cycles
+egress                           a field of every lane in every beat taken
+re-seed port                     header and 8 records of the snapshot for channel 66,
+                                 taken from 1,729.5 to 1,737.5 ns
+re-seed stage                    holds the snapshot from its last beat, with
+                                 ``rsd_tready`` low, while its header takes a gap-table
+                                 slot and its marker waits behind the beats in lane 0's
+                                 input FIFO, until lane 0 applies the records after the
+                                 window
+================================ =======================================================
+
+The testbench fails the run when a beat taken in the window lacks a field of any
+lane, or when no whole snapshot with records is taken on the re-seed port inside the
+window. It prints the window's bounds as ``FIGURE peak_start_ns`` and
+``FIGURE peak_end_ns``, which ``from_ns`` and ``to_ns`` under ``[power]`` in
+signoff/fast_decoder.toml name. The six counterexample cases of the protocol models run in
 ``errors``, ``snapshots`` and ``sequence``, and each finding of the FAST Decoder Design
 Review is covered by a run. The measured figures are those of sections 3.2 and 3.3.
 

@@ -22,3 +22,4 @@ r12_rtl_freeze,RTL freeze and outline 421.20 x 70.20 um,+70.4,0.0,+9.2,0,0,10851
 r13_signoff_whole,whole sign-off (all pass but record),+70.4,0.0,+9.2,0,0,10851.1
 r14_signoff_clean,make signoff from a clean checkout: SIGNOFF PASS,+70.4,0.0,+9.2,0,0,10851.1
 r15_signoff_repeat,make signoff repeated from a clean checkout: SIGNOFF PASS,+70.4,0.0,+9.2,0,0,10851.1
+r16_peak_window,sign-off power and IR on the peak window (59.1 mW; VDD 1.15% / VSS 1.21%),,,,,,

@@ -38,7 +38,7 @@ UNITS = [
     (re.compile(r"^u_reseed\."), "re-seed stage"),
     (re.compile(r"^(u_apb_bridge|u_control)\."), "APB bridge and control registers"),
     (re.compile(r"^(u_core_reset|u_apb_reset)\."), "reset synchronizers"),
-    (re.compile(r"^_\d+_$"), "synthesized logic, no unit in its name"),
+    (re.compile(r"^_\d+_$"), "synthesized gates without a unit name"),
 ]
 OTHER = "other"
 
@@ -116,7 +116,7 @@ def rst_table(rows, total_w, first):
                             zip((first, "Cells", "Registers", "Power", "Share"), widths)).rstrip(), rule]
     for name, (cells, flops, power_w) in rows:
         share = 100.0 * power_w / total_w if total_w else 0.0
-        values = (name, f"{cells:,}", f"{flops:,}", f"{power_w * 1e3:.3f} mW", f"{share:.1f}%")
+        values = (name, f"{cells:,}", f"{flops:,}", f"{power_w * 1e3:.2f} mW", f"{share:.1f}%")
         lines.append(" ".join(text.ljust(width) for text, width in zip(values, widths)).rstrip())
     lines.append(rule)
     return lines
