@@ -323,11 +323,12 @@ x = 325 um the east end, where the block's M8 grid gives that rail three of ever
 straps (specification, section 9.3). The outermost bumps of the other rail carry the
 smallest share.
 
-The peak workload's power is being run again on the peak window
-(``build/signoff/peak_power``). The bump currents, the power and the drop in this
-section will change with it. ``make integration-figures
-INTEGRATION_RUN=build/signoff/peak_power`` then rewrites the table, and the power and
-drop figures must be taken from the same run.
+The peak workload's power and drop were run again on the peak window, on the same
+layout (``build/signoff/peak_power``, the sign-off power and IR checks only). That run
+gave 59.10 mW, with a static drop of 1.15% on VDD and 1.21% on VSS, and is not yet
+recorded in runs/. Once it is, ``make integration-figures
+INTEGRATION_RUN=build/signoff/peak_power`` rewrites the table, and the power and drop
+figures of this section must be taken from the same run.
 
 Sign-off measured a static drop of 1.07% on each rail at the peak (7.50 mV on VDD and
 7.48 mV on VSS, limit 2.4%), and the own drop map gives 1.34% on each rail at 1.25
@@ -358,8 +359,9 @@ abstracts, rebuilt by ``make macro-lefs`` and never committed, in which every M4
 supply strip and the M4 obstruction start 0.1 um in from the pin edge. With the kit's
 own abstracts 1,974 of the 2,442 macro pins had no router access when turned
 (runs/r04), and with the copies every pin was routed (runs/r07). The copies change no
-drawn shape, since the macros have none. The power column gives each macro's figure for an access every cycle, which the specification
-fixes and sign-off counts in place of the Liberty's placeholder tables.
+drawn shape, since the macros have none. The power column gives each macro's figure
+for an access every cycle, which the specification fixes and sign-off counts in place
+of the Liberty's placeholder tables.
 
 Production memories must match the placeholders in the following points, or the
 block's floorplan, routing and sign-off must be redone:
@@ -407,8 +409,8 @@ The following were not checked, each for the reason given:
   computed, by sign-off and the own drop map.
 * SRAM timing: every path through the 13 macros at SS and FF rests on their
   typical-only views with a 10% derate, including the worst setup path of the block.
-* SRAM power and drop: the macro power is the specification's figure on placeholder
-  views, so the power, the bump currents and the drop are estimates.
+* SRAM power and drop: the macro power rests on the specification's figures and the
+  placeholder views, so the power, the bump currents and the drop are estimates.
 * DRC outside the sampled windows: sign-off judged 69 of 344 windows, and 114,504
   markers in 15 rules that stock ASAP7 blocks also break were not judged (runs/r14).
 * Antennas: the kit has no antenna rules, so sign-off had nothing to judge.

@@ -16,7 +16,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from generated_block import replace_block  # noqa: E402
 
 RAILS = ("VDD", "VSS")
-LOAD_LAYER = "M1"
+# Cells draw their current from the M1 rails and the SRAMs from their M4
+# supply pins, so nodes on these layers are not free of load.
+LOAD_LAYERS = ("M1", "M4")
 BALANCE_PCT = 0.5
 RESIDUAL_PCT = 1.0
 WORST_NODE_PCT = 0.05
@@ -163,7 +165,7 @@ def orient(nodes, segments, sources):
 
     constraints = []
     for node, members in touching.items():
-        if layer[node] == LOAD_LAYER or node in sources:
+        if layer[node] in LOAD_LAYERS or node in sources:
             continue
         tolerance = 1.5 * sum(segments[index][3] for index in members) + 1e-15
         strong = [index for index in members if segments[index][2] > 2 * segments[index][3]]
