@@ -104,7 +104,7 @@ plus the block's insertion delay against the clock of the neighbours' registers.
 plan assumed about 300 ps. The following table gives the insertion delay from each clock
 pin to the block's registers, as the minimum and maximum clock-tree paths of the
 hand-off Liberty models, at 20 ps input transition. These models are byte for byte
-those of runs/r15, and the SS and FF models also those of runs/r14.
+those of runs/r15 and runs/r19, and the SS and FF models also those of runs/r14.
 
 .. begin generated liberty_figures: written by scripts/liberty_figures.py --slew 20 build/flow/views/fast_decoder_slow.lib build/flow/views/fast_decoder_typ.lib build/flow/views/fast_decoder_fast.lib, do not edit
 
@@ -223,13 +223,12 @@ shift  1          1            constraints/shift.sdc: one 100 MHz tester clock o
 ====== ========== ============ =========================================================
 
 Both clock ports must be driven from the one tester clock in shift. The lockup latch
-holds chain 0's bit for half a cycle where the short ``apb_clk`` tree hands over to the
-much later ``core_clk`` tree (section 3). Sign-off met shift at SS, TT and FF, with
-+4,892 ps of setup slack at SS (runs/r14). The report of the runs/r13 sign-off run, on
-the same layout, gives the worst shift setup path at the lockup latch and +9.2 ps of
-shift hold slack at FF. The
-shift simulation of the final netlist moved 1,038 bits out of the chains with none
-wrong (runs/r14).
+holds chain 0's bit for half a cycle where the short ``apb_clk`` tree hands over to
+the much later ``core_clk`` tree (section 3). Sign-off met shift at SS, TT and FF,
+with +4,892 ps of setup slack at SS (runs/r14). The report of the runs/r13 sign-off
+run, on the same layout, gives the worst shift setup path at the lockup latch and +9.2
+ps of shift hold slack at FF. The shift simulation of the final netlist moved 1,038
+bits out of the chains with none wrong (runs/r14).
 
 With ``scan_mode`` high both reset pins bypass their synchronizers and reach the
 registers directly, so the tester drives them as ordinary data inputs. It holds them,
@@ -292,27 +291,30 @@ a VDD bump. A move relative to the bump array must be a multiple of 50 um in x a
 y with an even number of steps in all, or VDD and VSS change places. The block is
 neither mirrored nor rotated.
 
-The following table gives the current of each bump at the peak workload
-(``test=peak_workload`` at 1.0 GHz, TT, 0.7 V), 49.28 mW in all, of which sign-off
-counted 36.7 mW for the SRAMs (*estimate*). Each figure is the net current between the
-grid and the bump's 15 feed points in the sign-off IR results of runs/r14 (the same
-files in runs/r13 and r15). Those results give each grid segment's current without its
+The following table gives the current of each bump at peak power, 59.10 mW at TT and
+0.7 V over the peak window of the run ``test=peak_workload``, in which every lane
+decodes each cycle and a snapshot re-seed is taken. Of this power sign-off counted
+36.82 mW for the SRAMs (*estimate*). Each figure is the net current between the grid
+and the bump's 15 feed points in the sign-off IR results of runs/r16, which judged the
+layout of runs/r14. Those results give each grid segment's current without its
 direction, so the script orients the segments by Kirchhoff's current law and fails
 unless the bumps of each rail carry the whole load to within 0.5%.
 
-.. begin generated bump_currents: written by scripts/bump_currents.py --run build/signoff/fast_decoder, do not edit
+.. begin generated bump_currents: written by scripts/bump_currents.py --run build/signoff/peak_power, do not edit
+
+In this run the bumps carry 84.43 mA on VDD and 84.43 mA on VSS, at 59.10 mW.
 
 ==== ====== ====== ============ =============
 Rail x (um) y (um) Current (mA) Share of rail
 ==== ====== ====== ============ =============
-VDD  25     25     11.22        15.9%
-VSS  75     25     22.85        32.4%
-VDD  125    25     19.01        27.0%
-VSS  175    25     17.32        24.6%
-VDD  225    25     18.72        26.6%
-VSS  275    25     17.96        25.5%
-VDD  325    25     21.46        30.5%
-VSS  375    25     12.27        17.4%
+VDD  25     25     12.20        14.5%
+VSS  75     25     26.27        31.1%
+VDD  125    25     22.81        27.0%
+VSS  175    25     21.37        25.3%
+VDD  225    25     23.81        28.2%
+VSS  275    25     22.12        26.2%
+VDD  325    25     25.60        30.3%
+VSS  375    25     14.66        17.4%
 ==== ====== ====== ============ =============
 
 .. end generated bump_currents
@@ -323,16 +325,15 @@ x = 325 um the east end, where the block's M8 grid gives that rail three of ever
 straps (specification, section 9.3). The outermost bumps of the other rail carry the
 smallest share.
 
-The peak workload's power and drop were run again on the peak window, on the same
-layout (``build/signoff/peak_power``, the sign-off power and IR checks only). That run
-gave 59.10 mW, with a static drop of 1.15% on VDD and 1.21% on VSS, and is not yet
-recorded in runs/. Once it is, ``make integration-figures
-INTEGRATION_RUN=build/signoff/peak_power`` rewrites the table, and the power and drop
-figures of this section must be taken from the same run.
+The signed-off run of runs/r14 averaged the power over the whole bench run (49.28 mW,
+70.4 mA in each rail), which is not the peak, and its bump currents are lower in
+proportion. After the next power run the table is rewritten by ``make
+integration-figures INTEGRATION_RUN=FOLDER``, and the power and drop figures of this
+section must then be taken from the same run.
 
-Sign-off measured a static drop of 1.07% on each rail at the peak (7.50 mV on VDD and
-7.48 mV on VSS, limit 2.4%), and the own drop map gives 1.34% on each rail at 1.25
-times the peak (limit 3%), both from the bump landings to the cell rails (runs/r14,
+At peak power sign-off measured a static drop of 1.15% on VDD (8.05 mV) and 1.21% on
+VSS (8.44 mV), limit 2.4%, and the own drop map gives 1.44% and 1.51% at 1.25 times
+the peak (limit 3%), all from the bump landings to the cell rails (runs/r16,
 *estimates*). Drops in a hierarchy add, so the package, the bumps and the chip's supply
 above them come on top of the block's own, and the block's share of the chip's IR
 budget must still be agreed with the chip.
@@ -383,17 +384,40 @@ block's floorplan, routing and sign-off must be redone:
 10 Hand-off Views
 =================
 
-``make final handoff`` builds the hand-off views from a clean checkout: the GDS merged
-with the kit's cell layouts, the LEF abstract with signal pins on M4 and M6 and the
-supply pins on the M9 landings, the final netlist with the scan chains stitched, the
-SPEF, the SDC, and a Liberty model at each of SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-FF (0.77 V, 0 C). Each Liberty model is written in a session of its own with only its
-corner's cell views loaded, because with several corners loaded the fast model would
-get the slow corner's clock-to-output delays and hide hold misses at the top. The
-models are timed without the port driver, so its delay is not counted into every arc.
-ASAP7 has one set of extraction rules, so the SPEF is the same at every corner and the
-TT model reads the slow-named file. Timing and power in these views that rest on the
-SRAMs are *estimates*.
+``make handoff`` gathers the views of the final layout in ``build/flow/handoff``, with a
+manifest of each file's size, SHA-256 and the commit it was built from (runs/r19). The
+following table lists them.
+
+======================= ==========================================================
+View                    Content
+======================= ==========================================================
+GDS                     the final DEF merged with the kit's cell layouts
+DEF, LEF                final layout, and its abstract with signal pins on M4 and
+                        M6, supply pins on the M9 landings and obstructions
+netlist                 final Verilog netlist with the scan chains stitched
+SPEF                    one extraction, under a slow and a fast name, since ASAP7
+                        has one set of extraction rules
+Liberty                 timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+                        FF (0.77 V, 0 C), in ``func`` mode
+SDC                     ``func`` and ``shift``, with the port groups and derates
+                        inlined, and the mean clock arrival resolved to one
+                        register clock pin per clock
+IR map                  static drop at 1.25 times peak, with each rail's worst figure
+======================= ==========================================================
+
+Each Liberty model is written in a session of its own with only its corner's cell
+views loaded, because with several corners loaded the fast model would get the slow
+corner's clock-to-output delays and hide hold misses at the top. The models are timed
+without the port driver, so its delay is not counted into every arc. At SS and FF the
+models' setup and hold slack at every stream and APB port lay within 0.8 ps of flat
+timing of the block (runs/r19). The reset and scan ports are bounded by maximum delays
+that a model cannot carry, so a top that times them through it reads the reset bound
+170 ps more optimistic and ``scan_out`` 310 ps more pessimistic at SS than flat timing.
+
+A top that captures an egress output at the early arrival of the block's reference
+clock pin, as it must through the model, reads 112 ps of egress output setup slack at
+SS, against +143 ps in sign-off, which captures at the late arrival (runs/r19). Timing
+and power in these views that rest on the SRAMs are *estimates*.
 
 11 Not Checked
 ==============
@@ -405,8 +429,10 @@ The following were not checked, each for the reason given:
   current.
 * Crosstalk and noise: no coupling delay or noise analysis was run, in the flow or
   at sign-off.
-* Dynamic IR drop: only the static drop at the peak workload's mean power was
+* Dynamic IR drop: only the static drop at the mean power of the peak window was
   computed, by sign-off and the own drop map.
+* Glitch power: the activity comes from a simulation without cell delays, so glitches
+  are not counted in the power (runs/r16).
 * SRAM timing: every path through the 13 macros at SS and FF rests on their
   typical-only views with a 10% derate, including the worst setup path of the block.
 * SRAM power and drop: the macro power rests on the specification's figures and the
@@ -416,6 +442,8 @@ The following were not checked, each for the reason given:
 * Antennas: the kit has no antenna rules, so sign-off had nothing to judge.
 * Production memory abstracts: their pin access is untried, since only the derived
   placeholder copies have been routed.
+* Liberty models: the TT model was not compared with flat timing, and shift mode was
+  not timed through a model (runs/r19).
 * Flat timing at the top: the block was timed alone. Hold at FF is +9.2 ps, and a chip
   that times the block flat may read a few picoseconds less.
 * Skew between the two clock pins in shift: the shift constraints give both pins one
@@ -423,5 +451,6 @@ The following were not checked, each for the reason given:
 * Scan patterns: no test patterns or fault coverage were generated, and no capture
   cycle was timed.
 * ``LANES = 4``: built only to synthesis and placement (runs/r01).
-* Mutant 103 of the re-seed stage: its reason for changing no output rests on reading
-  the RTL, because its proof gave no answer within 30 minutes.
+* Surviving mutants: the three are proved equivalent to the RTL only at harnesses of
+  their units, whose assumptions about the neighbouring units are read from the RTL
+  (specification, section 11.2).

@@ -316,9 +316,15 @@ def main():
     table = "\n".join([rule, line(header), rule] + [line(row) for row in cells] + [rule])
     print(table)
 
+    # The block states the run's load with the table, so that a table written
+    # from another run cannot pass for this one.
+    totals = {rail: total for rail, _, _, _, total in rows}
+    caption = (f"In this run the bumps carry {totals['VDD'] * 1e3:.2f} mA on VDD and "
+               f"{totals['VSS'] * 1e3:.2f} mA on VSS, at {figures['power_mw']:.2f} mW.")
     if args.doc:
         try:
-            replace_block(args.doc, "bump_currents", f"scripts/bump_currents.py --run {args.run}", table)
+            replace_block(args.doc, "bump_currents", f"scripts/bump_currents.py --run {args.run}",
+                          f"{caption}\n\n{table}")
         except ValueError as error:
             print(f"bump_currents: FAIL {error}")
             return 1
