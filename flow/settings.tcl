@@ -92,6 +92,11 @@ set die_size            {421.200 70.200}
 
 set west_zone_um        40.0
 set east_zone_um        25.0
+
+# Named cells of each end zone's units; each lane zone takes gen_lane[N].
+set west_zone_units     {u_ingress.* u_gap_tracker.* u_distributor.* u_apb_bridge.* u_control.*
+                         u_core_reset.* u_apb_reset.*}
+set east_zone_units     {u_egress.* u_reseed.*}
 set macro_halo          2.0
 
 # Macros lie with their long sides east-west and their pin edges to the
@@ -189,6 +194,12 @@ set hold_margin         10
 
 # Hold margin of the ECO, which times extracted parasitics.
 set eco_hold_margin     5
+
+# The shift ECO times only shift mode, where a 10 ns clock leaves every
+# path setup slack, so its hold cells could land on a path that func mode
+# needs fast. The nets of func paths with less setup slack than this, about
+# one slow hold cell (HB1xp67 at SS, 80 ps) and some room, are kept from it.
+set eco_protect_slack   100
 
 # The HB delay cells fall under the bar on xp drives. Hold repair alone may
 # use them: a trial needed a fifth fewer hold cells with them.
