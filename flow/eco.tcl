@@ -63,7 +63,25 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin 0
 }
 unset_dont_use [get_lib_cells $hold_cells]
+set critical_file [file join $flow_dir eco_func_critical.txt]
+set critical_nets {}
+if {$mode eq "shift"} {
+    set channel [open $critical_file]
+    foreach name [split [read -nonewline $channel] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: no net $name of the critical func paths"
+        }
+        $net setDoNotTouch 1
+        lappend critical_nets $net
+    }
+    close $channel
+    puts "ECO: [llength $critical_nets] nets of critical func paths kept from hold repair"
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach net $critical_nets {
+    $net setDoNotTouch 0
+}
 
 proc unchanged {inst} {
     set name [$inst getName]
@@ -144,4 +162,22 @@ load_parasitics $result
 report_stage_summary $result
 if {$markers > 0} {
     exit 1
+}
+
+# Nets of the func paths that the shift ECO must leave alone
+if {$mode eq "func"} {
+    set critical [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $eco_protect_slack \
+                          -group_path_count 100000 -endpoint_path_count 20] {
+        foreach pin [[$path_end path] pins] {
+            set net [$pin net]
+            if {$net ne "NULL" && $net ne ""} {
+                dict set critical [[sta::sta_to_db_net $net] getName] 1
+            }
+        }
+    }
+    set channel [open $critical_file w]
+    puts $channel [join [dict keys $critical] \n]
+    close $channel
+    puts "ECO: [dict size $critical] nets on func paths under $eco_protect_slack ps of setup slack"
 }
