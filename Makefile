@@ -23,11 +23,11 @@ include checks.mk
 include murphi/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth macro-lefs floorplan place cts global-route route fill eco final handoff \
+.PHONY: all synth macro-lefs floorplan place cts global-route route fill eco final views handoff \
         check-place early-ir macro-pins picture clock-tree check-floorplan test-check-floorplan ci-flow \
         clean-flow FORCE
 
-all: handoff picture check-place check-floorplan early-ir
+all: views picture clock-tree check-place check-floorplan early-ir
 
 # =============================================================================
 # Stage stamps
@@ -271,9 +271,7 @@ $(HANDOFF)/ir_map.png: $(HANDOFF_IR)/ir_map.png
 $(HANDOFF)/ir_map.txt: $(HANDOFF_IR)/ir_map.png
 	cp $(HANDOFF_IR)/figure.txt $@
 
-# make signoff builds the hand-off ahead of its own run, so the IR drop map
-# of that run joins at the next make handoff.
-HANDOFF_IR_FILES := $(if $(filter signoff,$(MAKECMDGOALS)),,$(HANDOFF)/ir_map.png $(HANDOFF)/ir_map.txt)
+HANDOFF_IR_FILES := $(HANDOFF)/ir_map.png $(HANDOFF)/ir_map.txt
 
 # View, stage and source of each file in the manifest.
 HANDOFF_MANIFEST := \
@@ -298,6 +296,8 @@ $(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FROM_FINAL) $(HANDOFF
 	    $(foreach entry,$(HANDOFF_MANIFEST),--view $(subst $(comma), ,$(entry)))
 
 handoff: $(HANDOFF)/MANIFEST.txt
+
+views: $(addprefix $(VIEWS)/,$(HANDOFF_FROM_VIEWS))
 
 # =============================================================================
 # Checks on the placed design

@@ -484,7 +484,7 @@ test-check-handoff:
 SIGNOFF_FAILED := $(CHECKS)/signoff.failed
 SIGNOFF_RECORD ?= --record
 
-signoff: final handoff $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
+signoff: final views $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 	@mkdir -p $(CHECKS)
 	@rm -f $(SIGNOFF_FAILED)
 	-$(SIGNOFF_TOOL) run $(SIGNOFF_TOML) $(SIGNOFF_RECORD) -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) \
@@ -493,6 +493,8 @@ signoff: final handoff $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 	-$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 	    CHECK_DATABASE=$(FINAL_DEF) CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	    CHECK_SIGNOFF=$(SIGNOFF_OUT) || echo "own checks" >> $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory handoff check-handoff CHECK_SIGNOFF=$(SIGNOFF_OUT) \
+	    || echo "hand-off and its view checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # =============================================================================
