@@ -10,7 +10,7 @@ include tools/checks.mk
         test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
         test-check-clock-skew test-check-ir-map test-early-ir clock-skew-session checks test-checks figures \
         signoff ci ci-step-signoff ci-step-model ci-step-vectors ci-step-flow ci-step-early \
-        ci-step-floorplan ci-step-floorplan-bad ci-step-equiv ci-step-mutant-proofs ci-step-mutant-bad
+        ci-step-floorplan ci-step-floorplan-bad ci-step-equiv ci-step-mutant-proofs ci-step-mutant-bad ci-step-scripts-bad
 
 SIGNOFF_TOOL  := signoff
 SIGNOFF_TOML  := signoff/fast_decoder.toml
@@ -238,7 +238,8 @@ checks:
 	done; $(MAKE) --no-print-directory figures; exit $$status
 
 test-checks: test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
-             test-check-clock-skew test-check-ir-map test-early-ir
+             test-check-clock-skew test-check-ir-map test-early-ir test-cell-kinds test-power-by-unit \
+             test-integration-figures
 
 # A check that left no figure did not run, and counts as failed.
 figures:
@@ -493,7 +494,7 @@ signoff: final views $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 	-$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 	    CHECK_DATABASE=$(FINAL_DEF) CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	    CHECK_SIGNOFF=$(SIGNOFF_OUT) || echo "own checks" >> $(SIGNOFF_FAILED)
-	-$(MAKE) --no-print-directory handoff check-handoff CHECK_SIGNOFF=$(SIGNOFF_OUT) \
+	-$(MAKE) --no-print-directory handoff check-handoff test-check-handoff CHECK_SIGNOFF=$(SIGNOFF_OUT) \
 	    || echo "hand-off and its view checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
@@ -549,11 +550,16 @@ ci-step-mutant-proofs: ci-step-equiv
 ci-step-mutant-bad: ci-step-mutant-proofs
 	$(call ci_step,mutant-bad,$(MAKE) --no-print-directory test-mutant-proofs)
 
-CI_STEPS := signoff model vectors flow floorplan floorplan-bad equiv mutant-proofs mutant-bad early
+# The own scripts that need no layout, each on its bad input
+ci-step-scripts-bad: ci-step-mutant-bad $(MACRO_ABSTRACT)
+	$(call ci_step,scripts-bad,$(MAKE) --no-print-directory test-check-ir-map test-early-ir \
+	    test-cell-kinds test-power-by-unit test-integration-figures)
+
+CI_STEPS := signoff model vectors flow floorplan floorplan-bad equiv mutant-proofs mutant-bad scripts-bad early
 
 ci:
 	@rm -rf $(CI)
-	@$(MAKE) --no-print-directory -j 3 ci-step-signoff ci-step-early ci-step-mutant-bad
+	@$(MAKE) --no-print-directory -j 3 ci-step-signoff ci-step-early ci-step-scripts-bad
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "failed: $$step (log $(CI)/$$step.log)"; fi; \
