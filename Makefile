@@ -398,17 +398,19 @@ $(TREE)/tree_%.tsv: $(FINAL_DEF) flow/clock_tree_report.tcl
 	@mkdir -p $(TREE)
 	$(call run_layout,flow/clock_tree_report.tcl,$(TREE)/tree_$*.log,LIB_CORNER=$* \
 	    TREE_DB=$(FINAL)/fast_decoder.odb TREE_SPEF=$(FINAL)/fast_decoder_$(TREE_SPEF_$*).spef \
-	    TREE_TABLE=$@ TREE_PATHS=$(TREE)/paths_$*.txt)
+	    TREE_TABLE=$@ TREE_PATHS=$(TREE)/paths_$*.txt TREE_POWER=$(if $(filter TT,$*),1,0))
 	@grep "Clock tree:" $(TREE)/tree_$*.log
 
+# TT reads the slow SPEF: ASAP7 has one set of extraction rules.
 TREE_SPEF_SS := slow
+TREE_SPEF_TT := slow
 TREE_SPEF_FF := fast
 
 $(TREE)/clock_tree.png: $(TREE)/tree_SS.tsv scripts/clock_tree_picture.py
 	$(PYTHON) scripts/clock_tree_picture.py --tree $< --out $@ \
 	    --title "core_clk tree of the final layout, arrivals at SS (levels 1 to 4 labelled)"
 
-clock-tree: $(TREE)/tree_SS.tsv $(TREE)/tree_FF.tsv $(TREE)/clock_tree.png
+clock-tree: $(TREE)/tree_SS.tsv $(TREE)/tree_TT.tsv $(TREE)/tree_FF.tsv $(TREE)/clock_tree.png
 
 # =============================================================================
 # CI: synthesis through placement, with its checks

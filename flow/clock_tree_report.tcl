@@ -145,3 +145,20 @@ if {[info exists ::env(TREE_PATHS)]} {
         puts "Clock tree: worst $kind slack $slack ps from $start, common-path credit [format %.1f [expr {abs($credit)}]] ps"
     }
 }
+
+# -----------------------------------------------------------------------------
+# Clock network power
+# -----------------------------------------------------------------------------
+
+# The Clock group holds the tree buffers and clock gates, with the
+# switching of the nets that they drive, the register clock pins included.
+# Its activity is the clock's own, so the figure does not rest on a bench.
+if {[info exists ::env(TREE_POWER)] && $::env(TREE_POWER)} {
+    with_output_to_variable power_text { report_power }
+    if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+        error "Clock tree: no Clock group in report_power"
+    }
+    puts [format "Clock tree: clock network power %.2f mW (internal %.2f, switching %.2f, leakage %.3f) at %s" \
+              [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] \
+              [expr {$leakage * 1e3}] $lib_corner]
+}

@@ -64,6 +64,13 @@ def main():
         axes.plot([parent["x"], row["x"], row["x"]], [parent["y"], parent["y"], row["y"]],
                   color=colour, linewidth=width, solid_capstyle="butt", zorder=deepest - level + 2)
 
+    # Labels of one level alternate above and below their buffers
+    rank = {}
+    for level in range(1, args.label_levels + 1):
+        placed = sorted((row["x"], name) for name, row in rows.items() if row["level"] == level)
+        for index, (_, name) in enumerate(placed):
+            rank[name] = index
+
     for name, row in rows.items():
         level = row["level"]
         colour = LEVEL_COLOURS[min(level, len(LEVEL_COLOURS) - 1)]
@@ -73,9 +80,12 @@ def main():
                      zorder=deepest + 3, edgecolors="white" if level <= args.label_levels else "none",
                      linewidths=0.5)
         if 0 < level <= args.label_levels and row["arrival"] is not None:
+            above = (rank[name] + level) % 2 == 0
             axes.annotate(f"L{level} {row['arrival']:.0f} ps", (row["x"], row["y"]),
-                          textcoords="offset points", xytext=(3, 6 + 7 * (level % 2)),
-                          fontsize=7, color=colour, zorder=deepest + 4)
+                          textcoords="offset points", xytext=(-14, 8 if above else -14),
+                          fontsize=7, color=colour, zorder=deepest + 4,
+                          bbox={"boxstyle": "square,pad=0.1", "facecolor": "white",
+                                "edgecolor": "none", "alpha": 0.8})
 
     handles = [plt.Line2D([], [], color=LEVEL_COLOURS[min(level, len(LEVEL_COLOURS) - 1)],
                           linewidth=2, label=f"level {level}") for level in range(1, deepest + 1)]
