@@ -101,7 +101,7 @@ foreach row $rows {
     puts $channel [join [concat [lrange $row 0 7] [list $rule $sinks]] \t]
 }
 close $channel
-puts "Clock tree: [llength $rows] buffers written to $tree_table"
+puts "Clock tree: [expr {[llength $rows] - 1}] buffers written to $tree_table"
 
 # -----------------------------------------------------------------------------
 # Registers and worst paths
