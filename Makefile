@@ -87,7 +87,7 @@ floorplan: $(FLOW)/floorplan.odb
 # Placement: scan chains, repair, legal sites
 # =============================================================================
 
-PLACE_INPUTS := $(FLOW)/floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/zones.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOW)/floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/place.sum: $(FLOW)/floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_VERSION))

@@ -6,23 +6,18 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db [file join $flow_dir floorplan.odb]
 read_constraints func
-source [file join $flow_root flow zones.tcl]
 
 # -----------------------------------------------------------------------------
 # First placement and scan chains
 # -----------------------------------------------------------------------------
 
-# The first placement keeps each unit in its zone. It is not timing driven,
-# because timing-driven placement adds buffers, which belong to no zone and
-# would find no free row.
-global_placement -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 source [file join $flow_root flow scan_stitch.tcl]
 
 # -----------------------------------------------------------------------------
 # Placement with the chains
 # -----------------------------------------------------------------------------
 
-release_zones
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 # Port buffers, then the design rules. The test controls are held by case

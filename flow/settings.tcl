@@ -92,11 +92,6 @@ set die_size            {421.200 70.200}
 
 set west_zone_um        40.0
 set east_zone_um        25.0
-
-# Named cells of each end zone's units; each lane zone takes gen_lane[N].
-set west_zone_units     {u_ingress.* u_gap_tracker.* u_distributor.* u_apb_bridge.* u_control.*
-                         u_core_reset.* u_apb_reset.*}
-set east_zone_units     {u_egress.* u_reseed.*}
 set macro_halo          2.0
 
 # Macros lie with their long sides east-west and their pin edges to the

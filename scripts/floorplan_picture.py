@@ -345,8 +345,8 @@ def draw(path, layout, run, inferred):
                 f"{total:,} cells without fill and taps, {len(layout.macros)} SRAM macros. "
                 f"Cells named by unit keep it; the {inferred:,} cells that synthesis named by number take "
                 f"the unit that most of their\nconnected cells carry (clock and scan pins left out). "
-                f"The first placement holds each unit's cells in its zone; later placement and the "
-                f"tree, repair and hold cells are free. Drawn by scripts/floorplan_picture.py.",
+                f"The flow places only the macros by zone, and the placer spreads the cells of the lanes, the "
+                f"egress packer and the re-seed stage along the strip. Drawn by scripts/floorplan_picture.py.",
                 ha="left", va="top", fontsize=7.5, linespacing=1.4)
 
     figure.savefig(path, metadata={"Software": "scripts/floorplan_picture.py",
