@@ -2,9 +2,9 @@
 .. r21_unit_zones.rst : each unit's cells in its zone, and the shift ECO
 .. =============================================================================
 
-=================================================
-r21 Unit zones in placement and the shift ECO
-=================================================
+=====================================================================
+r21 Unit zones in placement (tried, not kept) and the shift ECO
+=====================================================================
 
 1 Cause
 =======
@@ -68,7 +68,7 @@ re-seed stage                   753      0.0%           70.9%
 The timing-driven placement after the release moves some cells out again, most of
 them from the east zone, which is the fullest (1,002 um2 of cells in 1,700 um2 with
 the east pins). The following table compares the layouts from the flow's own reports
-at SS and FF (the sign-off figures of the zoned layout are in runs/r22).
+at SS and FF (the sign-off figures of the zoned layout are in section 4).
 
 =================================== ================ ================ ================
 Figure                              r15              zoned, first     zoned, final
@@ -85,10 +85,33 @@ The zoned layout needs 3,329 fewer cells and a clock tree of 261 buffers instead
 (+35.9 ps), through the forwarding mux and the 64-bit add of the dictionary unit's
 execute stage.
 
-4 Not checked
+4 Sign-off of the zoned layout
+=============================
+
+``make signoff`` ran on a fresh clone of commit 8af6c72, the zoned flow, with an
+empty ``build/`` (68.5 minutes, beside a release run of the same commit). It rebuilt
+the layout above byte for byte (DEF sha256 797126229191) and gave::
+
+    SIGNOFF PASS fast_decoder: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+with setup +38.8 ps at SS, hold +9.6 ps at FF, 57.1 mW over the peak window and a
+drop of 1.19% at that power. One own check failed in the same run::
+
+    fast_decoder_utilisation   FAIL  51.5% of the 28511.5 um2 core (cells 10621,
+        taps 80, macros 3973 um2; target 52%)
+
+The cells, taps and macros take 14,674 um2, or 51.47% of the core, which the check
+judges to the whole percent. The zoned placement needs 230 um2 (2.1%) less cell area
+than the layout from which the frozen outline was derived (runs/r11), and the outline
+cannot shrink after RTL freeze. The flow therefore does not hold the cells to zones.
+The shift ECO's protection of critical func nets is kept. The release run of the same
+commit (``signoff run --release``) passed every check but ``record``, whose figures
+were still those of r14.
+
+5 Not checked
 =============
 
 - The share of cells in their zones counts only named cells. The cells named by
   number are coloured in the picture by the zone of their neighbours, not by a name.
-- The regions hold only the first placement, so later moves are not bounded. No
-  fence keeps them.
+- The regions held only the first placement, so later moves were not bounded.

@@ -23,3 +23,8 @@ r13_signoff_whole,whole sign-off (all pass but record),+70.4,0.0,+9.2,0,0,10851.
 r14_signoff_clean,make signoff from a clean checkout: SIGNOFF PASS,+70.4,0.0,+9.2,0,0,10851.1
 r15_signoff_repeat,make signoff repeated from a clean checkout: SIGNOFF PASS,+70.4,0.0,+9.2,0,0,10851.1
 r16_peak_window,sign-off power and IR on the peak window (59.1 mW; VDD 1.15% / VSS 1.21%),,,,,,
+r17_timing_exceptions,excepted endpoints of r14 counted by exception and mode (10888 pairs; none hides a func path),,,,,,
+r18_cell_count,placed cells of r14 by kind (73532; 13421 hold cells),,,,,,10851.1
+r19_handoff_views,hand-off views of r14 checked: abstract against DEF; Liberty within 0.8 ps of flat,,,,,,
+r20_clock_trunk,trunk rule on the r15 placement (flow timing; 229 nets on M5-M7),+54.6,0.0,+9.6,0,0,10829.0
+r21_unit_zones,unit zones in placement and shift ECO kept off func paths (flow timing),+35.9,0.0,+9.7,0,0,10621.0
