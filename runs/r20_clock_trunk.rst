@@ -41,30 +41,30 @@ from the table (``scripts/clock_tree_picture.py``, doc/clock_tree.png).
 3 Structure of the tree
 =======================
 
-The builder's tree on the r15 layout was already a trunk along the centre band: a
-feed of three buffers from the west port to the middle of the strip (x = 55, 137 and
-214 um, all at y = 35 to 37 um), and a split into two level-4 taps at x = 150 and
-277 um, reached at 121.2 and 120.3 ps at SS. With the unit zones of runs/r21 the tree
-builder finds a cleaner trunk. The feed has two buffers (x = 75 and 208 um), level 3
-splits at x = 107 and 310 um, about the quarter points, and ten level-4 taps spread
-from x = 27 to 393 um. They are reached between 160.5 and 168.8 ps at SS. The
-specification's section 8.1 gives the levels and the picture.
+The tree builder's tree is already a trunk along the centre band, and the rule does
+not change its cells. A feed of three buffers runs from the west port to the middle of
+the strip (x = 55, 137 and 214 um, all at y = 35 to 37 um). There the trunk splits into
+two level-4 taps at x = 150 and 277 um, reached at 122.1 and 122.9 ps at SS, which drive
+six level-5 taps from x = 119 to 343 um, reached within 151.3 to 156.3 ps. Five more
+levels reach the sinks. The specification's section 8.1 gives the levels and the
+picture. With the unit zones of runs/r21 (not kept) the builder made a tree of seven
+levels with ten level-4 taps from x = 27 to 393 um, reached within 160.5 to 168.8 ps.
 
-The rule reached 229 nets on the r15 placement. In its routed DEF 94% of their wire
-length lay on M5 to M7 (1,096 um on M5, 5,691 um on M6, 2,269 um on M7 and 582 um on M2
-to M4, mostly the stacks to the buffer pins).
+The rule reached 229 nets. In the routed DEF 94% of their wire length lies on M5 to M7
+(1,096 um on M5, 5,691 um on M6, 2,269 um on M7 and 582 um on M2 to M4, mostly the
+stacks to the buffer pins).
 
 4 Before and after
 ==================
 
 Every figure in the following table comes from ``flow/clock_tree_report.tcl`` on the
-final database of each run with its extracted SPEF, one corner a session. "Trunk
-rule" is the r15 placement with the rule alone (``build/flow_ndr``); "final" adds the
-unit zones of r21, the layout that runs/r22 signed off. Paths through the SRAMs rest
-on their typical-only views and are estimates.
+final database of each run with its extracted SPEF, one corner a session. "Final" is
+the layout with the trunk rule that runs/r22 signed off (its DEF is byte for byte that
+of the first run with the rule); "zoned" is the layout of runs/r21, which was not
+kept. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 ========================================= ================ ================ ================
-Figure                                    r15 (before)     trunk rule       final
+Figure                                    r15 (before)     final            zoned (r21)
 ========================================= ================ ================ ================
 buffers of the ungated tree, levels       423, 10          423, 10          261, 7
 insertion at SS, registers                302 to 329 ps    304 to 331 ps    280 to 303 ps
@@ -79,21 +79,21 @@ worst hold at FF                          +9.6 ps          +9.6 ps          +9.7
 common-path credit on it                  23.6 ps          0.0 ps (input)   23.4 ps
 ========================================= ================ ================ ================
 
-The rule alone moved the insertion delay by under 2 ps and left the clock power
-unchanged to 0.01 mW, since the trunk is 229 nets of short stubs between large
-buffers. The worst setup path on the r15 layout ran from the gap table, whose clock
-shares 9 buffers with the capture flop (42.1 ps of credit); with the rule a bank read
-of lane 0 came first, with less shared clock (20.1 ps) and 7.8 ps less slack. The
-zones shorten the tree by three levels and 162 buffers, which takes 24 ps off the
-insertion delay and 1.3 mW off the clock network. Their worst setup path is again a
-bank read of lane 0 (runs/r21). Hold at FF stays at the ECO's margin.
+The rule moved the insertion delay by under 2 ps and left the clock power unchanged
+to 0.01 mW, since the trunk is 229 nets of short stubs between large buffers. The worst
+setup path on the r15 layout ran from the gap table, whose clock shares 9 buffers with
+the capture flop (42.1 ps of credit). With the rule a bank read of lane 0 came first,
+with less shared clock (20.1 ps) and 7.8 ps less slack. The worst hold path at FF is
+now an input port's path, which shares no clock with a launch register. The sign-off
+figures of the final layout are in runs/r22.
 
 5 Not checked
 =============
 
 - Crosstalk on the trunk is not analysed; the rule only doubles its spacing.
-- The clock power of the trunk-rule run comes from the report at TT with the clock's
-  own activity, not from the sign-off power check, which was not run on that layout.
+- The clock network power above comes from the report at TT with the clock's own
+  activity. The sign-off power check gives its own clock figure over the peak window
+  (runs/r22).
 - The sign-off ``routing`` check holds nets with a non-default rule to the LEF's
-  spacing, not to the rule's (its note on the trunk-rule layout), so the doubled
+  spacing, not to the rule's (its note on the layout with the rule), so the doubled
   spacing is checked only by the router.

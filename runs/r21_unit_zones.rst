@@ -86,7 +86,7 @@ The zoned layout needs 3,329 fewer cells and a clock tree of 261 buffers instead
 execute stage.
 
 4 Sign-off of the zoned layout
-=============================
+==============================
 
 ``make signoff`` ran on a fresh clone of commit 8af6c72, the zoned flow, with an
 empty ``build/`` (68.5 minutes, beside a release run of the same commit). It rebuilt
