@@ -18,9 +18,10 @@ in the FAST Decoder Specification. Both long edges abut the neighbours and carry
 pins. Signals inside the block use M2 to M7, M8 and M9 carry its power grid only, and
 the chip routes nothing over the block.
 
-The block was signed off on its final layout by ``make signoff`` from a clean checkout
-(runs/r14), and a second such run gave the same layout and figures (runs/r15). The
-figures in these notes come from that layout unless a section names another run.
+This is release 1.0. The block was signed off on its final layout by ``make signoff``
+from a clean checkout (runs/r22), and the release run of the sign-off command passed
+on the same build (runs/r23). The figures in these notes come from that layout and
+that run unless a section names another run.
 Figures marked *estimate* rest on the SRAMs' placeholder views (section 9).
 
 Three tables are generated from the build by the scripts named in their marker
@@ -103,27 +104,26 @@ registers. The chip's clock tree must therefore balance the block's ``core_clk``
 plus the block's insertion delay against the clock of the neighbours' registers. The
 plan assumed about 300 ps. The following table gives the insertion delay from each clock
 pin to the block's registers, as the minimum and maximum clock-tree paths of the
-hand-off Liberty models, at 20 ps input transition. These models are byte for byte
-those of runs/r15 and runs/r19, and the SS and FF models also those of runs/r14.
+hand-off Liberty models of runs/r22, at 20 ps input transition.
 
 .. begin generated liberty_figures: written by scripts/liberty_figures.py --slew 20 build/flow/views/fast_decoder_slow.lib build/flow/views/fast_decoder_typ.lib build/flow/views/fast_decoder_fast.lib, do not edit
 
 ============ ================= ============= ============= ============= =============
 Clock        Corner            Rise min (ps) Rise max (ps) Fall min (ps) Fall max (ps)
 ============ ================= ============= ============= ============= =============
-``core_clk`` SS, 0.63 V, 100 C 278.3         320.9         288.4         335.6
-``core_clk`` TT, 0.70 V, 25 C  212.5         242.8         219.8         253.8
-``core_clk`` FF, 0.77 V, 0 C   174.5         198.7         180.6         209.0
-``apb_clk``  SS, 0.63 V, 100 C 48.5          57.2          52.5          60.4
+``core_clk`` SS, 0.63 V, 100 C 280.1         322.8         290.4         333.0
+``core_clk`` TT, 0.70 V, 25 C  214.4         245.3         221.1         254.0
+``core_clk`` FF, 0.77 V, 0 C   175.1         201.6         180.9         210.6
+``apb_clk``  SS, 0.63 V, 100 C 48.5          57.2          52.5          60.5
 ``apb_clk``  TT, 0.70 V, 25 C  38.0          44.3          40.3          46.4
-``apb_clk``  FF, 0.77 V, 0 C   31.5          36.5          33.2          38.1
+``apb_clk``  FF, 0.77 V, 0 C   31.6          36.5          33.2          38.2
 ============ ================= ============= ============= ============= =============
 
 .. end generated liberty_figures
 
 The registers capture on the rising edge. Sign-off measured a mean ``core_clk``
-latency of 322 ps with 28 ps of skew at SS, and the port registers of every interface
-within 11 ps of the mean (runs/r14).
+latency of 320 ps with 28 ps of skew at SS, and the port registers of every interface
+within 12 ps of the mean (runs/r22).
 
 The following table gives the port budgets, with minimum delays of 0 everywhere. Every
 input is driven by ``BUFx4_ASAP7_75t_L`` in the budgets.
@@ -188,7 +188,7 @@ after each reset (interface datasheet, section 8):
 
 The testbench runs ``core_reset``, ``apb_reset`` and ``table_race`` check these rules,
 with accesses at once after each reset, and the four-state reset check finds no
-control output unknown after reset (all passed in runs/r14).
+control output unknown after reset (all passed in runs/r22).
 
 5 Scan
 ======
@@ -200,7 +200,7 @@ once per flop. The following table gives the scan structure of the final netlist
 Item                 Value
 ==================== ==============================================================
 chains               8, ``scan_in[k]`` to ``scan_out[k]``, 1,804 or 1,805 flops
-                     each (own scan shift check, runs/r14)
+                     each (own scan shift check, runs/r22)
 flops off the chains the four flops of the two reset synchronizers
 chain 0              the 89 ``apb_clk`` flops of the APB bridge, then the lockup
                      latch ``scan_lockup_latch`` (DLLx1, open while ``apb_clk`` is
@@ -225,10 +225,9 @@ shift  1          1            constraints/shift.sdc: one 100 MHz tester clock o
 Both clock ports must be driven from the one tester clock in shift. The lockup latch
 holds chain 0's bit for half a cycle where the short ``apb_clk`` tree hands over to
 the much later ``core_clk`` tree (section 3). Sign-off met shift at SS, TT and FF,
-with +4,892 ps of setup slack at SS (runs/r14). The report of the runs/r13 sign-off
-run, on the same layout, gives the worst shift setup path at the lockup latch and +9.2
-ps of shift hold slack at FF. The shift simulation of the final netlist moved 1,038
-bits out of the chains with none wrong (runs/r14).
+with +4,889 ps of setup slack at SS and +9.7 ps of hold slack at FF (runs/r22). The
+shift simulation of the final netlist moved 1,038 bits out of the chains with none
+wrong (runs/r22).
 
 With ``scan_mode`` high both reset pins bypass their synchronizers and reach the
 registers directly, so the tester drives them as ordinary data inputs. It holds them,
@@ -258,7 +257,7 @@ The UDP offload must keep to section 5.1 of the interface datasheet. In particul
 Interleaving decides the rate for long packets. The testbench measured 1.000 fields per
 lane per cycle with 1,400-byte packets interleaved by ``ing_lane_ready``, and 0.3595
 with the same packets sent whole, one after the other (run ``long_packets``, sign-off
-bench in runs/r14). Packets of up to 64 bytes keep every lane busy even when sent whole
+bench in runs/r22). Packets of up to 64 bytes keep every lane busy even when sent whole
 (interface datasheet, section 5.4), and the peak workload's 64-byte packets back to
 back gave 0.9954 (run ``peak_workload``).
 
@@ -291,29 +290,29 @@ a VDD bump. A move relative to the bump array must be a multiple of 50 um in x a
 y with an even number of steps in all, or VDD and VSS change places. The block is
 neither mirrored nor rotated.
 
-The following table gives the current of each bump at peak power, 59.10 mW at TT and
+The following table gives the current of each bump at peak power, 59.02 mW at TT and
 0.7 V over the peak window of the run ``test=peak_workload``, in which every lane
 decodes each cycle and a snapshot re-seed is taken. Of this power sign-off counted
-36.82 mW for the SRAMs (*estimate*). Each figure is the net current between the grid
-and the bump's 15 feed points in the sign-off IR results of runs/r16, which judged the
-layout of runs/r14. Those results give each grid segment's current without its
+36.83 mW for the SRAMs (*estimate*). Each figure is the net current between the grid
+and the bump's 15 feed points in the sign-off IR results of runs/r22. Those results
+give each grid segment's current without its
 direction, so the script orients the segments by Kirchhoff's current law and fails
 unless the bumps of each rail carry the whole load to within 0.5%.
 
-.. begin generated bump_currents: written by scripts/bump_currents.py --run build/signoff/peak_power, do not edit
+.. begin generated bump_currents: written by scripts/bump_currents.py --run build/signoff/fast_decoder, do not edit
 
-In this run the bumps carry 84.43 mA on VDD and 84.43 mA on VSS, at 59.10 mW.
+In this run the bumps carry 84.31 mA on VDD and 84.31 mA on VSS, at 59.02 mW.
 
 ==== ====== ====== ============ =============
 Rail x (um) y (um) Current (mA) Share of rail
 ==== ====== ====== ============ =============
-VDD  25     25     12.20        14.5%
-VSS  75     25     26.27        31.1%
-VDD  125    25     22.81        27.0%
-VSS  175    25     21.37        25.3%
-VDD  225    25     23.81        28.2%
-VSS  275    25     22.12        26.2%
-VDD  325    25     25.60        30.3%
+VDD  25     25     12.21        14.5%
+VSS  75     25     26.27        31.2%
+VDD  125    25     22.78        27.0%
+VSS  175    25     21.30        25.3%
+VDD  225    25     23.74        28.2%
+VSS  275    25     22.08        26.2%
+VDD  325    25     25.59        30.3%
 VSS  375    25     14.66        17.4%
 ==== ====== ====== ============ =============
 
@@ -325,15 +324,14 @@ x = 325 um the east end, where the block's M8 grid gives that rail three of ever
 straps (specification, section 9.3). The outermost bumps of the other rail carry the
 smallest share.
 
-The signed-off run of runs/r14 averaged the power over the whole bench run (49.28 mW,
-70.4 mA in each rail), which is not the peak, and its bump currents are lower in
-proportion. After the next power run the table is rewritten by ``make
-integration-figures INTEGRATION_RUN=FOLDER``, and the power and drop figures of this
-section must then be taken from the same run.
+Before runs/r16 the power was averaged over the whole bench run (49.28 mW and
+70.4 mA in each rail in runs/r14), which is not the peak. After a new power run the
+table is rewritten by ``make integration-figures INTEGRATION_RUN=FOLDER``, and the
+power and drop figures of this section must then be taken from the same run.
 
 At peak power sign-off measured a static drop of 1.15% on VDD (8.05 mV) and 1.21% on
 VSS (8.44 mV), limit 2.4%, and the own drop map gives 1.44% and 1.51% at 1.25 times
-the peak (limit 3%), all from the bump landings to the cell rails (runs/r16,
+the peak (limit 3%), all from the bump landings to the cell rails (runs/r22,
 *estimates*). Drops in a hierarchy add, so the package, the bumps and the chip's supply
 above them come on top of the block's own, and the block's share of the chip's IR
 budget must still be agreed with the chip.
@@ -375,7 +373,7 @@ block's floorplan, routing and sign-off must be redone:
   placeholder's positions, with no supply metal or obstruction on M4 within 0.1 um of
   that edge.
 * Timing. The worst setup paths at SS start at SRAM reads, timed from the typical view
-  with a 10% derate (239.8 ps from clock to read data), and keep +70.4 ps (runs/r14,
+  with a 10% derate (239.8 ps from clock to read data), and keep +57.5 ps (runs/r22,
   *estimate*). The production memory's SS and FF views must be timed in the block
   again, for setup and for hold.
 * Power. Each two-port memory may draw at most 3.0 mW and each one-port memory 2.0 mW
@@ -409,14 +407,15 @@ Each Liberty model is written in a session of its own with only its corner's cel
 views loaded, because with several corners loaded the fast model would get the slow
 corner's clock-to-output delays and hide hold misses at the top. The models are timed
 without the port driver, so its delay is not counted into every arc. At SS and FF the
-models' setup and hold slack at every stream and APB port lay within 0.8 ps of flat
-timing of the block (runs/r19). The reset and scan ports are bounded by maximum delays
-that a model cannot carry, so a top that times them through it reads the reset bound
-170 ps more optimistic and ``scan_out`` 310 ps more pessimistic at SS than flat timing.
+models' setup and hold slack at every stream and APB port lay within 1.2 ps of flat
+timing of the block (``make check-handoff`` in runs/r22; the method is in runs/r19).
+The reset and scan ports are bounded by maximum delays that a model cannot carry, so a
+top that times them through it reads the reset bound 186 ps more optimistic and
+``scan_out`` 312 ps more pessimistic at SS than flat timing.
 
 A top that captures an egress output at the early arrival of the block's reference
-clock pin, as it must through the model, reads 112 ps of egress output setup slack at
-SS, against +143 ps in sign-off, which captures at the late arrival (runs/r19). Timing
+clock pin, as it must through the model, reads 71.8 ps of egress output setup slack at
+SS (runs/r22). Sign-off captures at the late arrival and reads more (runs/r19). Timing
 and power in these views that rest on the SRAMs are *estimates*.
 
 11 Not Checked
@@ -437,14 +436,14 @@ The following were not checked, each for the reason given:
   typical-only views with a 10% derate, including the worst setup path of the block.
 * SRAM power and drop: the macro power rests on the specification's figures and the
   placeholder views, so the power, the bump currents and the drop are estimates.
-* DRC outside the sampled windows: sign-off judged 69 of 344 windows, and 114,504
-  markers in 15 rules that stock ASAP7 blocks also break were not judged (runs/r14).
+* DRC outside the sampled windows: sign-off judged 69 of 344 windows, and 114,770
+  markers in 15 rules that stock ASAP7 blocks also break were not judged (runs/r22).
 * Antennas: the kit has no antenna rules, so sign-off had nothing to judge.
 * Production memory abstracts: their pin access is untried, since only the derived
   placeholder copies have been routed.
 * Liberty models: the TT model was not compared with flat timing, and shift mode was
   not timed through a model (runs/r19).
-* Flat timing at the top: the block was timed alone. Hold at FF is +9.2 ps, and a chip
+* Flat timing at the top: the block was timed alone. Hold at FF is +9.7 ps, and a chip
   that times the block flat may read a few picoseconds less.
 * Skew between the two clock pins in shift: the shift constraints give both pins one
   waveform, and no skew between them at the pins was analysed.

@@ -80,9 +80,12 @@ The estimate rests on assumed activity and wire loads. The grid is therefore siz
 ---------------------------
 
 Over the peak window the sign-off power check counted 22.3 mW of standard cells
-(runs/r16, on the layout of runs/r14), below the range of section 2.1. The following
-table breaks it down by instance name (``scripts/power_by_unit.py``, run as
-``make power-by-unit POWER_RUN=RUN``), beside the whole-run average of runs/r14.
+(runs/r16, on the layout of runs/r14), below the range of section 2.1. On the final
+layout, which differs by the clock trunk rule, the same check counted 22.19 mW of
+59.02 mW (runs/r22), and no row of the following table moved by more than 0.04 mW.
+The following table breaks the r16 figure down by instance name
+(``scripts/power_by_unit.py``, run as ``make power-by-unit POWER_RUN=RUN``), beside
+the whole-run average of runs/r14.
 Synthesis keeps unit names only on registers and clock gates, so the gates it made
 form a row of their own, and most of them lie in the lanes. The repair and hold rows
 are the layout's buffers and restructured gates, which carry no unit name either.

@@ -12,7 +12,7 @@ FAST Decoder Specification
 ``fast_decoder`` turns FAST-encoded market-data packets from the A and B feed lines
 into decoded 64-bit field values. It is one flat block in ASAP7 at 1.0 GHz with three
 decode lanes (``LANES = 3``) and 13 SRAM macros. Synthesis gives 54,078 cells and
-the final layout 73,532 (section 2.2). The block is a strip of 421.20 x 70.20 um
+the final layout 73,285 (section 2.2). The block is a strip of 421.20 x 70.20 um
 between the PCIe controller (north) and the MAC/PCS complex (south), and its power
 grid is fed from the chip's bumps. Data flows from the UDP offload at the west edge to
 the strategy engine at the east edge.
@@ -151,24 +151,25 @@ The synthesized netlist holds 54,078 standard cells besides the 13 SRAM macros, 
 8,164.6 um2 of standard-cell area. Before the last RTL change synthesis gave 54,289
 cells and 15,510 registers (run r01).
 
-The final layout places 73,532 cells, besides 1,576 well taps, 1,158 end caps, the fill
-and the macros (runs r14 and r18). The sign-off run counts them against the ceiling of
-100,000 cells. The following table gives them by kind.
+The final layout places 73,285 cells, besides 1,576 well taps, 1,158 end caps, the fill
+and the macros (runs/r22, counted by scripts/cell_kinds.py as in runs/r18). The sign-off
+run counts them against the ceiling of 100,000 cells. The following table gives them
+by kind.
 
 ================================  ========  =========
 Kind                              Final     Synthesis
 ================================  ========  =========
-logic                             38,825    39,432
+logic                             38,767    39,432
 flops (4 of them not on scan)     14,438    14,438
-hold cells                        13,421
-setup repair buffers and gates    4,513
+hold cells                        13,200
+setup repair buffers and gates    4,545
 clock tree buffers                862
 port and test-control buffers     613
 ties                              577       2
 clock gates                       206       206
 design-rule repair buffers        76
 scan lockup latch                 1
-total                             73,532    54,078
+total                             73,285    54,078
 ================================  ========  =========
 
 ``LANES`` was set at the first synthesis to the value whose placed count comes nearest
@@ -179,11 +180,12 @@ fields/s, about 1.5 times the field rate of both feed lines at their average den
 
 The block places 47% more cells than the estimate. Synthesis alone is 8% over it,
 because the registers of three lanes and their logic already take 54,078 cells. Layout
-adds 20,061 cells and removes 607. Most of the addition is hold cells on the scan hops,
+adds 19,872 cells and removes 665. Most of the addition is hold cells on the scan hops,
 where a flop's QN drives the next flop's SI with almost no wire between. Such a hop
 meets hold at FF by less than 20 ps before repair, so nearly every hop falls under the
-flow's hold margin of 10 ps, and 11,082 hold cells delay scan hops alone. The estimate
-allowed 1,000 to 1,500 hold cells (design review finding R9).
+flow's hold margin of 10 ps, and 10,964 hold cells delay scan hops alone. The estimate
+allowed 1,000 to 1,500 hold cells (design review finding R9). The layout of runs/r14
+placed 73,532 cells, 13,421 of them hold cells (runs/r18).
 
 3 Pipeline
 ==========
@@ -637,7 +639,7 @@ macros                                       3,972.7 um2
 taps                                         about 80 um2
 core nearest 52% in whole rows at 6:1        252 rows, 28,512 um2 (52.1%)
 die with the margin                          421.20 x 70.20 um
-utilization of the final layout              52.3% (runs/r14)
+utilization of the final layout              52.2% (runs/r22)
 ============================================ ====================================
 
 When ``die_size`` is empty the flow derives the outline by the same rule from the
@@ -664,6 +666,12 @@ lane 1       118.01 um 159.09 to 277.11 decode lane 1 with its 4 macros
 lane 2       118.01 um 277.11 to 395.12 decode lane 2 with its 4 macros
 east         25 um     395.12 to 420.12 egress_packer, reseed_stage and their pins
 ============ ========= ================ ==============================================
+
+Only the macros are placed by zone (section 6.3). The placer places the cells by
+wire length and timing, and spreads the lanes, the egress packer and the re-seed stage
+along the strip (doc/layout.png). A placement that held each unit's cells in its zone
+(runs/r21) needed 2% less cell area, which left the frozen outline at 51.5% utilization,
+under the 52% that it was sized for, so the flow does not hold the cells to zones.
 
 6.3 Macros
 ----------
@@ -844,20 +852,72 @@ shift  1          1            both clock ports at 10 ns from one tester clock, 
 8 Clock Tree
 ============
 
-``core_clk`` enters at the middle of the west edge. The tree is built from a BUFx16f
-root with BUFx4, BUFx8 and BUFx12f buffers to a skew target of 30 ps, with its wires
-estimated on M5. Each bank and template store hangs on a clock gate of its own, which
-the flow moves beside the macro's clock pin, so the macro sees the latency of the
-registers around it. The gap table runs on the ungated clock, so its clock pin is
-held off while the tree is built and then joins the nearest leaf net. Port registers
-at both ends must lie within the sign-off port-skew bar of the mean arrival, because
-the port budgets are measured against it.
+8.1 Structure
+-------------
 
-The tree was planned at about 300 ps of insertion delay. On the first clock-tree
-database the project's clock check measured 318 to 351 ps at SS with 34 ps of skew
-over the 14,347 ``core_clk`` flops, and the port registers of each interface within
-11 ps of the mean. ``apb_clk`` has a small tree of its own for the 91 flops of the APB
-bridge and its reset synchronizer.
+``core_clk`` enters at the middle of the west edge, in the centre band. The tree is
+built by the tree builder from a BUFx16f root with BUFx4, BUFx8 and BUFx12f buffers to
+a skew target of 30 ps, with its wires estimated on M5. Its upper levels form a trunk
+along the centre band. A feed of three buffers carries the clock east to the middle of
+the strip, where the trunk splits into a west and an east tap, and these drive six
+level-5 taps spread from x = 119 to 343 um. From there the tree builder reaches the
+sinks of each stretch in five more levels. The following table gives the levels of
+the final layout (runs/r22), with the clock arrival at each buffer's input at SS.
+
+======= ======== ================================== ==================
+Level   Buffers  Place (x in um)                    Arrival at SS
+======= ======== ================================== ==================
+1       1        55                                 17 ps
+2       1        137                                54 ps
+3       1        214, middle of the strip           87 ps
+4       2        150 and 277                        122 to 123 ps
+5       6        119 to 343                         151 to 156 ps
+6 to 10 412      over the whole strip               to the sinks
+======= ======== ================================== ==================
+
+The two level-4 taps reach within 1 ps of each other and the six level-5 taps within
+5 ps, so every stretch of the strip starts from nearly the same point in time. Each
+bank and template store hangs on a clock gate of its own, which the flow moves beside
+the macro's clock pin, so the macro sees the latency of the registers around it. The
+gap table runs on the ungated clock, so its clock pin is held off while the tree is
+built and then joins the nearest leaf net. Port registers at both ends must lie within
+the sign-off port-skew bar of the mean arrival, because the port budgets are measured
+against it. ``apb_clk`` has a small tree of its own for the 91 flops of the APB bridge
+and its reset synchronizer.
+
+.. figure:: clock_tree.png
+
+   The ``core_clk`` tree of the final layout, drawn by scripts/clock_tree_picture.py
+   from ``make clock-tree`` (runs/r22). Thick lines carry the trunk rule.
+
+8.2 Trunk routing
+-----------------
+
+Every clock net that drives only tree buffers is a trunk net. The trunk nets get a
+non-default rule of twice the spacing on M5 to M7, and global routing keeps them on
+M5 to M7 (``set_routing_layers -clock``), so they run over the macros and away from the
+signal wires of M2 to M4. The kit's width tables allow on M5 only 0.024 um, 0.12 um and
+wider, and on M6 and M7 only 0.032 um, 0.16 um and wider, so double width is not a
+legal width and the trunk keeps the single width. The leaf nets, which reach
+registers, clock gates and SRAMs, keep the default rule and every layer.
+
+8.3 Figures
+-----------
+
+The following table gives the tree of the final layout from ``make clock-tree``
+(extracted parasitics, runs/r22). The clock network power is that of the tree buffers
+and clock gates with the nets that they drive, register clock pins included, at TT.
+
+================================== ==========================
+Figure                             Value
+================================== ==========================
+insertion delay at SS              304 to 331 ps, mean 317 ps
+skew at the registers, SS          27 ps
+insertion delay at FF              185 to 202 ps, mean 193 ps
+skew at the registers, FF          17 ps
+buffers of the ungated tree        423
+clock network power at TT          7.5 mW
+================================== ==========================
 
 9 Power Grid and IR Drop
 ========================
@@ -904,8 +964,8 @@ peak workload's power, or 16.8 mV at 0.7 V. The sign-off drop check holds the wh
 drop from the bump landings to the cell rails to this limit at the typical corner, at
 which the power is computed. The FAST Decoder Power and Threshold Plan, section 4,
 estimates the peak at about 65 mW, or 93 mA in each rail. The sign-off power check
-takes the peak over the peak window of the bench run (section 11.1), and gave 59.1 mW,
-or 84 mA in each rail (runs/r16, an estimate). The grid was planned with
+takes the peak over the peak window of the bench run (section 11.1), and gave 59.0 mW,
+or 84 mA in each rail (runs/r22, an estimate). The grid was planned with
 12 mV for the bumps, M9 and M8, 3 mV for M7 to M5 and 1.8 mV below, and only the total
 is checked.
 
@@ -957,8 +1017,8 @@ bump.
 The bumps are registered to the block origin, so the west end always has a VSS segment
 of about 74 um fed from one side. The east end depends on the die length. On the
 frozen outline it is a VDD segment of 95.1 um, against 85.4 um in run r03. At the peak
-window's 59.1 mW the sign-off drop check measured 1.15% on VDD and 1.21% on VSS on
-this outline, and the own IR map 1.44% and 1.51% at 1.25 times peak (runs/r16,
+window's 59.0 mW the sign-off drop check measured 1.15% on VDD and 1.21% on VSS on
+this outline, and the own IR map 1.44% and 1.51% at 1.25 times peak (runs/r22,
 estimates). Averaged over the whole bench run (49.3 mW, runs/r14) the drop was 1.07%
 on each rail. A die longer than 425 um
 would bring a VDD bump at x = 425 um inside and turn the east end to VSS.
@@ -1100,10 +1160,10 @@ answer within 30 minutes.
 
 The following table gives the checks on the netlists and layout, besides the
 sign-off command's own, with their results on the final layout in the
-``make signoff`` run from a clean checkout (runs/r14).
+``make signoff`` run from a clean checkout (runs/r22).
 
 ===================== ================================================= ==================
-Check                 Content                                           Result (r14)
+Check                 Content                                           Result (r22)
 ===================== ================================================= ==================
 equivalence           each netlist against the RTL, with ``scan_en``    final netlist
                       held at 0 on a scanned netlist                    proved equal
@@ -1114,15 +1174,16 @@ scan shift            shift simulation through every chain of the       8 chains
                       netlist, with each chain's parity                 to 1,805 flops,
                                                                         1,038 bits, 0
                                                                         wrong
-Vt mix                SLVT cells over the placed cells, limit 28%       3.3% of 73,532
-utilization           cells, taps and macros over the core, target 52%  52.3%
+Vt mix                SLVT cells over the placed cells, limit 28%       2.6% of 73,285
+utilization           cells, taps and macros over the core, target 52%  52.2%
 clock skew            insertion and skew at SS and FF, port registers   core_clk skew 28
-                      against the mean                                  ps (SS), 20 ps
+                      against the mean                                  ps (SS), 19 ps
                                                                         (FF); port
                                                                         registers within
-                                                                        11 ps of the mean
-IR map                drop map at 1.25 times peak from the sign-off run 1.34% on VDD and
-                                                                        on VSS (estimate)
+                                                                        12 ps of the mean
+IR map                drop map at 1.25 times peak from the sign-off run 1.44% on VDD,
+                                                                        1.51% on VSS
+                                                                        (estimate)
 ===================== ================================================= ==================
 
 Each own check is seen to fail on a bad input kept in tests/cases, and the equivalence
@@ -1134,21 +1195,25 @@ check on a netlist with one gate swapped. The own checks are targets of checks.m
 
 Sign-off is the installed command ``signoff``, configured in signoff/fast_decoder.toml
 on the locked limits. ``make signoff`` rebuilds the block from a clean checkout to GDS
-and the hand-off views, runs the command, checks the final netlist's equivalence with
-the RTL, and runs the project's own checks on the final views. The block is signed
+and the timing views, runs the command, checks the final netlist's equivalence with
+the RTL, and runs the project's own checks on the final views. It then gathers the
+hand-off folder with that run's IR drop map, and checks the hand-off views against
+the final layout (FAST Decoder Integration Notes, section 10). The block is signed
 off when one such run gives SIGNOFF PASS and those checks pass. Until then each miss
 stands in signoff/pending with its figure.
 
 On every landing, ``make ci`` runs the reference model's tests, the vector check, the
 sign-off command's lock, design, bench, mutants and coverage checks, the flow through
 placement with the equivalence check of the placed netlist, the floorplan and scan
-check with its bad input, the proofs of mutants 30 and 95 with the bad mutant of
-section 11.2, and the sign-off command's early run on the placed design (run r06).
+check with its bad input, the proofs of the three mutants of section 11.2 with their
+bad mutants, the bad inputs of the own scripts that need no layout, and the sign-off
+command's early run on the placed design (run r06).
 
 The bench, coverage and mutant figures above come from the sign-off command. The
-``make signoff`` run from a clean checkout (runs/r14) gave SIGNOFF PASS, with the
+``make signoff`` run from a clean checkout (runs/r22) gave SIGNOFF PASS, with the
 own checks above passing in the same run, and wrote runs/signoff.csv (``--record``),
-with which later runs' figures are compared.
+with which later runs' figures are compared. The release run of the command on the same
+build is recorded in runs/r23.
 
 12 Open Points
 ==============
@@ -1157,9 +1222,9 @@ The following points are open.
 
 * The RTL and the outline (421.20 x 70.20 um) are frozen (runs/r12). An RTL change
   that moves the cell area redoes the derivation of section 6.1.
-* The static IR drop of the signed-off layout (runs/r14), 1.07% on each rail at
-  49.3 mW and 1.34% at 1.25 times that power, is an estimate until the SRAMs have
-  characterised power views: the SRAM power is the specification's figure on
-  abstract views.
+* The static IR drop of the signed-off layout (runs/r22), 1.15% on VDD and 1.21% on
+  VSS at the peak window's 59.0 mW and 1.51% at 1.25 times that power, is an estimate
+  until the SRAMs have characterised power views: the SRAM power is the
+  specification's figure on abstract views.
 * The block's share of the chip's IR budget must be agreed (FAST Decoder Integration
   Notes, section 6).
