@@ -28,3 +28,4 @@ r18_cell_count,placed cells of r14 by kind (73532; 13421 hold cells),,,,,,10851.
 r19_handoff_views,hand-off views of r14 checked: abstract against DEF; Liberty within 0.8 ps of flat,,,,,,
 r20_clock_trunk,trunk rule on the r15 placement (flow timing; 229 nets on M5-M7),+54.6,0.0,+9.6,0,0,10829.0
 r21_unit_zones,unit zones in placement and shift ECO kept off func paths (flow timing),+35.9,0.0,+9.7,0,0,10621.0
+r22_signoff_final,make signoff of the final layout from a clean checkout: SIGNOFF PASS,+57.5,0.0,+9.7,0,0,10829.0
