@@ -29,3 +29,4 @@ r19_handoff_views,hand-off views of r14 checked: abstract against DEF; Liberty w
 r20_clock_trunk,trunk rule on the r15 placement (flow timing; 229 nets on M5-M7),+54.6,0.0,+9.6,0,0,10829.0
 r21_unit_zones,unit zones in placement and shift ECO kept off func paths (flow timing),+35.9,0.0,+9.7,0,0,10621.0
 r22_signoff_final,make signoff of the final layout from a clean checkout: SIGNOFF PASS,+57.5,0.0,+9.7,0,0,10829.0
+r23_release,sign-off release run on the build of r22: SIGNOFF PASS (29 passed),+57.5,0.0,+9.7,0,0,10829.0
