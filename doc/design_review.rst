@@ -17,6 +17,14 @@ set of cases, and S1 to S6 from a second set worked on the fixed architecture. E
 fix is folded into the FAST Decoder Specification and the FAST Decoder Interface
 Datasheet, whose sections are named below.
 
+The ECO plan of release 1.1, which adds the POISON_COUNT register (interface 6) to
+the routed release database, was reviewed the same way, by a reading of the
+requirements, the architecture, the ECO plan and the released project. Findings E1 to
+E5 came from that review, and the plan was fixed for each of them. One statement of
+the plan was also corrected without a finding: FIELD_COUNT's event crosses the block
+with one register, at the east end (+176 ps at SS in release 1.0), not with one
+register at each end.
+
 The following table gives each finding with its failing case, its severity, the fix,
 and the test or run that covers it. Where the last column names a case rather than a
 run, the case belongs to one of the testbench's runs (specification, section 11.1).
@@ -212,6 +220,60 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
        (bypassed in test mode), and the ready and valid gates use the synchronized
        reset, so every change happens on one timed clock edge (interface 8).
      - reset cases; four-state reset simulation; sign-off crossing and timing checks
+   * - E1
+     - Clock leaf of the new flops taken by distance alone
+     - The release tree's nearest-leaf rule takes any leaf buffer. Near the control
+       registers the nearest leaf is an ``apb_clk`` leaf (2.0 um, against 5.8 um to a
+       ``core_clk`` leaf), and near the egress packer's event register it sits behind
+       lane 1's result clock gate. The counter would add at 100 MHz, or the event
+       would be sampled only when lane 1 writes.
+     - high
+     - New flops join only ungated ``core_clk`` leaf nets, chosen by a query of the
+       tree and spread over several leaves, and the clock skew is checked again.
+     - sign-off checks frozen (``clock_tree`` item and its except list), crossings
+       and equivalence of the ``fast_decoder_eco`` configuration; clock skew check on
+       the ECO layout (runs/r25_eco_layout)
+   * - E2
+     - Bench run count already at its maximum
+     - The bench already has twelve runs, the sign-off maximum, so a thirteenth run
+       fails the design check. The counter's wrap needs 1.4 billion beats, or a force
+       inside the design, which the bench may not do.
+     - medium
+     - The cases go into existing runs through the eco/ patch of the vector
+       generator. The wrap is shown by a unit-level test of the control registers,
+       outside sign-off, that presets the counter and says so, and for the netlist it
+       rests on equivalence.
+     - sign-off bench, gate-level simulation and mutants of the ECO configuration;
+       unit-level wrap test (``make test-poison-count-wrap``)
+   * - E3
+     - Unmapped-address probe at 0x0028 meets the new counter
+     - Release 1.0's latency vectors read 0x0028 and expect an error. On the patched
+       RTL that read returns the counter without an error, so ``test=latency`` fails
+       on the RTL and the netlists, and every mutant run fails with it.
+     - high
+     - The patch moves the probe to 0x002C and adds POISON_COUNT to the counter
+       reads. The ECO's vectors are generated under build/ from the patched
+       generator.
+     - ``test=latency`` of the ECO configuration
+   * - E4
+     - Four-state reset check blind to the ECO
+     - The reset check simulates the release RTL of the root design file and reads
+       only ID, so a counter that lost its reset still passes.
+     - medium
+     - The check takes the ECO's design file or netlist, and its bench reads
+       POISON_COUNT after the reset and requires a known 0.
+     - reset check of the ECO (``make eco-check-reset-x``), seen to fail once on a
+       counter without reset (``make eco-test-check-reset-x``)
+   * - E5
+     - Scan balance and the chain log taken from the release
+     - The scan shift check reads the chain lengths from the release stitch log
+       (14,434 flops) and fails on the ECO netlist (about 14,470). Chains are
+       west-to-east slices, so the 32 counter flops stitched where they lie at the
+       west end would make chain 0 hold 1,837 flops against 1,804.
+     - medium
+     - The ECO's stitch step prints every chain's length and spreads the new flops
+       over the chains, and the check reads the ECO's log.
+     - scan shift check on the ECO layout; chain lengths in runs/r25_eco_layout
 
 2 Findings of the Protocol Models
 =================================
