@@ -376,6 +376,7 @@ Address           Name           Type Description
 0x001C            SNAP_REJECTED  RO   snapshots rejected
 0x0020            ERROR_COUNT    RO   decode errors
 0x0024            FIELD_COUNT    RO   fields sent at egress
+0x0028            POISON_COUNT   RO   poisoned fields sent at egress
 0x1000 + 8e       TEMPLATE_LO    RW   template entry e, bits [31:0]
 0x1004 + 8e       TEMPLATE_HI    RW   template entry e, bits [63:32]
 0x2000 + 16c      EXPECTED       RW   channel c, expected sequence ``E``
@@ -383,6 +384,10 @@ Address           Name           Type Description
 0x2008 + 16c      CHANNEL_STATE  RO   channel c, [0] known, [1] awaiting,
                                       [2] restart pending
 ================= ============== ==== ==================================================
+
+POISON_COUNT exists from release 1.1, and in release 1.0 its address is unmapped. At
+each egress beat that is taken, it adds the number of the beat's slots whose valid and
+poison bits are both set (section 5.2).
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset. A write to
 TEMPLATE_LO is held in a register. A write to TEMPLATE_HI writes the held low word and
