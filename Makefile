@@ -422,3 +422,6 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# Release 1.1: the POISON_COUNT ECO, on the stages above
+include eco.mk
