@@ -12,36 +12,64 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "tb/reset_x_tb.sv"
+DESIGN = "design.json"
+
+# Lines of the bench that name an output or a read that is not as required
+FAILED_READS = ("ID read:", "POISON_COUNT read:")
+
+
+def source_name(name):
+    """The file's path from its rtl folder on, as a patch of the RTL names
+    it: rtl/x.sv stays as it is, and the ECO's build/eco/src/rtl/x.sv
+    becomes rtl/x.sv."""
+    parts = Path(name).parts
+    if "rtl" in parts:
+        index = len(parts) - 1 - parts[::-1].index("rtl")
+        return str(Path(*parts[index:]))
+    return name
 
 
 def file_list(args):
-    design = json.loads((ROOT / "design.json").read_text())
-    models = [name for name in design["bench"]["files"] if not name.startswith("tb/")]
+    design = json.loads((ROOT / args.design).read_text())
+    # The bench's own files stay out; the cell and macro models stay in.
+    models = [name for name in design["bench"]["files"] if "tb" not in Path(name).parts]
     rtl = list(design["files"])
+
+    # A netlist takes the place of the RTL, with the cell models beside it.
+    if args.netlist:
+        if args.patch:
+            print("FAIL --patch applies to the RTL, not to a netlist")
+            return 1
+        missing = [str(name) for name in [args.netlist] + args.models if not (ROOT / name).is_file()]
+        if missing:
+            print(f"FAIL missing input: {', '.join(missing)}")
+            return 1
+        models = [str(name) for name in args.models] + models
+        rtl = [str(args.netlist)]
 
     # A patched copy of the RTL, for the run that must fail.
     if args.patch:
         copy = args.out / "patched"
         shutil.rmtree(copy, ignore_errors=True)
         for name in rtl:
-            (copy / name).parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy(ROOT / name, copy / name)
+            (copy / source_name(name)).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / name, copy / source_name(name))
         result = subprocess.run(["patch", "-p1", "-s", "-d", str(copy), "-i", str(args.patch.resolve())],
                                 text=True, capture_output=True)
         if result.returncode != 0:
             print(f"FAIL {args.patch} does not apply: {result.stdout}{result.stderr}")
             return 1
-        rtl = [str(copy / name) for name in rtl]
+        rtl = [str(copy / source_name(name)) for name in rtl]
 
     args.out.mkdir(parents=True, exist_ok=True)
-    (args.out / "files.f").write_text("\n".join(models + rtl + [BENCH]) + "\n")
+    (args.out / "files.f").write_text("\n".join(models + rtl + [str(args.bench)]) + "\n")
     return 0
 
 
 def judge(args):
     lines = [line.strip() for line in args.log.read_text().splitlines() if line.strip()] \
         if args.log.exists() else []
-    unknown = [line for line in lines if "unknown:" in line or line.startswith("ID read:")]
+    unknown = [line for line in lines if "unknown:" in line or line.startswith(FAILED_READS)]
     passed = bool(lines) and lines[-1] == "BENCH PASS" and not unknown
     verdict = "PASS" if passed else "FAIL"
     if passed:
@@ -50,7 +78,7 @@ def judge(args):
         detail = f"{len(unknown)} unknown control outputs, first: {unknown[0]}"
     else:
         detail = f"last line: {lines[-1] if lines else 'no output'}"
-    figure = f"fast_decoder_reset_x  {verdict}  {detail}"
+    figure = f"{args.name}  {verdict}  {detail}"
     print(figure)
     if args.figure:
         args.figure.parent.mkdir(parents=True, exist_ok=True)
@@ -65,10 +93,17 @@ def main():
     step = steps.add_parser("list")
     step.add_argument("--out", type=Path, required=True)
     step.add_argument("--patch", type=Path, help="patch of the RTL, for a run that must fail")
+    step.add_argument("--design", default=DESIGN,
+                      help=f"design file whose RTL and bench models are simulated (default {DESIGN})")
+    step.add_argument("--bench", default=BENCH, help=f"four-state reset bench (default {BENCH})")
+    step.add_argument("--netlist", help="netlist simulated in place of the design file's RTL")
+    step.add_argument("--models", nargs="*", default=[],
+                      help="cell models of the netlist's cells, read before the design's models")
 
     step = steps.add_parser("judge")
     step.add_argument("--log", type=Path, required=True)
     step.add_argument("--figure", type=Path)
+    step.add_argument("--name", default="fast_decoder_reset_x", help="name of the figure line")
 
     args = parser.parse_args()
     return file_list(args) if args.step == "list" else judge(args)
