@@ -1,0 +1,137 @@
+# =============================================================================
+# eco_checks.mk : vectors, bench, unit test and reset checks of release 1.1
+# =============================================================================
+#
+# Included from eco.mk. Everything here reads the patched copy of the sources
+# under build/eco/src (make eco-sources); the release's files stay as they are.
+
+.PHONY: eco-vectors eco-check-vectors eco-model-test eco-signoff-bench eco-signoff-mutants \
+        test-poison-count-wrap test-poison-count-wrap-bad \
+        eco-check-reset-x eco-check-reset-x-netlist eco-test-check-reset-x eco-tests
+
+ECO_VECTORS := $(ECO_SRC)/tb/vectors
+ECO_CHECKS  := $(CHECKS)/eco
+ECO_TOML    := signoff/fast_decoder_eco.toml
+
+# =============================================================================
+# Vectors of the ECO's bench
+# =============================================================================
+
+# The patched generator writes them beside the patched bench, which reads
+# them from there; tb/vectors keeps the release's.
+$(ECO_VECTORS)/.generated: $(ECO_SRC)/patched
+	@rm -rf $(ECO_VECTORS)
+	$(PYTHON) $(ECO_SRC)/ref/make_vectors.py --out $(ECO_VECTORS)
+	@touch $@
+
+eco-vectors: $(ECO_VECTORS)/.generated
+
+# The generator writes the same files twice.
+eco-check-vectors: $(ECO_VECTORS)/.generated
+	@rm -rf $(ECO_CHECKS)/vectors
+	$(PYTHON) $(ECO_SRC)/ref/make_vectors.py --out $(ECO_CHECKS)/vectors > /dev/null
+	diff -r -x .generated $(ECO_CHECKS)/vectors $(ECO_VECTORS)
+	@echo "$(ECO_VECTORS) match the patched generator"
+
+# =============================================================================
+# The model's self-test, on the patched model
+# =============================================================================
+
+# A copy of the test beside a copy of the patched model, with the test's
+# own patch for release 1.1.
+ECO_MODEL_TEST := $(ECO_CHECKS)/model_test
+
+eco-model-test: $(ECO_SRC)/patched
+	@rm -rf $(ECO_MODEL_TEST)
+	@mkdir -p $(ECO_MODEL_TEST)/tests
+	cp -r $(ECO_SRC)/ref $(ECO_MODEL_TEST)/
+	cp tests/test_fast_model.py $(ECO_MODEL_TEST)/tests/
+	patch -p1 -s -d $(ECO_MODEL_TEST) --no-backup-if-mismatch < eco/model_test.patch
+	$(PYTHON) $(ECO_MODEL_TEST)/tests/test_fast_model.py
+
+# =============================================================================
+# Sign-off function checks of the ECO configuration
+# =============================================================================
+
+eco-signoff-bench: $(ECO_VECTORS)/.generated
+	$(SIGNOFF_TOOL) run $(ECO_TOML) --only lock,design,bench -j $(CHECK_THREADS) \
+	    --out $(BUILD)/signoff/eco_bench
+
+# Mutants repeat the bench many times: about an hour.
+eco-signoff-mutants: $(ECO_VECTORS)/.generated
+	$(SIGNOFF_TOOL) run $(ECO_TOML) --only mutants,coverage -j $(CHECK_THREADS) \
+	    --out $(BUILD)/signoff/eco_mutants
+
+# =============================================================================
+# POISON_COUNT across its wrap, at the unit
+# =============================================================================
+
+# The bench drives control_registers alone, presets its POISON_COUNT
+# register near 0xFFFF_FFFF, counts events of 0 to 3 across the wrap and
+# reads the register through the module's access port. It passes only on
+# its pass line.
+POISON_WRAP_TB  := tests/cases/poison_count_wrap_tb.sv
+POISON_WRAP_OUT ?= $(ECO_CHECKS)/poison_count_wrap
+POISON_WRAP_RTL ?= $(ECO_SRC)/rtl/control_registers.sv
+
+test-poison-count-wrap: $(ECO_SRC)/patched
+	@rm -rf $(POISON_WRAP_OUT)
+	@mkdir -p $(POISON_WRAP_OUT)
+	@printf '%s\n' $(ECO_SRC)/rtl/sync_2ff.sv $(POISON_WRAP_RTL) $(POISON_WRAP_TB) > $(POISON_WRAP_OUT)/files.f
+	$(call run_simulation,$(POISON_WRAP_OUT)/files.f,poison_count_wrap_tb,$(POISON_WRAP_OUT)/sim.log,)
+	@grep "^PASS poison_count_wrap" $(POISON_WRAP_OUT)/sim.log \
+	    || { tail -n 20 $(POISON_WRAP_OUT)/sim.log; exit 1; }
+
+# A counter that saturates at 0xFFFF_FFFF in place of wrapping must fail.
+POISON_WRAP_BAD := $(CHECKS)/cases/poison_count_saturate
+
+test-poison-count-wrap-bad: $(ECO_SRC)/patched
+	$(call expect_failure,poison_count_saturate,mkdir -p $(POISON_WRAP_BAD)/copy/rtl \
+	    && cp $(ECO_SRC)/rtl/control_registers.sv $(POISON_WRAP_BAD)/copy/rtl/ \
+	    && patch -p1 -s -d $(POISON_WRAP_BAD)/copy --no-backup-if-mismatch \
+	        < tests/cases/poison_count_saturate.patch \
+	    && $(MAKE) --no-print-directory test-poison-count-wrap \
+	        POISON_WRAP_RTL=$(POISON_WRAP_BAD)/copy/rtl/control_registers.sv \
+	        POISON_WRAP_OUT=$(POISON_WRAP_BAD)/sim,FAIL poison_count_wrap: .* read)
+
+# =============================================================================
+# Four-state reset of the ECO
+# =============================================================================
+
+# The patched RTL of eco/design.json, or a netlist of it with the kit's cell
+# models, under the patched reset bench, which also reads POISON_COUNT
+# after the reset and requires a known 0.
+ECO_RESET_X_OUT     ?= $(ECO_CHECKS)/reset_x
+ECO_RESET_X_PATCH   ?=
+ECO_RESET_X_NETLIST ?= $(ECO_FLOW)/final/fast_decoder.v
+ECO_RESET_X_LIST    := $(PYTHON) scripts/reset_x.py list --design eco/design.json \
+                       --bench $(ECO_SRC)/tb/reset_x_tb.sv
+
+# $(call eco_reset_x,OUT,OPTIONS,FIGURE NAME)
+define eco_reset_x
+	@rm -rf $(1)
+	$(ECO_RESET_X_LIST) --out $(1) $(2)
+	$(call run_simulation,$(1)/files.f,reset_x_tb,$(1)/sim.log,+period_ns=1.0)
+	$(PYTHON) scripts/reset_x.py judge --log $(1)/sim.log --figure $(1)/figure.txt --name $(strip $(3))
+endef
+
+eco-check-reset-x: $(ECO_SRC)/patched
+	$(call eco_reset_x,$(ECO_RESET_X_OUT),$(if $(ECO_RESET_X_PATCH),--patch $(ECO_RESET_X_PATCH)),\
+	    fast_decoder_eco_reset_x)
+
+eco-check-reset-x-netlist: $(ECO_SRC)/patched $(CHECKS)/cell_models.v
+	$(call eco_reset_x,$(ECO_RESET_X_OUT)_netlist,--netlist $(ECO_RESET_X_NETLIST) \
+	    --models $(CHECKS)/cell_models.v,fast_decoder_eco_reset_x_netlist)
+
+# POISON_COUNT without its reset must fail the check.
+eco-test-check-reset-x: $(ECO_SRC)/patched
+	$(call expect_failure,eco_reset_x,$(MAKE) --no-print-directory eco-check-reset-x \
+	    ECO_RESET_X_PATCH=tests/cases/reset_x_poison_unreset.patch \
+	    ECO_RESET_X_OUT=$(CHECKS)/cases/eco_reset_x/run,POISON_COUNT read: .*prdata [0-9a-f]*x)
+
+# =============================================================================
+# All of them
+# =============================================================================
+
+eco-tests: eco-model-test eco-check-vectors test-poison-count-wrap test-poison-count-wrap-bad eco-check-reset-x \
+           eco-test-check-reset-x
