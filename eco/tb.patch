@@ -1,7 +1,8 @@
 tb.patch : the benches of release 1.1
 
-The bench reads the ECO's vectors from build/eco/src/tb/vectors and prints
-how many beats taken held 0 to 3 poisoned fields. The four-state reset bench
+The bench reads the ECO's vectors from build/eco/src/tb/vectors, fails a
+run whose vector files cannot be read, and prints how many beats taken held
+0 to 3 poisoned fields. The four-state reset bench
 reads POISON_COUNT after the reset and requires a known 0.
 
 --- a/tb/fast_decoder_tb.sv
@@ -54,7 +55,19 @@ reads POISON_COUNT after the reset and requires a known 0.
      always @(posedge core_clk) begin
          bit any;
  
-@@ -1011,11 +1045,11 @@
+@@ -1004,18 +1038,41 @@
+     // Players finished
+     int   players_done  = 0;
+ 
++    localparam string VECTOR_FILES [5] = '{".ing", ".rsd", ".apb", ".ctl", ".exp"};
++
+     initial begin
+         int lane;
++        int vector_file;
++        bit vectors_read;
+ 
++        vectors_read = 1'b1;
+         if (!$value$plusargs("test=%s", test_name))
              test_name = "peak_workload";
          $display("run %s", test_name);
          show_latency = test_name == "latency";
@@ -68,10 +81,28 @@ reads POISON_COUNT after the reset and requires a known 0.
 +        $readmemh({VECTORS, test_name, ".apb"}, apb_mem);
 +        $readmemh({VECTORS, test_name, ".ctl"}, ctl_mem);
 +        $readmemh({VECTORS, test_name, ".exp"}, exp_mem);
++
++        // A run without its vectors would end at once with nothing checked,
++        // so every file must open and the control list must start with the
++        // watchdog step that the generator writes first.
++        foreach (VECTOR_FILES[index]) begin
++            vector_file = $fopen({VECTORS, test_name, VECTOR_FILES[index]}, "r");
++            if (vector_file == 0) begin
++                $display("cannot read %s%s%s", VECTORS, test_name, VECTOR_FILES[index]);
++                vectors_read = 1'b0;
++            end else begin
++                $fclose(vector_file);
++            end
++        end
++        if (!vectors_read || ctl_mem[0][63:60] !== CTL_WATCHDOG) begin
++            $display("no vectors of run %s in %s", test_name, VECTORS);
++            $display("BENCH FAIL");
++            $finish;
++        end
  
          for (lane = 0; lane < LANES; lane++) begin
              lane_count[lane]     = 0;
-@@ -1074,6 +1108,9 @@
+@@ -1074,6 +1131,9 @@
              $display("lane %0d: %0d fields checked", lane, lane_head[lane]);
          if (peak_open)
              fail("the peak window was never closed");
