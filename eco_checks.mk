@@ -83,16 +83,19 @@ test-poison-count-wrap: $(ECO_SRC)/patched
 	    || { tail -n 20 $(POISON_WRAP_OUT)/sim.log; exit 1; }
 
 # A counter that saturates at 0xFFFF_FFFF in place of wrapping must fail.
+# The patch is written against the counter line of eco/rtl.patch; when it
+# no longer applies the target fails for that reason. The steps run in one
+# shell, so that the case's log is always this run's.
 POISON_WRAP_BAD := $(CHECKS)/cases/poison_count_saturate
 
 test-poison-count-wrap-bad: $(ECO_SRC)/patched
-	$(call expect_failure,poison_count_saturate,mkdir -p $(POISON_WRAP_BAD)/copy/rtl \
+	$(call expect_failure,poison_count_saturate,( mkdir -p $(POISON_WRAP_BAD)/copy/rtl \
 	    && cp $(ECO_SRC)/rtl/control_registers.sv $(POISON_WRAP_BAD)/copy/rtl/ \
-	    && patch -p1 -s -d $(POISON_WRAP_BAD)/copy --no-backup-if-mismatch \
+	    && patch -p1 -d $(POISON_WRAP_BAD)/copy --no-backup-if-mismatch \
 	        < tests/cases/poison_count_saturate.patch \
 	    && $(MAKE) --no-print-directory test-poison-count-wrap \
 	        POISON_WRAP_RTL=$(POISON_WRAP_BAD)/copy/rtl/control_registers.sv \
-	        POISON_WRAP_OUT=$(POISON_WRAP_BAD)/sim,FAIL poison_count_wrap: .* read)
+	        POISON_WRAP_OUT=$(POISON_WRAP_BAD)/sim ),FAIL poison_count_wrap: .* read)
 
 # =============================================================================
 # Four-state reset of the ECO
