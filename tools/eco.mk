@@ -23,3 +23,11 @@ define find_eco_cones
 	    || { tail -n 20 $(3).log; exit 1; }
 	@grep "^PASS\|^changed registers\|^new registers\|^new gates" $(3).log
 endef
+
+# The ECO's final netlist against the patched RTL, with the patched
+# synthesis's stages as hints.
+# $(call run_eco_equivalence,NETLIST,OUT)
+define run_eco_equivalence
+	$(PYTHON) tools/eqcheck/equiv.py --netlist $(1) --out $(2) --stages $(ECO_SYNTH)/stages --design eco/design.json \
+	    --parameter LANES=$(LANES) --threads $(CHECK_THREADS) --wall $(EQUIV_WALL_S) $(EQUIV_SCAN_OPTIONS)
+endef

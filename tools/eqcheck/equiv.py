@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--stages", type=Path, required=True, help="synthesis stages, as hints")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design file of the RTL")
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
     parser.add_argument("--remove-output", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="INPUT=VALUE held in the proof")
@@ -67,7 +68,7 @@ def main():
         print(f"FAIL {args.netlist} missing")
         return 1
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     top = design["top"]
     clocks = [clock["port"] for clock in design["clocks"]]
     sources = [str(ROOT / name) for name in design["files"]]
