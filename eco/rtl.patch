@@ -10,15 +10,28 @@
  );
  
      localparam logic [31:0] IDENTITY = 32'hFD00_0000 + 32'(LANES);
-@@ -54,6 +55,7 @@
+@@ -54,6 +55,20 @@
      logic [31:0] rejected_count;
      logic [31:0] error_count;
      logic [31:0] field_count;
 +    logic [31:0] poison_count;
++
++    // The poisoned-field event crosses the strip from the egress packer in
++    // one cycle, so it is registered again here, ahead of the adder.
++    logic [2:0] poison_event;
++
++    always_ff @(posedge clk) begin
++        if (rst) begin
++            poison_event <= 3'd0;
++        end
++        else begin
++            poison_event <= event_poison_count;
++        end
++    end
  
      always_ff @(posedge clk) begin
          if (rst) begin
-@@ -63,6 +65,7 @@
+@@ -63,6 +78,7 @@
              rejected_count  <= 32'd0;
              error_count     <= 32'd0;
              field_count     <= 32'd0;
@@ -26,15 +39,15 @@
          end
          else begin
              gap_count       <= gap_count + 32'(event_gap);
-@@ -71,6 +74,7 @@
+@@ -71,6 +87,7 @@
              rejected_count  <= rejected_count + 32'(event_snapshot_rejected);
              error_count     <= error_count + 32'(event_decode_error);
              field_count     <= field_count + 32'(event_field_count);
-+            poison_count    <= poison_count + 32'(event_poison_count);
++            poison_count    <= poison_count + 32'(poison_event);
          end
      end
  
-@@ -125,7 +129,7 @@
+@@ -125,7 +142,7 @@
      logic [31:0] local_data;
  
      assign select_identity = address == 14'h0000;
@@ -43,7 +56,7 @@
      assign select_template = address[15:10] == 6'b000100;
      assign select_table    = (address[15:11] == 5'b00100) & (address[3:2] != 2'd3);
      assign writable        = select_template | (select_table & address[3:2] != 2'd2);
-@@ -139,6 +143,7 @@
+@@ -139,6 +156,7 @@
              4'd7:    local_data = rejected_count;
              4'd8:    local_data = error_count;
              4'd9:    local_data = field_count;
