@@ -40,6 +40,13 @@ proc location {inst} {
 }
 
 remove_fillers
+
+# Cells of the release, which keep their places
+set release_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set release_cells [$inst getName] 1
+}
+
 global_route -start_incremental
 
 # Each net whose pins change is routed again.
@@ -403,10 +410,11 @@ foreach inst $new_registers {
 # =============================================================================
 
 # Each chain is traced back from its scan_out port through buffers and the
-# lockup latch to its scan_in port. The new registers join the chain ends,
-# where the last hop already runs back to the west edge: registers of the
-# east end join the chain whose last flop is nearest, the others the
-# shortest chains, so the chains stay balanced.
+# lockup latch to its scan_in port. The new registers join the chain ends:
+# registers of the east end join the chain whose last flop is nearest, the
+# others the shortest chains, so the chains stay balanced. They go in on
+# the hop from the last flop to the port, at the cell of that hop nearest
+# to them, since the hop already crosses the strip to the west edge.
 proc single_input {inst} {
     foreach pin {A D SI} {
         set iterm [$inst findITerm $pin]
@@ -417,10 +425,18 @@ proc single_input {inst} {
     error "ECO: no input on [$inst getName] of a scan chain"
 }
 
+proc pin_place {kind pin} {
+    if {$kind eq "port"} {
+        lassign [$pin getFirstPinLocation] found x y
+        return [list $x $y]
+    }
+    return [location [$pin getInst]]
+}
+
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set terminal [$block findBTerm "scan_out\[$chain\]"]
-    set end_pin $terminal
+    set hop [list [list port $terminal]]
     set net [$terminal getNet]
     set flops 0
     set last {}
@@ -431,8 +447,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             if {$last eq ""} {
                 set last $inst
-                set last_net $net
-                set last_pin $end_pin
             }
             incr flops
             set net [[$inst findITerm SI] getNet]
@@ -440,14 +454,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set input [single_input $inst]
         if {$last eq ""} {
-            set end_pin $input
+            lappend hop [list cell $input]
         }
         set net [$input getNet]
     }
     if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
         error "ECO: chain $chain does not lead back to scan_in\[$chain\]"
     }
-    lappend chains [dict create flops $flops last $last net $last_net pin $end_pin added {}]
+    lappend chains [dict create flops $flops last $last hop $hop added {}]
 }
 
 proc shortest_chain {} {
@@ -488,21 +502,44 @@ foreach inst [lsort -command {apply {{a b} {expr {[lindex [location $b] 0] - [li
     lset chains $chain $entry
 }
 
+# Each new register goes in before the cell of the hop nearest to it.
+proc nearest_hop {hop inst} {
+    lassign [location $inst] x y
+    set best 0
+    set best_distance 1e30
+    for {set index 0} {$index < [llength $hop]} {incr index} {
+        lassign [lindex $hop $index] kind pin
+        lassign [pin_place $kind $pin] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+        }
+    }
+    return $best
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set entry [lindex $chains $chain]
+    set hop [dict get $entry hop]
     set added [dict get $entry added]
-    if {[llength $added]} {
-        set end_pin [dict get $entry pin]
-        set previous [dict get $entry net]
+    set by_hop [dict create]
+    foreach inst [lsort -command {apply {{a b} {expr {[lindex [location $b] 0] - [lindex [location $a] 0]}}}} $added] {
+        dict lappend by_hop [nearest_hop $hop $inst] $inst
+    }
+    dict for {index insts} $by_hop {
+        lassign [lindex $hop $index] kind end_pin
+        set previous [$end_pin getNet]
         $end_pin disconnect
         touch $previous
-        foreach inst $added {
+        foreach inst $insts {
             [$inst findITerm SI] connect $previous
-            set previous [$inst findITerm QN]
-            set previous [$previous getNet]
+            set previous [[$inst findITerm QN] getNet]
             touch $previous
         }
         $end_pin connect $previous
+        set place [expr {$kind eq "port" ? [$end_pin getName] : [[$end_pin getInst] getName]}]
+        puts "ECO: chain $chain takes [llength $insts] new registers before $place"
     }
     puts "Scan chain $chain: [dict get $entry flops] flops ([llength $added] added)"
 }
@@ -515,6 +552,56 @@ foreach inst $new_registers {
 }
 global_connect
 save_step eco_place
+
+# =============================================================================
+# Setup repair of the new logic
+# =============================================================================
+
+# The copied cones come with the synthesis's sizes, which assume short
+# wires. They are sized and buffered here on placement estimates, with a
+# margin for the routed wires, while every release cell is held as it is;
+# the release flow's repair then follows on routed parasitics.
+set eco_setup_margin 50
+
+set ::clock_tree_built 1
+read_constraints func
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+
+# Cells that the repair added or resized move to legal sites, and their
+# nets are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $release_cells [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+save_step eco_repair
 
 # =============================================================================
 # Routing of the touched nets
