@@ -9,7 +9,7 @@ include tools/checks.mk
         check-scan-shift check-reset-x check-vt-mix check-utilisation check-clock-skew check-ir-map \
         test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
         test-check-clock-skew test-check-ir-map test-early-ir clock-skew-session checks test-checks figures \
-        signoff ci ci-step-signoff ci-step-model ci-step-vectors ci-step-flow ci-step-early \
+        signoff signoff-release ci ci-step-signoff ci-step-model ci-step-vectors ci-step-flow ci-step-early \
         ci-step-floorplan ci-step-floorplan-bad ci-step-equiv ci-step-mutant-proofs ci-step-mutant-bad ci-step-scripts-bad
 
 SIGNOFF_TOOL  := signoff
@@ -485,7 +485,7 @@ test-check-handoff:
 SIGNOFF_FAILED := $(CHECKS)/signoff.failed
 SIGNOFF_RECORD ?= --record
 
-signoff: final views $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
+signoff-release: final views $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 	@mkdir -p $(CHECKS)
 	@rm -f $(SIGNOFF_FAILED)
 	-$(SIGNOFF_TOOL) run $(SIGNOFF_TOML) $(SIGNOFF_RECORD) -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) \
@@ -555,11 +555,11 @@ ci-step-scripts-bad: ci-step-mutant-bad $(MACRO_ABSTRACT)
 	$(call ci_step,scripts-bad,$(MAKE) --no-print-directory test-check-ir-map test-early-ir \
 	    test-cell-kinds test-power-by-unit test-integration-figures)
 
-CI_STEPS := signoff model vectors flow floorplan floorplan-bad equiv mutant-proofs mutant-bad scripts-bad early
+CI_STEPS := signoff eco-signoff model vectors flow floorplan floorplan-bad equiv mutant-proofs mutant-bad scripts-bad early
 
 ci:
 	@rm -rf $(CI)
-	@$(MAKE) --no-print-directory -j 3 ci-step-signoff ci-step-early ci-step-scripts-bad
+	@$(MAKE) --no-print-directory -j 3 ci-step-signoff ci-step-early ci-step-scripts-bad ci-step-eco-signoff
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "failed: $$step (log $(CI)/$$step.log)"; fi; \

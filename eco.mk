@@ -70,18 +70,18 @@ $(ECO_CONES)/cones.tsv: $(ECO)/stamps/cones.sum
 
 ECO_LAYOUT_INPUTS := $(RELEASE_DB) $(ECO_CONES)/cones.tsv $(LAYOUT_COMMON) flow/eco_layout.tcl
 
-$(ECO)/stamps/layout.sum: $(FINAL_DEF) $(ECO_CONES)/cones.tsv FORCE
+$(ECO_FLOW)/stamps/layout.sum: $(FINAL_DEF) $(ECO_CONES)/cones.tsv FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS),$(LAYOUT_VERSION))
 
-$(ECO_FLOW)/fill.odb: $(ECO)/stamps/layout.sum
+$(ECO_FLOW)/fill.odb: $(ECO_FLOW)/stamps/layout.sum
 	$(call run_eco_layout,flow/eco_layout.tcl,$(ECO_FLOW)/eco_layout.log,\
 	    ECO_START=$(RELEASE_DB) ECO_CONES=$(ECO_CONES)/cones.tsv)
 
 # Timing repair in func and shift, as in the release flow
-$(ECO)/stamps/eco.sum: $(ECO_FLOW)/fill.odb FORCE
+$(ECO_FLOW)/stamps/eco.sum: $(ECO_FLOW)/fill.odb FORCE
 	$(call stamp,$(ECO_FLOW)/fill.odb $(LAYOUT_COMMON) flow/eco.tcl,$(LAYOUT_VERSION))
 
-$(ECO_FLOW)/eco.odb: $(ECO)/stamps/eco.sum
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/stamps/eco.sum
 	$(call run_eco_layout,flow/eco.tcl,$(ECO_FLOW)/eco_func.log,$(CORNERS_ALL) ECO_MODE=func)
 	$(call run_eco_layout,flow/eco.tcl,$(ECO_FLOW)/eco_shift.log,$(CORNERS_ALL) ECO_MODE=shift)
 
@@ -89,10 +89,10 @@ ECO_FINAL     := $(ECO_FLOW)/final
 ECO_FINAL_DEF := $(ECO_FINAL)/fast_decoder.def
 ECO_FINAL_GDS := $(ECO_FINAL)/fast_decoder.gds
 
-$(ECO)/stamps/final.sum: $(ECO_FLOW)/eco.odb FORCE
+$(ECO_FLOW)/stamps/final.sum: $(ECO_FLOW)/eco.odb FORCE
 	$(call stamp,$(ECO_FLOW)/eco.odb $(LAYOUT_COMMON) flow/final.tcl,$(LAYOUT_VERSION))
 
-$(ECO_FINAL_DEF): $(ECO)/stamps/final.sum
+$(ECO_FINAL_DEF): $(ECO_FLOW)/stamps/final.sum
 	$(call run_eco_layout,flow/final.tcl,$(ECO_FLOW)/final.log,$(CORNERS_ALL))
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/def_to_gds.py
@@ -105,3 +105,70 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/def_to_gds.py
 eco-cones: $(ECO_CONES)/cones.tsv
 eco-layout: $(ECO_FLOW)/fill.odb
 eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
+# =============================================================================
+# Sign-off of the ECO: the sign-off run, equivalence, own checks, hand-off
+# =============================================================================
+
+.PHONY: signoff-eco eco-equiv-final eco-checks eco-handoff ci-step-eco-signoff
+
+ECO_SIGNOFF_TOML := signoff/fast_decoder_eco.toml
+ECO_SIGNOFF_OUT  := $(BUILD)/signoff/fast_decoder_eco
+ECO_OWN          := $(ECO)/checks
+ECO_FAILED       := $(ECO_OWN)/signoff.failed
+
+eco-equiv-final:
+	$(call run_eco_equivalence,$(ECO_FINAL)/fast_decoder.v,$(EQUIV)/eco_final)
+
+# The release's own checks, pointed at the ECO's final views, its sign-off
+# run and the chain lengths that the ECO's stitch printed; the reset check
+# simulates the patched RTL and the ECO's final netlist.
+ECO_CHECK_VARIABLES := CHECKS=$(ECO_OWN) CHECK_NETLIST=$(ECO_FINAL)/fast_decoder.v CHECK_DEF=$(ECO_FINAL_DEF) \
+    CHECK_DATABASE=$(ECO_FINAL_DEF) CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+    STITCH_LOG=$(ECO_FLOW)/eco_layout.log SIGNOFF_TOML=$(ECO_SIGNOFF_TOML)
+ECO_LAYOUT_CHECKS := scan-shift vt-mix utilisation clock-skew ir-map
+
+eco-checks: $(CHECKS)/cell_models.v
+	@status=0; for check in $(ECO_LAYOUT_CHECKS); do \
+	    $(MAKE) --no-print-directory check-$$check $(ECO_CHECK_VARIABLES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-check-reset-x ECO_RESET_X_OUT=$(ECO_OWN)/reset_x_rtl || status=1; \
+	$(MAKE) --no-print-directory eco-check-reset-x-netlist ECO_RESET_X_OUT=$(ECO_OWN)/reset_x || status=1; \
+	$(MAKE) --no-print-directory figures $(ECO_CHECK_VARIABLES); \
+	cat $(ECO_OWN)/reset_x_rtl/figure.txt; exit $$status
+
+# The release's hand-off rules, on the ECO's folder. The final views are
+# taken as built, so that nothing of the release flow runs there.
+ECO_HANDOFF_VARIABLES := FLOW=$(ECO_FLOW) HANDOFF_CHECKS=$(ECO)/handoff_checks CHECKS=$(ECO_OWN) \
+    CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT) SIGNOFF_TOML=$(ECO_SIGNOFF_TOML) -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_GDS)
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff check-handoff test-check-handoff $(ECO_HANDOFF_VARIABLES)
+
+# Every step runs, whatever an earlier one gave, as in the release's
+# sign-off; the figures of both runs go to runs/signoff.csv under their
+# configuration's name.
+signoff-eco: eco-final eco-vectors $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
+	@mkdir -p $(ECO_OWN)
+	@rm -f $(ECO_FAILED)
+	-$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_TOML) $(SIGNOFF_RECORD) -j $(CHECK_THREADS) --out $(ECO_SIGNOFF_OUT) \
+	    || echo "ECO sign-off run" >> $(ECO_FAILED)
+	-$(MAKE) --no-print-directory eco-equiv-final || echo "equivalence of the ECO's final netlist" >> $(ECO_FAILED)
+	-$(MAKE) --no-print-directory eco-checks || echo "own checks of the ECO layout" >> $(ECO_FAILED)
+	-$(MAKE) --no-print-directory eco-handoff || echo "ECO hand-off and its view checks" >> $(ECO_FAILED)
+	@if [ -s $(ECO_FAILED) ]; then echo "failed:"; cat $(ECO_FAILED); exit 1; fi
+
+# Release 1.0, then the ECO on its database
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# =============================================================================
+# CI
+# =============================================================================
+
+ci-step-eco-signoff: eco-vectors $(MACRO_LIBERTY)
+	$(call ci_step,eco-signoff,$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_TOML) \
+	    --only lock$(comma)design$(comma)bench -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci_eco)

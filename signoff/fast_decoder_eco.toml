@@ -14,6 +14,16 @@ def   = "build/eco/flow/final/fast_decoder.def"
 gds   = "build/eco/flow/final/fast_decoder.gds"
 
 # -----------------------------------------------------------------------------
+# Frozen release layout
+# -----------------------------------------------------------------------------
+
+# The ECO starts from the final layout of release 1.0, rebuilt by make from
+# the frozen RTL and scripts.
+[frozen]
+start = "build/flow/final/fast_decoder.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
