@@ -568,29 +568,30 @@ read_constraints func
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# The repair legalizes what it adds, so the release cells are locked as
+# well as held.
 set held {}
+set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {![dict exists $release_cells [$inst getName]]} continue
+    if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
-}
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
-
-# Cells that the repair added or resized move to legal sites, and their
-# nets are routed again.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# Cells that the repair added or resized move to legal sites, and their
+# nets are routed again.
 detailed_placement
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
