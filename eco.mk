@@ -172,3 +172,21 @@ signoff:
 ci-step-eco-signoff: eco-vectors $(MACRO_LIBERTY)
 	$(call ci_step,eco-signoff,$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_TOML) \
 	    --only lock$(comma)design$(comma)bench -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci_eco)
+
+# =============================================================================
+# Picture of the ECO layout
+# =============================================================================
+
+.PHONY: eco-picture
+
+ECO_PICTURE_RUN ?= r25
+
+$(ECO_FLOW)/stamps/picture.sum: $(ECO_FINAL_DEF) FORCE
+	$(call stamp,$(ECO_FINAL_DEF) $(FINAL_DEF) $(ECO_CONES)/cones.tsv scripts/eco_picture.py \
+	    scripts/floorplan_picture.py,ECO_PICTURE_RUN=$(ECO_PICTURE_RUN))
+
+runs/eco_layout.png: $(ECO_FLOW)/stamps/picture.sum
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_FINAL_DEF) --start $(FINAL_DEF) --cones $(ECO_CONES)/cones.tsv \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) --run $(ECO_PICTURE_RUN) --out $@
+
+eco-picture: runs/eco_layout.png
