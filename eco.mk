@@ -190,3 +190,16 @@ runs/eco_layout.png: $(ECO_FLOW)/stamps/picture.sum
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --run $(ECO_PICTURE_RUN) --out $@
 
 eco-picture: runs/eco_layout.png
+
+# =============================================================================
+# Cells that the frozen check of the ECO lets differ
+# =============================================================================
+
+# Rewrites the committed list after a change of the patch or the ECO stage;
+# the sign-off run fails on a name the layout lacks and on a change the
+# list leaves out.
+.PHONY: eco-frozen
+
+eco-frozen: $(ECO_FLOW)/fill.odb
+	$(PYTHON) scripts/eco_frozen.py --removed $(ECO_FLOW)/reports/eco_removed.txt --cones $(ECO_CONES)/cones.tsv \
+	    --out signoff/fast_decoder_eco.frozen.toml

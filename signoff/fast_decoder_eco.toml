@@ -2,7 +2,7 @@
 # fast_decoder_eco.toml : sign-off of the POISON_COUNT ECO, release 1.1
 # =============================================================================
 
-include = "signoff/fast_decoder_eco.limits.toml"
+include = ["signoff/fast_decoder_eco.limits.toml", "signoff/fast_decoder_eco.frozen.toml"]
 name    = "fast_decoder_eco"
 design  = "eco/design.json"
 
@@ -18,10 +18,31 @@ gds   = "build/eco/flow/final/fast_decoder.gds"
 # -----------------------------------------------------------------------------
 
 # The ECO starts from the final layout of release 1.0, rebuilt by make from
-# the frozen RTL and scripts.
+# the frozen RTL and scripts. The cells that may differ are listed in
+# fast_decoder_eco.frozen.toml, which make eco-frozen writes.
 [frozen]
-start = "build/flow/final/fast_decoder.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "build/flow/final/fast_decoder.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECO copies the patched cones into the release layout: the gates of the old cones of the 33 changed registers are left without load and removed, and the 38 new registers hang on ungated core_clk leaf nets as new sinks of the release tree; every other release cell keeps its place, and the tree keeps its cells"
+
+# The ECO's size, from the patched synthesis (doc/specification.rst section
+# 12.4): the patch copies 38 registers and 407 gates, and may add at most one
+# repair, hold or scan buffer for each of them. The old cones are the 212
+# gates of the release synthesis that only the changed registers read,
+# grown by the release layout's 1.355 from synthesis to placed cells.
+[[goal]]
+figure = "cells_added"
+min    = 445
+max    = 890
+
+[[goal]]
+figure = "cells_removed"
+min    = 212
+max    = 288
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # -----------------------------------------------------------------------------
 # Modes
