@@ -506,9 +506,10 @@ CI    := $(BUILD)/ci
 comma := ,
 
 # Each step logs to build/ci and records pass or fail, so every step runs
-# and the summary counts them. Three streams run side by side: the sign-off
+# and the summary counts them. Four streams run side by side: the sign-off
 # run (mutants take most of the time), the early sign-off of the placed
-# design (most of the rest), and the short steps.
+# design (most of the rest), the short steps, and the ECO's bench and tests
+# (eco.mk).
 # $(call ci_step,NAME,COMMAND)
 define ci_step
 	@mkdir -p $(CI)
@@ -555,11 +556,11 @@ ci-step-scripts-bad: ci-step-mutant-bad $(MACRO_ABSTRACT)
 	$(call ci_step,scripts-bad,$(MAKE) --no-print-directory test-check-ir-map test-early-ir \
 	    test-cell-kinds test-power-by-unit test-integration-figures)
 
-CI_STEPS := signoff eco-signoff model vectors flow floorplan floorplan-bad equiv mutant-proofs mutant-bad scripts-bad early
+CI_STEPS := signoff eco-signoff eco-tests model vectors flow floorplan floorplan-bad equiv mutant-proofs mutant-bad scripts-bad early
 
 ci:
 	@rm -rf $(CI)
-	@$(MAKE) --no-print-directory -j 3 ci-step-signoff ci-step-early ci-step-scripts-bad ci-step-eco-signoff
+	@$(MAKE) --no-print-directory -j 4 ci-step-signoff ci-step-early ci-step-scripts-bad ci-step-eco-tests
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "failed: $$step (log $(CI)/$$step.log)"; fi; \

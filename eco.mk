@@ -110,7 +110,7 @@ eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 # Sign-off of the ECO: the sign-off run, equivalence, own checks, hand-off
 # =============================================================================
 
-.PHONY: signoff-eco eco-equiv-final eco-checks eco-handoff ci-step-eco-signoff
+.PHONY: signoff-eco eco-equiv-final eco-checks eco-handoff ci-step-eco-signoff ci-step-eco-tests
 
 ECO_SIGNOFF_TOML := signoff/fast_decoder_eco.toml
 ECO_SIGNOFF_OUT  := $(BUILD)/signoff/fast_decoder_eco
@@ -172,6 +172,11 @@ signoff:
 ci-step-eco-signoff: eco-vectors $(MACRO_LIBERTY)
 	$(call ci_step,eco-signoff,$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_TOML) \
 	    --only lock$(comma)design$(comma)bench -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci_eco)
+
+# The patched model's test, the vector check, the wrap unit test and the
+# reset check on the patched RTL, with their bad inputs
+ci-step-eco-tests: ci-step-eco-signoff
+	$(call ci_step,eco-tests,$(MAKE) --no-print-directory eco-tests)
 
 # =============================================================================
 # Picture of the ECO layout
