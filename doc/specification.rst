@@ -1215,7 +1215,141 @@ own checks above passing in the same run, and wrote runs/signoff.csv (``--record
 with which later runs' figures are compared. The release run of the command on the same
 build is recorded in runs/r23.
 
-12 Open Points
+12 Release 1.1: POISON_COUNT ECO
+================================
+
+Release 1.1 adds the read-only register POISON_COUNT at 0x0028 (FAST Decoder Interface
+Datasheet, section 6). The change is made as a functional ECO on the signed-off routed
+database of release 1.0, so that its placement, clock tree, power grid and sign-off
+are kept. The frozen RTL and the release's scripts are unchanged, and ``make`` still
+builds release 1.0 to the final DEF of its release run (sha256 b9007d02bcef, runs/r24).
+
+12.1 Patch
+----------
+
+The RTL change is the patch eco/rtl.patch, which make applies to a copy of rtl/ under
+build/eco/src, with the patches of the reference model, the vector generator and the
+benches (eco/model.patch, eco/tb.patch). The following table lists the changed logic.
+
+==================== ========================= ========================================
+Module               Register                  Function
+==================== ========================= ========================================
+egress_packer        ``event_poison_count``    slots of the beat taken that are valid
+                     (3 bits)                  and poisoned, 0 to ``LANES``
+control_registers    ``poison_event`` (3 bits) the event registered again at the
+                                               west end
+control_registers    ``poison_count``          the counter, cleared by a core reset
+                     (32 bits)
+control_registers    ``apb_read_data``,        read entry at 0x0028, which is no
+                     ``apb_error``             longer an unmapped address
+fast_decoder         none                      wiring of the event
+==================== ========================= ========================================
+
+The event crosses the strip from the egress packer to the control registers. With
+the adder in the same cycle, the first ECO layout missed setup at SS by 148 ps after
+the release flow's repair (runs/r24), so the event is registered again beside the
+counter. The count then lags the beats by one more cycle, which the interface
+datasheet allows, since a read returns the count before or after an event that
+meets it.
+
+12.2 Stages
+-----------
+
+The ECO is a sequence of make stages, each with its own database or result under
+build/eco, redone when the content of its inputs changes. The following table lists
+them.
+
+======================= ============================== ===================================
+Stage (make target)     Script                         Result
+======================= ============================== ===================================
+eco-sources             eco.mk                         patched copies of rtl/, ref/, tb/
+eco-synth               synthesis script of release    synthesized patched netlist
+eco-cones               scripts/eco_cones.py and the   changed registers, and the cones
+                        equivalence rounds             to copy (cones.tsv)
+eco-layout              flow/eco_layout.tcl            ECO database after transfer,
+                                                       placement, scan, repair, routing
+                                                       and fill (eco_transfer, eco_place,
+                                                       eco_repair, fill)
+eco-final               flow/eco.tcl (func, shift),    timing repair as in the release
+                        flow/final.tcl                 flow, final views and GDS
+======================= ============================== ===================================
+
+12.3 Cone transfer
+------------------
+
+Register names are the same in the release database and the patched synthesis, while
+the names of gates and nets are not. The new registers are those of the patched
+synthesis that the release lacks. A changed register is one whose next state the
+patch changes. The search starts from the registers that read a new register (the 32
+bits of ``apb_read_data``). The release netlist with their cones is then compared,
+register by register, with the patched synthesis by an equivalence proof. Every
+register whose data input differs joins the set, and the round is repeated until the
+proof passes. The second round added ``apb_error`` and passed, so 33 registers change.
+
+The fan-in cone of each new and changed register is copied from the patched netlist.
+A cone ends at registers, ports and macros, which keep their names in the release
+database, and every gate inside it is new (``eco_gate_*``). An input port is read
+after its input buffer, so the port keeps one load. The data input of each changed
+register then moves to its new cone, and the gates of the old cone that are left
+without load are removed, down to the first gate that still drives another load.
+
+12.4 Placement, clock and scan
+------------------------------
+
+Each new register starts at the centre of its own unit's registers, so the counter
+lies at the control registers and the event register beside the egress packer's slot
+registers. Each new gate then moves, 40 times over, to the mean place of the cells on
+its nets, with nets of more than 24 pins left out. The release cells are locked, and
+legalization moves only the new cells, 44 of them by up to 9 um.
+
+A new register joins only a leaf net of the ``core_clk`` tree whose buffers lead to the
+``core_clk`` port with no clock gate on the way, found by a walk up the tree (design
+review finding E1). Of the 325 such leaves, the nearest take the new registers, 8 at
+most each, so the 38 registers hang on 7 leaves. The scan enable comes from the
+nearest release scan flop.
+
+Each chain is traced from its ``scan_out`` port back to its ``scan_in`` port. The new
+registers join the chain ends, on the hop from each chain's last flop back to the
+west edge, before the cell of that hop nearest to them. Registers within 25 um of the
+east edge join the chain whose last flop is nearest, and the others the shortest
+chain, so the 8 chains hold 1,809 flops each (finding E5). The stage prints every
+chain's length, and the scan shift check reads them from its log.
+
+12.5 Repair and routing
+-----------------------
+
+The copied gates keep the sizes that synthesis chose for short wires. Before routing,
+the stage repairs design rules and setup on placement estimates with a margin of
+50 ps, while every release cell is held and locked, so that only new cells are sized
+or buffered. Only the nets whose pins changed are routed again. The release flow's
+timing repair then runs on the routed database in func and shift mode, with its hold
+cells and its own list of func-critical nets, and the final views are written as in
+the release.
+
+12.6 Sizes and goals
+--------------------
+
+The ECO's goals in signoff/fast_decoder_eco.toml are derived from the patched
+synthesis, as the following table shows. The figures are those of runs/r25.
+
+================= ======================================== ============= ========
+Figure            Derivation                               Bound         Measured
+================= ======================================== ============= ========
+cells_added       38 registers and 407 gates of the        445 to 890    828
+                  patch, and at most one repair, hold or
+                  scan buffer for each
+cells_removed     212 gates of the release synthesis read  212 to 288    227
+                  only by the changed registers, times the
+                  release layout's growth of 1.355 from
+                  synthesis to placed cells
+cells_moved       every release cell keeps its place       0             0
+================= ======================================== ============= ========
+
+The frozen check keeps the ports, pins, pin order, outline, placement and clock tree
+of the release. Its except list, written by scripts/eco_frozen.py from the stage's
+results (``make eco-frozen``), names the 227 removed gates and the 38 new registers.
+
+13 Open Points
 ==============
 
 The following points are open.
