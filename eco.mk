@@ -196,6 +196,9 @@ runs/eco_layout.png: $(ECO_FLOW)/stamps/picture.sum
 
 eco-picture: runs/eco_layout.png
 
+# make builds the ECO with release 1.0.
+all: eco-final eco-picture
+
 # =============================================================================
 # Cells that the frozen check of the ECO lets differ
 # =============================================================================

@@ -413,8 +413,9 @@ foreach inst $new_registers {
 # lockup latch to its scan_in port. The new registers join the chain ends:
 # registers of the east end join the chain whose last flop is nearest, the
 # others the shortest chains, so the chains stay balanced. They go in on
-# the hop from the last flop to the port, at the cell of that hop nearest
-# to them, since the hop already crosses the strip to the west edge.
+# the hop from the last flop to the port, before the cell of that hop
+# nearest to them, since the hop already crosses the strip to the west
+# edge.
 proc single_input {inst} {
     foreach pin {A D SI} {
         set iterm [$inst findITerm $pin]
@@ -440,6 +441,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [$terminal getNet]
     set flops 0
     set last {}
+    set scan_only 1
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
@@ -452,8 +454,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set net [[$inst findITerm SI] getNet]
             continue
         }
+
+        # A cell of the hop takes new registers in front of it only while
+        # every net from it to the port drives nothing else: the last
+        # flop's output buffers also feed the flop's functional loads.
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            set scan_only 0
+        }
         set input [single_input $inst]
-        if {$last eq ""} {
+        if {$last eq "" && $scan_only} {
             lappend hop [list cell $input]
         }
         set net [$input getNet]
