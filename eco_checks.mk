@@ -7,7 +7,8 @@
 
 .PHONY: eco-vectors eco-check-vectors eco-model-test eco-signoff-bench eco-signoff-mutants \
         test-poison-count-wrap test-poison-count-wrap-bad \
-        eco-check-reset-x eco-check-reset-x-netlist eco-test-check-reset-x eco-tests
+        eco-check-reset-x eco-check-reset-x-netlist eco-test-check-reset-x \
+        eco-test-check-reset-x-netlist eco-tests
 
 ECO_VECTORS := $(ECO_SRC)/tb/vectors
 ECO_CHECKS  := $(CHECKS)/eco
@@ -125,6 +126,13 @@ eco-check-reset-x: $(ECO_SRC)/patched
 eco-check-reset-x-netlist: $(ECO_SRC)/patched $(CHECKS)/cell_models.v
 	$(call eco_reset_x,$(ECO_RESET_X_OUT)_netlist,--netlist $(ECO_RESET_X_NETLIST) \
 	    --models $(CHECKS)/cell_models.v,fast_decoder_eco_reset_x_netlist)
+
+# The release's final netlist has no POISON_COUNT, whose read then ends in
+# an error, so the netlist check must fail on it.
+eco-test-check-reset-x-netlist: $(ECO_SRC)/patched $(CHECKS)/cell_models.v
+	$(call expect_failure,eco_reset_x_netlist,$(MAKE) --no-print-directory eco-check-reset-x-netlist \
+	    ECO_RESET_X_NETLIST=$(FINAL_NETLIST) \
+	    ECO_RESET_X_OUT=$(CHECKS)/cases/eco_reset_x_netlist/run,POISON_COUNT read: .*pslverr 1)
 
 # POISON_COUNT without its reset must fail the check.
 eco-test-check-reset-x: $(ECO_SRC)/patched

@@ -10,6 +10,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from scan_shift import defined_modules, missing_models  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "tb/reset_x_tb.sv"
 DESIGN = "design.json"
@@ -46,6 +50,18 @@ def file_list(args):
             return 1
         models = [str(name) for name in args.models] + models
         rtl = [str(args.netlist)]
+        # Clock gates and physical cells that the cell models leave out get
+        # the scan check's models: a latch on the enable, or an empty cell.
+        try:
+            extra = missing_models((ROOT / args.netlist).read_text(),
+                                   defined_modules([ROOT / name for name in models]))
+        except ValueError as error:
+            print(f"FAIL {args.netlist}: {error}")
+            return 1
+        if extra:
+            args.out.mkdir(parents=True, exist_ok=True)
+            (args.out / "netlist_models.v").write_text(extra)
+            models.append(str(args.out / "netlist_models.v"))
 
     # A patched copy of the RTL, for the run that must fail.
     if args.patch:
