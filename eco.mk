@@ -132,10 +132,12 @@ eco-checks: $(CHECKS)/cell_models.v
 	@status=0; for check in $(ECO_LAYOUT_CHECKS); do \
 	    $(MAKE) --no-print-directory check-$$check $(ECO_CHECK_VARIABLES) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-check-reset-x ECO_RESET_X_OUT=$(ECO_OWN)/reset_x_rtl || status=1; \
+	$(MAKE) --no-print-directory eco-check-reset-x ECO_RESET_X_OUT=$(ECO_OWN)/reset_x || status=1; \
 	$(MAKE) --no-print-directory eco-check-reset-x-netlist ECO_RESET_X_OUT=$(ECO_OWN)/reset_x || status=1; \
 	$(MAKE) --no-print-directory figures $(ECO_CHECK_VARIABLES); \
-	cat $(ECO_OWN)/reset_x_rtl/figure.txt; exit $$status
+	{ cat $(ECO_OWN)/reset_x_netlist/figure.txt 2>/dev/null \
+	    || echo "fast_decoder_eco_reset_x_netlist FAIL not run"; } | tee -a $(ECO_OWN)/figures.txt; \
+	exit $$status
 
 # The release's hand-off rules, on the ECO's folder. The final views are
 # taken as built, so that nothing of the release flow runs there.
