@@ -1335,7 +1335,7 @@ synthesis, as the following table shows. The figures are those of runs/r25.
 ================= ======================================== ============= ========
 Figure            Derivation                               Bound         Measured
 ================= ======================================== ============= ========
-cells_added       38 registers and 407 gates of the        445 to 890    828
+cells_added       38 registers and 407 gates of the        445 to 890    832
                   patch, and at most one repair, hold or
                   scan buffer for each
 cells_removed     212 gates of the release synthesis read  212 to 288    227
@@ -1343,6 +1343,10 @@ cells_removed     212 gates of the release synthesis read  212 to 288    227
                   release layout's growth of 1.355 from
                   synthesis to placed cells
 cells_moved       every release cell keeps its place       0             0
+nets_rerouted     at most two nets for each cell added or  445 to 2,356  1,988
+                  removed (its output and, on average, one
+                  input), at least the output net of each
+                  copied cell
 ================= ======================================== ============= ========
 
 The frozen check keeps the ports, pins, pin order, outline, placement and clock tree

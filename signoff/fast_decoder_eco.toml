@@ -44,6 +44,14 @@ max    = 288
 figure = "cells_moved"
 max    = 0
 
+# Every added or removed cell brings at most two nets to route again, its
+# output and, on average, one of its inputs; each copied cell at least its
+# output.
+[[goal]]
+figure = "nets_rerouted"
+min    = 445
+max    = 2356
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
