@@ -1304,9 +1304,12 @@ legalization moves only the new cells, 44 of them by up to 9 um.
 
 A new register joins only a leaf net of the ``core_clk`` tree whose buffers lead to the
 ``core_clk`` port with no clock gate on the way, found by a walk up the tree (design
-review finding E1). Of the 325 such leaves, the nearest take the new registers, 8 at
-most each, so the 38 registers hang on 7 leaves. The scan enable comes from the
-nearest release scan flop.
+review finding E1). The leaf must also clock flops alone. A leaf that drives clock
+gates or further tree buffers as well is clocked up to 45 ps earlier, to make up for
+the branches below it, and registers hung on it widened the tree's skew from 27 to
+72 ps (runs/r24). Of the 325 ungated leaves, 154 clock flops alone. The nearest of them
+take the new registers, 8 at most each, so the 38 registers hang on 7 leaves. The
+scan enable comes from the nearest release scan flop.
 
 Each chain is traced from its ``scan_out`` port back to its ``scan_in`` port. The new
 registers join the chain ends, on the hop from each chain's last flop back to the

@@ -348,14 +348,27 @@ proc clock_source {net} {
     return ""
 }
 
+# Only a leaf that clocks flops alone is balanced to the flops' insertion
+# delay. A leaf that also drives clock gates or further tree buffers is
+# clocked earlier, to make up for the branches below it.
+proc clocks_flops_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {[clock_source $net] ne "core_clk"} continue
+    if {[clock_source $net] ne "core_clk" || ![clocks_flops_only $net]} continue
     lappend leaves [list $inst $net]
 }
-puts "ECO: [llength $leaves] ungated core_clk leaf nets"
+puts "ECO: [llength $leaves] ungated core_clk leaf nets that clock flops alone"
 
 # Each leaf takes a few new registers at most, nearest first.
 set registers_per_leaf 8
