@@ -70,24 +70,50 @@ cell held. In that layout one release gate had moved::
 The repair legalizes what it adds, and ``_060097_`` was held but not locked. The
 release cells are now locked during that repair as well.
 
+That layout passed the frozen check, but the gate-level peak workload failed in the
+sign-off run's power check::
+
+    the workload test=peak_workload fails on the final netlist: BENCH FAIL, after:
+    [1302] mismatch: lane 0 field 0: expected value 000000007734d7c2, ...
+    seen value 000000007734c7c2
+
+The stitch had put one register of chain 2 before ``rebuffer4104``, a buffer on the
+last hop that also drove functional loads of lane 0, which then read the new
+register's scan output. A cell of the hop now takes new registers only while every
+net from it to the port drives nothing but the scan path, and chain 2's register went
+before ``rebuffer1668``. The equivalence of the ECO's final netlist with the patched
+RTL (``make eco-equiv-final``), which would have shown the fault in half a minute, now
+runs before any sign-off run of an ECO layout.
+
+The sign-off run of the corrected layout passed every check, with setup at +57.3 ps
+and hold at +9.7 ps, but its clock skew was 71.7 ps against the release's 27.6 ps.
+Four of the new registers' leaves also drove clock gates (``clknet_leaf_6`` drives
+``u_ingress.u_skid_gate``), and such a leaf is clocked earlier than the leaves of plain
+flops, to make up for the gated branch below it. A leaf now qualifies only when it
+clocks flops alone: 154 of the 325 ungated leaves do. The flow's report of the
+final layout then gave the core_clk registers 305.6 to 332.8 ps at SS (27.2 ps), against
+304.0 to 330.5 ps (26.5 ps) for release 1.0.
+
 3 Results
 =========
 
-The following table gives the flow's own figures after the release flow's func and
-shift repair, at SS for setup and FF for hold.
+The following table gives each layout's figures. Setup and hold are the flow's own,
+after the release flow's func and shift repair, at SS for setup and FF for hold.
 
-================================ ============= ============= ============= =============
-Figure                           first         event         own repair    cells locked
-                                               registered
-================================ ============= ============= ============= =============
-new registers and gates          35 + 405      38 + 407      38 + 407      38 + 407
-setup at SS before repair        -1020.6 ps    -397.5 ps     +38.1 ps      +48.5 ps
-setup at SS                      -148.1 ps     +0.2 ps       +37.8 ps      +48.9 ps
-hold at FF                       +9.7 ps       +8.1 ps       +9.4 ps       +9.5 ps
-release cells moved              not counted   not counted   1             0
-router markers                   0             0             0             0
-================================ ============= ============= ============= =============
+================================ ========== ========== ========== ========== ========== ==========
+Figure                           first      event      own        cells      hop        flop-only
+                                            registered repair     locked     scan only  leaves
+================================ ========== ========== ========== ========== ========== ==========
+new registers and gates          35 + 405   38 + 407   38 + 407   38 + 407   38 + 407   38 + 407
+setup at SS before repair        -1020.6 ps -397.5 ps  +38.1 ps   +48.5 ps   +48.1 ps   +49.8 ps
+setup at SS                      -148.1 ps  +0.2 ps    +37.8 ps   +48.9 ps   +48.1 ps   +49.4 ps
+hold at FF                       +9.7 ps    +8.1 ps    +9.4 ps    +9.5 ps    +9.5 ps    +9.5 ps
+release cells moved              not        not        1          0          0          0
+                                 counted    counted
+router markers                   0          0          0          0          0          0
+sign-off                         not run    not run    stopped    failed     passed     runs/r25
+================================ ========== ========== ========== ========== ========== ==========
 
-The last column is the layout of runs/r25. Sign-off was not run on the first three
-layouts except for one whole run on the third, stopped after its frozen check had
-shown the moved gate and the list of cells that the ECO changes.
+The run on the third layout was stopped after its frozen check had shown the moved
+gate and the list of cells that the ECO changes. The last column is the layout that
+``make signoff`` rebuilt and signed off (runs/r25).
