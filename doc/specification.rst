@@ -1356,6 +1356,53 @@ The frozen check keeps the ports, pins, pin order, outline, placement and clock 
 of the release. Its except list, written by scripts/eco_frozen.py from the stage's
 results (``make eco-frozen``), names the 227 removed gates and the 38 new registers.
 
+12.7 Verification
+-----------------
+
+The bench still has its twelve runs, the most that sign-off allows, so the cases of
+POISON_COUNT are added to existing runs by eco/model.patch, and the ECO's vectors are
+generated under build/eco/src/tb/vectors by the patched generator. The following
+table lists them.
+
+============== ===================================================================
+Run            Cases added for release 1.1
+============== ===================================================================
+latency        POISON_COUNT among the counter reads; the unmapped probe moved from
+               0x0028 to 0x002C, with a read of 0x002A and a write of 0x0028
+               that must end in an error
+backpressure   beats with every pattern of poisoned slots (all three, two, one,
+               none), with egress held and released in bursts, an empty slot that
+               holds a stale poison bit, and a gap that poisons a seeded channel
+               on each lane
+core_reset     a core reset in mid-traffic with poisoned fields counted, a read of
+               POISON_COUNT during the reset (error) and in the first access after
+               it (0)
+errors         a decode error holds back the additive snapshots of its own channel
+               only, on every channel of every lane
+============== ===================================================================
+
+The bench prints how many beats taken held 0 to 3 poisoned fields. In the
+backpressure run, 186 beats hold three poisoned fields and 459 mix poisoned and
+clean ones. The count itself is judged by the register reads against the reference
+model, which counts the same events.
+
+The counter's wrap needs four billion poisoned fields, and the bench may not reach
+inside the design. A unit test of the patched control registers outside sign-off
+(tests/cases/poison_count_wrap_tb.sv, ``make test-poison-count-wrap``) presets the
+counter to 0xFFFF_FFF6 and counts events of 0 to 3 across the wrap. It fails on a
+counter that saturates (``make test-poison-count-wrap-bad``). On the netlists, the
+wrap rests on the equivalence checks. The four-state reset check simulates the
+patched RTL and the ECO's final netlist with a bench that reads POISON_COUNT after the
+reset and requires a known 0 (``make eco-check-reset-x`` and
+``eco-check-reset-x-netlist``), and fails on a counter without reset.
+
+Mutants and coverage of the patched RTL give the release's figures: 29 of 30 and 18
+of 20 mutants caught, with the release's three survivors in the unchanged tokenizer
+and re-seed stage, whose proofs of section 11.2 still hold, and 99.5% of lines and
+98.0% of branches. A second draw of mutants (``--seed 2``), outside sign-off, left
+three survivors in unchanged release logic (mutant 9 in field_extractor, 99 and 106 in
+the dictionary unit's flags) with no test yet that catches them.
+
 13 Open Points
 ==============
 
