@@ -2,15 +2,9 @@
 // poison_count_wrap_tb.sv  --  POISON_COUNT wraps past 0xFFFF_FFFF (unit test)
 // ============================================================================
 //
-// A unit test of the patched control_registers, outside sign-off. The bench
-// PRESETS the internal POISON_COUNT register near 0xFFFF_FFFF by a
-// hierarchical write, because counting there through the block would take
-// four billion fields. It then counts events of 0 to 3 fields across the
-// wrap, reads POISON_COUNT (0x0028) through the module's access port after
-// each group of events and compares each read with its own running sum
-// modulo 2^32. FIELD_COUNT, which sees no event, must stay 0, and the
-// address past it (0x002C) must end in an error. The last line is
-// "PASS poison_count_wrap: ..." or "FAIL poison_count_wrap: ...".
+// This unit test presets POISON_COUNT near 0xFFFF_FFFF by a hierarchical
+// write, because counting to the wrap through the block would take four
+// billion fields. It runs outside sign-off.
 
 `timescale 1ns / 1ps
 
