@@ -25,3 +25,29 @@ fast_decoder,setup_slack_ns,0.057533
 fast_decoder,synth_cells,54078
 fast_decoder,timed_endpoints,60779
 fast_decoder,wire_length_um,540508
+fast_decoder_eco,bench_cycles,4870
+fast_decoder_eco,bench_fields_per_lane_cycle,0.9954
+fast_decoder_eco,bench_fields_per_lane_cycle_1400_interleaved,1
+fast_decoder_eco,bench_fields_per_lane_cycle_1400_whole,0.3595
+fast_decoder_eco,bench_fields_per_lane_cycle_1field,0.5
+fast_decoder_eco,bench_fields_per_lane_cycle_2field,1
+fast_decoder_eco,bench_fields_per_lane_cycle_3field,1
+fast_decoder_eco,bench_fields_per_lane_cycle_3field_items,1
+fast_decoder_eco,bench_fields_per_lane_cycle_bursts,0.4951
+fast_decoder_eco,bench_fields_per_lane_cycle_mixed,0.8
+fast_decoder_eco,bench_latency_cycles,13
+fast_decoder_eco,bench_peak_end_ns,1870
+fast_decoder_eco,bench_peak_start_ns,1328
+fast_decoder_eco,cell_area_um2,10883.9
+fast_decoder_eco,core_area_um2,28511.5
+fast_decoder_eco,die_area_um2,29568.2
+fast_decoder_eco,excepted_endpoints,10964
+fast_decoder_eco,exceptions,20
+fast_decoder_eco,hold_slack_ns,0.00969
+fast_decoder_eco,max_delays_ns,11
+fast_decoder_eco,period_ns,1
+fast_decoder_eco,power_mw,59.1118
+fast_decoder_eco,setup_slack_ns,0.055777
+fast_decoder_eco,synth_cells,54116
+fast_decoder_eco,timed_endpoints,60930
+fast_decoder_eco,wire_length_um,547934
