@@ -85,15 +85,22 @@ def signoff_run(run, final_def, final_gds):
     if not report.is_file():
         raise LookupError(f"no sign-off report in {run}")
     data = json.loads(report.read_text())
-    judged = {Path(name).name: digest for name, digest in data.get("inputs", {}).items()}
+
+    # An ECO's run also reads the release's DEF as the start of its frozen
+    # check, under the same file name, so inputs go by their path.
+    inputs = {str(Path(name)): digest for name, digest in data.get("inputs", {}).items()}
+
+    def judged_digest(path):
+        return inputs.get(str(Path(path)), "none")
+
     digest = sha256(final_def)
-    if judged.get(Path(final_def).name) != digest:
+    if judged_digest(final_def) != digest:
         raise LookupError(f"the sign-off run in {run} judged another DEF than {final_def} "
-                          f"({judged.get(Path(final_def).name, 'none')[:12]} against {digest[:12]})")
+                          f"({judged_digest(final_def)[:12]} against {digest[:12]})")
     failed = sorted(name for name, check in data.get("checks", {}).items()
                     if check.get("status") not in ("pass", "n/a", None))
     verdict = data.get("verdict", "unknown") + (f" (failed: {', '.join(failed)})" if failed else "")
-    gds = judged.get(Path(final_gds).name)
+    gds = judged_digest(final_gds)
     if gds == sha256(final_gds):
         gds_note = "and this GDS"
     else:
