@@ -18,10 +18,11 @@ in the FAST Decoder Specification. Both long edges abut the neighbours and carry
 pins. Signals inside the block use M2 to M7, M8 and M9 carry its power grid only, and
 the chip routes nothing over the block.
 
-This is release 1.0. The block was signed off on its final layout by ``make signoff``
-from a clean checkout (runs/r22), and the release run of the sign-off command passed
-on the same build (runs/r23). The figures in these notes come from that layout and
-that run unless a section names another run.
+These notes describe release 1.0, and section 12 gives what release 1.1 changes.
+Release 1.0 was signed off on its final layout by ``make signoff`` from a clean
+checkout (runs/r22), and the release run of the sign-off command passed on the same
+build (runs/r23). The figures in these notes come from that layout and that run
+unless a section names another run.
 Figures marked *estimate* rest on the SRAMs' placeholder views (section 9).
 
 Three tables are generated from the build by the scripts named in their marker
@@ -453,3 +454,49 @@ The following were not checked, each for the reason given:
 * Surviving mutants: the three are proved equivalent to the RTL only at harnesses of
   their units, whose assumptions about the neighbouring units are read from the RTL
   (specification, section 11.2).
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the read-only register POISON_COUNT at 0x0028, which counts the
+fields sent at egress with the poison flag set (FAST Decoder Interface Datasheet,
+section 6). In release 1.0 that address is unmapped, and an access to it ends with
+``apb_pslverr``. Nothing else changes at the ports. Host software that must run on
+both releases can tell them apart by an access to 0x0028.
+
+The change was made as an ECO on the routed database of release 1.0 (FAST Decoder
+Specification, section 12). The sign-off command's frozen check keeps the ports, the
+pin shapes and their order on each edge, the outline, every cell's place and the
+clock tree of release 1.0, so the pin table of section 2 and the power feed of
+section 8 hold for release 1.1 unchanged. The clock tree gains 38 sinks on leaves of
+plain flops. The following table compares the figures of the two releases at the
+block's boundary, from the sign-off runs of runs/r25 (release 1.1) and runs/r22
+(release 1.0).
+
+============================== ======================= =======================
+Figure                         Release 1.1             Release 1.0
+============================== ======================= =======================
+registers (core_clk tree       14,385 (+38 new)        14,347
+sinks that are flops)
+core_clk insertion at SS       308 to 336 ps           306 to 334 ps
+(mean)                         (321 ps)                (320 ps)
+port registers from the mean   12.5 ps                 12.0 ps
+at SS
+worst setup at SS, func        +55.8 ps                +57.5 ps
+worst hold at FF, func         +9.7 ps                 +9.7 ps
+power over the peak window     59.11 mW                59.02 mW
+(TT, 0.7 V)
+static drop, VDD and VSS       1.15% and 1.21%         1.15% and 1.21%
+at peak power
+============================== ======================= =======================
+
+The power and drop figures are *estimates*, as in section 8, because they rest on
+the SRAMs' placeholder views. Release 1.1 draws 0.09 mW more over the peak window,
+so each bump's current of section 8 rises by less than 0.2%.
+
+``make eco-handoff`` gathers the hand-off views of release 1.1 in
+``build/eco/flow/handoff``, with the same views, manifest and checks as section 10,
+and ``make signoff`` builds them after those of release 1.0. Every view file differs
+from release 1.0's, since the cells and wires inside the block changed, while the LEF
+abstract keeps its pins and the Liberty models keep their ports. The generated
+tables of sections 2, 3 and 8 were read from release 1.0's views and runs.

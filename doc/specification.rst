@@ -1200,14 +1200,18 @@ the RTL, and runs the project's own checks on the final views. It then gathers t
 hand-off folder with that run's IR drop map, and checks the hand-off views against
 the final layout (FAST Decoder Integration Notes, section 10). The block is signed
 off when one such run gives SIGNOFF PASS and those checks pass. Until then each miss
-stands in signoff/pending with its figure.
+stands in signoff/pending with its figure. From release 1.1, ``make signoff`` then
+builds the ECO on the release's database and runs the same steps for it, with the
+configuration signoff/fast_decoder_eco.toml (section 12).
 
 On every landing, ``make ci`` runs the reference model's tests, the vector check, the
 sign-off command's lock, design, bench, mutants and coverage checks, the flow through
 placement with the equivalence check of the placed netlist, the floorplan and scan
 check with its bad input, the proofs of the three mutants of section 11.2 with their
-bad mutants, the bad inputs of the own scripts that need no layout, and the sign-off
-command's early run on the placed design (run r06).
+bad mutants, the bad inputs of the own scripts that need no layout, the sign-off
+command's early run on the placed design (run r06), and, for release 1.1, the ECO
+configuration's lock, design and bench checks with the ECO's own tests (``make
+eco-tests``).
 
 The bench, coverage and mutant figures above come from the sign-off command. The
 ``make signoff`` run from a clean checkout (runs/r22) gave SIGNOFF PASS, with the
@@ -1338,7 +1342,7 @@ synthesis, as the following table shows. The figures are those of runs/r25.
 ================= ======================================== ============= ========
 Figure            Derivation                               Bound         Measured
 ================= ======================================== ============= ========
-cells_added       38 registers and 407 gates of the        445 to 890    832
+cells_added       38 registers and 407 gates of the        445 to 890    773
                   patch, and at most one repair, hold or
                   scan buffer for each
 cells_removed     212 gates of the release synthesis read  212 to 288    227
@@ -1346,7 +1350,7 @@ cells_removed     212 gates of the release synthesis read  212 to 288    227
                   release layout's growth of 1.355 from
                   synthesis to placed cells
 cells_moved       every release cell keeps its place       0             0
-nets_rerouted     at most two nets for each cell added or  445 to 2,356  1,988
+nets_rerouted     at most two nets for each cell added or  445 to 2,356  1,897
                   removed (its output and, on average, one
                   input), at least the output net of each
                   copied cell
