@@ -30,3 +30,6 @@ r20_clock_trunk,trunk rule on the r15 placement (flow timing; 229 nets on M5-M7)
 r21_unit_zones,unit zones in placement and shift ECO kept off func paths (flow timing),+35.9,0.0,+9.7,0,0,10621.0
 r22_signoff_final,make signoff of the final layout from a clean checkout: SIGNOFF PASS,+57.5,0.0,+9.7,0,0,10829.0
 r23_release,sign-off release run on the build of r22: SIGNOFF PASS (29 passed),+57.5,0.0,+9.7,0,0,10829.0
+r24_eco_first_layouts,first ECO layout: event and adder in one cycle (flow timing after the release flow's repair),-148.1,-894.9,+9.7,0,0,
+r24_eco_first_layouts,ECO layout with early clock leaves: SIGNOFF PASS with 72 ps of skew (sign-off timing),+57.3,0.0,+9.7,0,0,10887.6
+r25_eco_signoff,make signoff of release 1.0 and the ECO from a clean checkout: SIGNOFF PASS for both (ECO figures),+55.8,0.0,+9.7,0,0,10883.9

@@ -26,7 +26,7 @@ KINDS = [
 ]
 COLOUR = {key: colour for key, _, colour in KINDS}
 REMOVED = "#ff9f1c"
-ZOOMS = [("west end", 0.0, 70.0), ("east end", 351.2, 421.2)]
+ZOOMS = [("counter at the control registers", 0.0, 70.0), ("event register beside the slot registers", 255.0, 325.0)]
 
 
 def kind_of(name, registers):
@@ -48,7 +48,9 @@ def draw_cells(axes, layout, start, added, removed, registers, x_range):
             continue
         _, text = macro_label(name)
         axes.add_patch(Rectangle((x, y), width, height, facecolor="#f4f4f4", edgecolor="#606060", linewidth=0.8))
-        axes.text(x + width / 2, y + height / 2, text, ha="center", va="center", fontsize=5.5, color="#404040")
+        if low <= x and x + width <= high:
+            axes.text(x + width / 2, y + height / 2, text, ha="center", va="center", fontsize=5.5,
+                      color="#404040")
     for name in removed:
         _, x, y, width, height = start.cells[name]
         if low - 1 <= x <= high + 1:
