@@ -229,10 +229,12 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
        would be sampled only when lane 1 writes.
      - high
      - New flops join only ungated ``core_clk`` leaf nets, chosen by a query of the
-       tree and spread over several leaves, and the clock skew is checked again.
+       tree and spread over several leaves, and the clock skew is checked again. The
+       ECO's first layouts showed that a leaf must also clock flops alone, since a
+       leaf that drives clock gates is clocked early (runs/r24).
      - sign-off checks frozen (``clock_tree`` item and its except list), crossings
        and equivalence of the ``fast_decoder_eco`` configuration; clock skew check on
-       the ECO layout (runs/r25_eco_layout)
+       the ECO layout (runs/r25_eco_signoff)
    * - E2
      - Bench run count already at its maximum
      - The bench already has twelve runs, the sign-off maximum, so a thirteenth run
@@ -273,7 +275,7 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
      - medium
      - The ECO's stitch step prints every chain's length and spreads the new flops
        over the chains, and the check reads the ECO's log.
-     - scan shift check on the ECO layout; chain lengths in runs/r25_eco_layout
+     - scan shift check on the ECO layout; chain lengths in runs/r25_eco_signoff
 
 2 Findings of the Protocol Models
 =================================
