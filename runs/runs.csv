@@ -33,3 +33,4 @@ r23_release,sign-off release run on the build of r22: SIGNOFF PASS (29 passed),+
 r24_eco_first_layouts,first ECO layout: event and adder in one cycle (flow timing after the release flow's repair),-148.1,-894.9,+9.7,0,0,
 r24_eco_first_layouts,ECO layout with early clock leaves: SIGNOFF PASS with 72 ps of skew (sign-off timing),+57.3,0.0,+9.7,0,0,10887.6
 r25_eco_signoff,make signoff of release 1.0 and the ECO from a clean checkout: SIGNOFF PASS for both (ECO figures),+55.8,0.0,+9.7,0,0,10883.9
+r26_release_1_1,sign-off release run of fast_decoder_eco on the build of r25: SIGNOFF PASS (30 passed),+55.8,0.0,+9.7,0,0,10883.9

@@ -8,8 +8,10 @@ template stores and dictionary banks. Decoded 64-bit fields leave on a 256-bit
 AXI4-Stream at the east edge. A sequence gap poisons a channel's dictionary
 entries, and snapshot records from the host restore them, also while the channel
 keeps receiving packets. The block holds 13 SRAM macros (9 two-port dictionary
-banks, 3 template stores, 1 sequence table) and 73,285 placed cells (54,078
-synthesized), and its power grid is fed from the chip's bumps.
+banks, 3 template stores, 1 sequence table) and 73,890 placed cells (54,116
+synthesized), and its power grid is fed from the chip's bumps. Release 1.1 adds
+the POISON_COUNT register as a functional ECO on the routed database of release
+1.0.
 
 ![Floorplan of the final layout, cells coloured by unit](doc/layout.png)
 
@@ -20,6 +22,66 @@ ingress pins on the west edge through lanes 0 to 2 to the egress pins on the eas
 edge. Only the macros are placed by zone, so the lanes' cells spread along the
 strip (doc/specification.rst section 6.2). [runs/layout_routed.png](runs/layout_routed.png)
 shows the routed wires.*
+
+## Release 1.1
+
+**Status: signed off.** Release 1.1 adds the read-only register POISON_COUNT at
+0x0028, the number of fields sent at egress with the poison flag set
+([doc/interface.rst](doc/interface.rst) section 6). It is a functional ECO on the
+routed database of release 1.0: the frozen RTL and scripts rebuild release 1.0, the
+patch in [eco/](eco/) is applied to a copy, and scripted stages copy the changed
+cones into the release layout with every release cell in its place
+(doc/specification.rst section 12). `make signoff` from a clean checkout of commit
+5f775e9 rebuilt release 1.0 to its signed-off final DEF (sha256 b9007d02bcef) and
+the ECO on it, both sign-off configurations gave `SIGNOFF PASS` with `--record`,
+and the own checks of both layouts passed. Release 1.0's hand-off passed in the same
+run. The ECO's stopped at its manifest, on a fault of the manifest script that
+commit 622aa88 fixed, and `make eco-handoff` then passed on the same build
+(runs/r25). The release run of the sign-off command (`signoff run
+signoff/fast_decoder_eco.toml --release`) on that build, at commit 2634e65, gave
+`SIGNOFF PASS` with 30 checks passed, the comparison with runs/signoff.csv included,
+and opened nothing (runs/r26). Release 1.0's figures come from runs/r22 (commit 6d83b59)
+and its release run from runs/r23 (commit 76832a7). The pending list is empty.
+[runs/eco_layout.png](runs/eco_layout.png) shows the ECO's cells.
+
+The following table sets the specification's targets against the ECO's sign-off
+run and own checks (runs/r25) and against release 1.0's (runs/r22).
+
+| Target | Limit | Release 1.1 (ECO) | Release 1.0 | Measured by |
+|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 30/10 ps uncertainty | setup and hold met in func and shift, SS/TT/FF | setup +55.8 ps (SS), hold +9.7 ps (FF) | setup +57.5 ps, hold +9.7 ps | sign-off slack (*estimate* on SRAM paths) |
+| apb_clk, asynchronous | 100 MHz | met; crossings as in 1.0 | met | sign-off slack, crossings |
+| Port budgets | as locked | met; port registers within 12.5 ps of the mean | met; 12.0 ps | sign-off sdc, clocks |
+| Throughput | at least 0.98 fields per lane per cycle | 0.9954 | 0.9954 | bench `test=peak_workload` |
+| Latency | at most 13 cycles | 13 | 13 | bench `test=latency` |
+| Cells | about 50,000 (ceiling 100,000) | 54,116 synthesized, 73,831 placed | 54,078, 73,285 | sign-off size and placement |
+| ECO size | goals of signoff/fast_decoder_eco.toml | 773 cells added, 227 removed, 0 moved, 1,897 nets routed again | none | sign-off frozen, goals |
+| SLVT share | at most 28% of cells | 2.8% | 2.6% | own check `vt_mix` |
+| Utilization | 52% (under 52.5%) | 52.4% | 52.2% | own check `utilisation` |
+| Outline, pins, macros | frozen | unchanged | 421.20 x 70.20 um | sign-off frozen |
+| Static IR drop at peak power | at most 2.4% | VDD 1.15%, VSS 1.21% at 59.11 mW (*estimate*) | 1.15%, 1.21% at 59.02 mW | sign-off ir |
+| Static IR drop at 1.25 times peak | at most 3% | VDD 1.44% (10.1 mV), VSS 1.51% (10.5 mV) (*estimate*) | 1.44%, 1.51% | own check `ir_map` |
+| Scan | 8 chains within 10 flops | 8 chains of 1,809 flops, shift clean | 1,804 to 1,805 | own check `scan_shift` |
+| Clock tree | port registers within 30 ps of the mean | insertion 308 to 336 ps, skew 28 ps (SS) | 306 to 334 ps, 28 ps | own check `clock_skew`, sign-off clocks |
+| Reset | no control output unknown after reset | none unknown, POISON_COUNT reads 0 (patched RTL and final netlist) | none unknown | own check `reset_x` |
+| Equivalence | final netlist equal to the RTL | proved against the patched RTL | proved | sign-off equiv and rtl, `make eco-equiv-final` |
+| Verification | bench passes; 90% coverage; mutant bars | 12 runs pass; 99.5% lines, 98.0% branches; mutants 29/30 and 18/20 | 12 runs; 99.5%, 97.9%; 29/30, 18/20 | sign-off bench, gatesim, coverage, mutants |
+| DRC and LVS | no error beyond a stock block's | clean on the 69 sampled windows; LVS clean | the same | sign-off drc, lvs |
+
+Closed in this release:
+
+- POISON_COUNT, with its event registered at the egress packer and again at the
+  control registers, since across the strip in one cycle with the adder it
+  missed setup by 148 ps (runs/r24).
+- The ECO stages: changed registers found by equivalence rounds, cone transfer,
+  placement near the fan-in with release cells locked, new flops only on
+  ungated core_clk leaves that clock flops alone, chain-end stitching, and routing
+  of the touched nets (runs/r24, r25).
+- The review findings E1 to E5 of the ECO plan ([doc/design_review.rst](doc/design_review.rst)).
+- A unit-level test of the counter's wrap, and the four-state reset check of the
+  patched RTL and the ECO's netlist.
+
+Open: the points under Known limits.
 
 ## Release 1.0
 
@@ -57,7 +119,7 @@ Closed in this release:
 Open: the points under Known limits, and the block's share of the chip's IR
 budget, which the chip must agree (doc/integration.rst section 8).
 
-## Targets and results
+### Release 1.0 targets and results
 
 The following table sets the specification's targets against the results of
 the `make signoff` run of runs/r22 and, where the sign-off command does not
@@ -116,6 +178,16 @@ measure a target, the project's own checks that the same run made (figures in
 - A check in the bench's stream player that a sync has not yet been posted cannot
   tell a post made in its own time step from an earlier one (tb/vectors/README.rst
   section 8).
+- A second draw of mutants on the patched RTL (`--seed 2`, outside sign-off) left
+  three survivors in unchanged release logic, mutant 9 in the field extractor and
+  99 and 106 in the dictionary unit's flags, with no test yet that catches them
+  (doc/specification.rst section 12.7).
+- The ECO's new bench cases are described in doc/specification.rst section 12.7,
+  not in tb/vectors/README.rst, which belongs to the frozen release. When the
+  four-state reset check's POISON_COUNT read ends in an error, its failure line
+  still speaks of unknown control outputs.
+- The ECO's hand-off views were checked against its own flat timing, as release
+  1.0's were, but no top has been timed with them.
 
 ## Building and testing
 
@@ -131,9 +203,13 @@ which installs the packages it needs and runs `make ci`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, and the early sign-off run | about 15 min |
-| `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks | about 12 min |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist and the own checks, then `make handoff check-handoff test-check-handoff` | about 63 min (runs/r22) |
+| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, and the ECO's lock, design and bench checks with `make eco-tests` | about 11 to 16 min |
+| `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture | about 20 min |
+| `make signoff` | rebuilds release 1.0 to GDS, runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist and the own checks, then `make handoff check-handoff test-check-handoff`; then the same for the ECO (`make signoff-eco`) | about 145 min (runs/r25) |
+| `make eco-final` | the ECO on the release database: patched sources, synthesis, changed registers, cone transfer, placement, scan, repair, routing, the release flow's repair, final views and GDS under `build/eco/` | about 5 min after the release layout |
+| `make eco-handoff` | the hand-off views of the ECO and their checks, under `build/eco/flow/handoff/`; needs the ECO's sign-off run | about 10 min |
+| `make eco-tests` | the patched model's test, the ECO vector check, the wrap unit test (`make test-poison-count-wrap`) and the reset check, each with its bad input | about 3 min |
+| `make eco-picture`, `make eco-frozen` | the picture of the ECO's cells (runs/eco_layout.png), and the cells that the ECO's frozen check lets differ (signoff/fast_decoder_eco.frozen.toml) | about 3 min, under 1 min |
 | `make handoff` | gathers GDS, DEF, netlist, LEF, Liberty at SS/TT/FF, both SPEFs, self-contained func and shift SDC, the sign-off run's IR drop map and a manifest under `build/flow/handoff/`; needs a sign-off run of the same DEF | about 5 min after the layout |
 | `make check-handoff` | the LEF abstract against the final DEF, both SDC files with the netlist, and the Liberty models against flat timing at SS and FF within 3 ps; `make test-check-handoff` runs its bad views | about 3 min |
 | `make clock-tree` | levels, places, arrivals, worst paths with their common-path credit and clock power of the final tree, with its picture | about 1 min |
