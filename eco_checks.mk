@@ -8,7 +8,7 @@
 .PHONY: eco-vectors eco-check-vectors eco-model-test eco-signoff-bench eco-signoff-mutants \
         test-poison-count-wrap test-poison-count-wrap-bad \
         eco-check-reset-x eco-check-reset-x-netlist eco-test-check-reset-x \
-        eco-test-check-reset-x-netlist eco-tests
+        eco-test-check-reset-x-netlist eco-test-check-reset-x-error eco-tests
 
 ECO_VECTORS := $(ECO_SRC)/tb/vectors
 ECO_CHECKS  := $(CHECKS)/eco
@@ -108,15 +108,17 @@ test-poison-count-wrap-bad: $(ECO_SRC)/patched
 ECO_RESET_X_OUT     ?= $(ECO_CHECKS)/reset_x
 ECO_RESET_X_PATCH   ?=
 ECO_RESET_X_NETLIST ?= $(ECO_FLOW)/final/fast_decoder.v
+ECO_RESET_X_BENCH   := $(ECO_SRC)/tb/reset_x_tb.sv
 ECO_RESET_X_LIST    := $(PYTHON) scripts/reset_x.py list --design eco/design.json \
-                       --bench $(ECO_SRC)/tb/reset_x_tb.sv
+                       --bench $(ECO_RESET_X_BENCH)
 
 # $(call eco_reset_x,OUT,OPTIONS,FIGURE NAME)
 define eco_reset_x
 	@rm -rf $(1)
 	$(ECO_RESET_X_LIST) --out $(1) $(2)
 	$(call run_simulation,$(1)/files.f,reset_x_tb,$(1)/sim.log,+period_ns=1.0)
-	$(PYTHON) scripts/reset_x.py judge --log $(1)/sim.log --figure $(1)/figure.txt --name $(strip $(3))
+	$(PYTHON) scripts/reset_x.py judge --log $(1)/sim.log --figure $(1)/figure.txt --name $(strip $(3)) \
+	    --bench $(ECO_RESET_X_BENCH)
 endef
 
 eco-check-reset-x: $(ECO_SRC)/patched
@@ -132,7 +134,7 @@ eco-check-reset-x-netlist: $(ECO_SRC)/patched $(CHECKS)/cell_models.v
 eco-test-check-reset-x-netlist: $(ECO_SRC)/patched $(CHECKS)/cell_models.v
 	$(call expect_failure,eco_reset_x_netlist,$(MAKE) --no-print-directory eco-check-reset-x-netlist \
 	    ECO_RESET_X_NETLIST=$(FINAL_NETLIST) \
-	    ECO_RESET_X_OUT=$(CHECKS)/cases/eco_reset_x_netlist/run,POISON_COUNT read: .*pslverr 1)
+	    ECO_RESET_X_OUT=$(CHECKS)/cases/eco_reset_x_netlist/run,POISON_COUNT read of 0x0028 ended in an error)
 
 # POISON_COUNT without its reset must fail the check.
 eco-test-check-reset-x: $(ECO_SRC)/patched
@@ -140,9 +142,16 @@ eco-test-check-reset-x: $(ECO_SRC)/patched
 	    ECO_RESET_X_PATCH=tests/cases/reset_x_poison_unreset.patch \
 	    ECO_RESET_X_OUT=$(CHECKS)/cases/eco_reset_x/run,POISON_COUNT read: .*prdata [0-9a-f]*x)
 
+# A POISON_COUNT read that the decode answers with an error must fail the
+# check with a line that says so, not one of unknown outputs.
+eco-test-check-reset-x-error: $(ECO_SRC)/patched
+	$(call expect_failure,eco_reset_x_error,$(MAKE) --no-print-directory eco-check-reset-x \
+	    ECO_RESET_X_PATCH=tests/cases/reset_x_poison_error.patch \
+	    ECO_RESET_X_OUT=$(CHECKS)/cases/eco_reset_x_error/run,POISON_COUNT read of 0x0028 ended in an error)
+
 # =============================================================================
 # All of them
 # =============================================================================
 
 eco-tests: eco-model-test eco-check-vectors test-poison-count-wrap test-poison-count-wrap-bad eco-check-reset-x \
-           eco-test-check-reset-x
+           eco-test-check-reset-x eco-test-check-reset-x-error

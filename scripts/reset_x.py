@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -20,6 +21,12 @@ DESIGN = "design.json"
 
 # Lines of the bench that name an output or a read that is not as required
 FAILED_READS = ("ID read:", "POISON_COUNT read:")
+
+# The bench's line for a POISON_COUNT read that the design answered with an
+# error, and the address that the bench drives for a read
+POISON_LABEL = "POISON_COUNT read:"
+POISON_ERROR = re.compile(re.escape(POISON_LABEL) + r" (pready 1 pslverr 1 prdata \S+)$")
+BENCH_ADDRESS = re.compile(r"apb_paddr\s*=\s*\d*'h([0-9a-fA-F_]+)\s*;")
 
 
 def source_name(name):
@@ -82,14 +89,36 @@ def file_list(args):
     return 0
 
 
+def read_address(bench, label):
+    """The last address that the bench drives before the line that prints
+    the label, or None when the bench cannot be read or has none."""
+    try:
+        text = (ROOT / bench).read_text()
+    except OSError:
+        return None
+    end = text.find(f'"{label}')
+    addresses = BENCH_ADDRESS.findall(text[:end]) if end >= 0 else []
+    if not addresses:
+        return None
+    return "0x" + addresses[-1].replace("_", "").upper().zfill(4)
+
+
 def judge(args):
     lines = [line.strip() for line in args.log.read_text().splitlines() if line.strip()] \
         if args.log.exists() else []
     unknown = [line for line in lines if "unknown:" in line or line.startswith(FAILED_READS)]
+    errors = [line for line in unknown if POISON_ERROR.match(line)]
+    others = [line for line in unknown if line not in errors]
     passed = bool(lines) and lines[-1] == "BENCH PASS" and not unknown
     verdict = "PASS" if passed else "FAIL"
     if passed:
         detail = "every control output known after reset"
+    elif errors:
+        address = read_address(args.bench, POISON_LABEL)
+        where = f"of {address}" if address else f"at an address not found in {args.bench}"
+        detail = f"POISON_COUNT read {where} ended in an error ({POISON_ERROR.match(errors[0]).group(1)})"
+        if others:
+            detail += f", and {len(others)} unknown control outputs, first: {others[0]}"
     elif unknown:
         detail = f"{len(unknown)} unknown control outputs, first: {unknown[0]}"
     else:
@@ -120,6 +149,8 @@ def main():
     step.add_argument("--log", type=Path, required=True)
     step.add_argument("--figure", type=Path)
     step.add_argument("--name", default="fast_decoder_reset_x", help="name of the figure line")
+    step.add_argument("--bench", default=BENCH,
+                      help=f"bench of the run, for the address of a read that failed (default {BENCH})")
 
     args = parser.parse_args()
     return file_list(args) if args.step == "list" else judge(args)
