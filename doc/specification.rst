@@ -1398,7 +1398,10 @@ counter that saturates (``make test-poison-count-wrap-bad``). On the netlists, t
 wrap rests on the equivalence checks. The four-state reset check simulates the
 patched RTL and the ECO's final netlist with a bench that reads POISON_COUNT after the
 reset and requires a known 0 (``make eco-check-reset-x`` and
-``eco-check-reset-x-netlist``), and fails on a counter without reset.
+``eco-check-reset-x-netlist``), and fails on a counter without reset. A read that
+ends in an error fails with a line that names the error and the read's address, as
+it must on a decode that answers 0x0028 with an error
+(``make eco-test-check-reset-x-error``).
 
 Mutants and coverage of the patched RTL give the release's figures: 29 of 30 and 18
 of 20 mutants caught, with the release's three survivors in the unchanged tokenizer
