@@ -7,6 +7,7 @@
 
 .PHONY: eco-vectors eco-check-vectors eco-model-test eco-signoff-bench eco-signoff-mutants \
         test-poison-count-wrap test-poison-count-wrap-bad \
+        test-mutant-units test-mutant-units-bad test-dictionary-flags \
         eco-check-reset-x eco-check-reset-x-netlist eco-test-check-reset-x \
         eco-test-check-reset-x-netlist eco-test-check-reset-x-error eco-tests
 
@@ -99,6 +100,63 @@ test-poison-count-wrap-bad: $(ECO_SRC)/patched
 	        POISON_WRAP_OUT=$(POISON_WRAP_BAD)/sim ),FAIL poison_count_wrap: .* read)
 
 # =============================================================================
+# Survivors of the second mutant draw, at the unit
+# =============================================================================
+
+# Mutant 9 changes no output, so it is proved equivalent at the dictionary
+# unit around its field extractor, and a mutant beside it must be found
+# different. Mutants 99 and 106 must fail the flags bench, which drives one
+# dictionary unit of lane 0 with its banks. The proofs read the release's
+# RTL, so both units must be the same in the patched copy.
+MUTANT_UNITS_OUT ?= $(ECO_CHECKS)/mutant_units
+FLAGS_UNIT_TB    := tests/cases/dictionary_flags_unit_tb.sv
+FLAGS_UNIT_OUT   ?= $(MUTANT_UNITS_OUT)/dictionary_flags
+FLAGS_UNIT_RTL   ?= $(ECO_SRC)/rtl/dictionary_unit.sv
+FLAGS_UNIT_FILES  = $(ECO_SRC)/rtl/clock_gate.sv $(ECO_SRC)/rtl/sram_2p_128x64.sv \
+                    $(ECO_SRC)/rtl/field_extractor.sv $(FLAGS_UNIT_RTL) sim/ICGx1_ASAP7_75t_L.v \
+                    sim/fakeregfile_128x64.v $(FLAGS_UNIT_TB)
+
+MUTANT_OPTIONS_seed2_survivor_009_extension := --top dictionary_unit $(UNIT_LEVEL)
+MUTANT_OPTIONS_extension_bit7               := $(MUTANT_OPTIONS_seed2_survivor_009_extension)
+
+test-mutant-units: $(ECO_SRC)/patched
+	cmp rtl/field_extractor.sv $(ECO_SRC)/rtl/field_extractor.sv
+	cmp rtl/dictionary_unit.sv $(ECO_SRC)/rtl/dictionary_unit.sv
+	@rm -rf $(MUTANT_UNITS_OUT)
+	$(MAKE) --no-print-directory mutant-proof MUTANT=seed2_survivor_009_extension \
+	    MUTANT_OUT=$(MUTANT_UNITS_OUT)
+	$(MAKE) --no-print-directory test-dictionary-flags
+
+test-dictionary-flags: $(ECO_SRC)/patched
+	@rm -rf $(FLAGS_UNIT_OUT)
+	@mkdir -p $(FLAGS_UNIT_OUT)
+	@printf '%s\n' $(FLAGS_UNIT_FILES) > $(FLAGS_UNIT_OUT)/files.f
+	$(call run_simulation,$(FLAGS_UNIT_OUT)/files.f,dictionary_flags_unit_tb,$(FLAGS_UNIT_OUT)/sim.log,)
+	@grep "^PASS dictionary_flags" $(FLAGS_UNIT_OUT)/sim.log \
+	    || { tail -n 20 $(FLAGS_UNIT_OUT)/sim.log; exit 1; }
+
+# Each mutant is applied to a copy of the patched dictionary unit in one
+# shell, so that the case's log is always this run's.
+# $(call flags_unit_mutant,PATCH NAME,PATTERN)
+define flags_unit_mutant
+	$(call expect_failure,$(1),( mkdir -p $(CHECKS)/cases/$(1)/copy/rtl \
+	    && cp $(ECO_SRC)/rtl/dictionary_unit.sv $(CHECKS)/cases/$(1)/copy/rtl/ \
+	    && patch -p1 -d $(CHECKS)/cases/$(1)/copy --no-backup-if-mismatch < $(MUTANT_CASES)/$(1).patch \
+	    && $(MAKE) --no-print-directory test-dictionary-flags \
+	        FLAGS_UNIT_RTL=$(CHECKS)/cases/$(1)/copy/rtl/dictionary_unit.sv \
+	        FLAGS_UNIT_OUT=$(CHECKS)/cases/$(1)/sim ),$(2))
+endef
+
+FLAGS_FAIL_099 := FAIL dictionary_flags: channel 7 slot 7 after a poison operation: value [0-9a-f]* poison 0
+FLAGS_FAIL_106 := FAIL dictionary_flags: channel 18 slot [0-7] after a core reset: value [0-9a-f]* poison 0
+
+test-mutant-units-bad: $(ECO_SRC)/patched
+	$(call expect_failure,extension_bit7,$(MAKE) --no-print-directory mutant-proof \
+	    MUTANT=extension_bit7 MUTANT_OUT=$(CHECKS)/cases/extension_bit7,FAIL extension_bit7: different)
+	$(call flags_unit_mutant,seed2_survivor_099_write_hit,$(FLAGS_FAIL_099))
+	$(call flags_unit_mutant,seed2_survivor_106_flag_reset,$(FLAGS_FAIL_106))
+
+# =============================================================================
 # Four-state reset of the ECO
 # =============================================================================
 
@@ -154,4 +212,4 @@ eco-test-check-reset-x-error: $(ECO_SRC)/patched
 # =============================================================================
 
 eco-tests: eco-model-test eco-check-vectors test-poison-count-wrap test-poison-count-wrap-bad eco-check-reset-x \
-           eco-test-check-reset-x eco-test-check-reset-x-error
+           eco-test-check-reset-x eco-test-check-reset-x-error test-mutant-units test-mutant-units-bad
