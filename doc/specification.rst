@@ -1406,9 +1406,41 @@ it must on a decode that answers 0x0028 with an error
 Mutants and coverage of the patched RTL give the release's figures: 29 of 30 and 18
 of 20 mutants caught, with the release's three survivors in the unchanged tokenizer
 and re-seed stage, whose proofs of section 11.2 still hold, and 99.5% of lines and
-98.0% of branches. A second draw of mutants (``--seed 2``), outside sign-off, left
-three survivors in unchanged release logic (mutant 9 in field_extractor, 99 and 106 in
-the dictionary unit's flags) with no test yet that catches them.
+98.0% of branches. A second draw of mutants (``--seed 2``), outside sign-off, caught
+29 of 30 and 18 of 20 again, with 3 others proved equivalent by the check itself. It
+left three survivors in unchanged release logic, which the following table gives with
+the unit-level check that now covers each (``make test-mutant-units``).
+
+===== ========================== ============================== =========================
+No.   Place                      Change                         Check and result
+===== ========================== ============================== =========================
+9     field_extractor of lane 2, bit 0 of the constant ``b``    equivalent: both compares
+      ``extension[1]``           inverted, so ``1 >= 7 *        hold only at length 0;
+                                 length`` becomes ``0 >= 7 *    proved at the dictionary
+                                 length``                       unit's ports
+99    dictionary_unit of lane 0, ``advance && execute_valid &&  flags bench fails:
+      ``write_hit`` of local     execute_writes`` stuck at 1    channel 7 slot 7 after a
+      channel 7                                                 poison operation sends
+                                                                poison 0
+106   dictionary_unit of lane 0, ``rst`` stuck at 0 in ``rst || flags bench fails: the
+      flag clock enable of local restart_hit``                  8 entries of channel 18
+      channel 18                                                after a core reset send
+                                                                their recorded values
+                                                                with poison 0
+===== ========================== ============================== =========================
+
+The flags bench (tests/cases/dictionary_flags_unit_tb.sv) drives one dictionary unit of
+lane 0 with its three banks. It reads each of the 344 entries as a copy of an absent
+field after the first reset, after absolute records, after a core reset, after a poison
+operation of its own or another channel, and after a restart, 1,720 fields in all, and
+checks value and poison of each. Mutant 99 rewrites channel 7's flags from the execute
+registers while they still hold its poison operation, and clears the poison of that
+operation's slot. Mutant 106 leaves channel 18's flags unchanged through a core reset.
+``make test-mutant-units-bad`` applies each mutant as a patch (tests/cases/mutants) to
+a copy under build/ and passes only if the bench fails on mutants 99 and 106 with the
+results above, which it did. For mutant 9 it requires the proof to find the same
+change at bit 7 different, which it did, since a signed one-byte item then loses its
+sign at bit 7. Both targets are part of ``make eco-tests`` and take about 7 and 14 s.
 
 13 Open Points
 ==============
