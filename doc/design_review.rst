@@ -25,6 +25,16 @@ the plan was also corrected without a finding: FIELD_COUNT's event crosses the b
 with one register, at the east end (+176 ps at SS in release 1.0), not with one
 register at each end.
 
+The plan of release 1.2, the 1.1 GHz grade of release 1.1 made as a timing ECO on
+its routed database, was reviewed the same way, by a reading of the requirements,
+the architecture, the grade's plan, its limits and the released project. Findings G1
+to G4 came from that review, and the plan and the limits were fixed for each of
+them. The review also recomputed four of the plan's figures and found them to hold:
+the raised setup uncertainty times every func path as a 909 ps period does, the peak
+of about 64.9 mW gives about 1.66% of drop at 1.25 times peak, release 1.1 leaves
+31.9 um2 under 52.5% utilization, and an SLVT scan flop takes 3.4 to 4.6 ps off its
+clock-to-output at FF against the worst hop's 9.7 ps of hold slack.
+
 The following table gives each finding with its failing case, its severity, the fix,
 and the test or run that covers it. Where the last column names a case rather than a
 run, the case belongs to one of the testbench's runs (specification, section 11.1).
@@ -276,6 +286,50 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
      - The ECO's stitch step prints every chain's length and spreads the new flops
        over the chains, and the check reads the ECO's log.
      - scan shift check on the ECO layout; chain lengths in runs/r25_eco_signoff
+   * - G1
+     - Egress outputs read through the Liberty model
+     - A top reads an egress output through the block's Liberty model at the
+       reference pin's early arrival with no common-path credit. At 1.0 GHz that
+       view read 71.8 ps of setup slack at SS, sign-off about 103 ps and the layout
+       tool about 84 ps. With the 450 ps budget kept absolute, each loses 91 ps at
+       909 ps, so the model reads about -19 ps where sign-off passes at about
+       +12 ps. The hand-off check compared model and flat timing within 3 ps only,
+       never the sign.
+     - high
+     - The ECO's repair constraints take the egress output delays 12 ps tighter
+       than the sign-off SDC, and the grade's hand-off check also fails on a
+       negative port slack of the models at SS and FF.
+     - the grade's hand-off check, seen to fail on a model whose egress arc is
+       200 ps late (``make test-check-handoff-negative``); runs/r29_grade_signoff
+   * - G2
+     - Upsizing against the frozen placement
+     - Every larger drive of a kit cell is at least one 0.054 um site wider
+       (NAND2x1 0.324 um, NAND2x2 0.540 um). A lane gate upsized beside a locked
+       neighbour is moved by legalization, and the frozen check fails on a one-site
+       move, as runs/r24 showed.
+     - high
+     - Every release cell stays in its place. A resized cell keeps its origin and
+       grows only into sites that are free once the fill is removed; otherwise its
+       threshold is swapped or a buffer is added.
+     - sign-off frozen (placement) and the cells_moved goal of 0;
+       runs/r28_grade_eco, r29_grade_signoff
+   * - G3
+     - Bench period of the grade
+     - Sign-off adds ``+period_ns`` from the design file's first clock and
+       requires some run to apply each clock's period within 1%. With core_clk left
+       at 1.0 ns in the design file no run applies 0.909 ns, and with an extra
+       plusarg of the grade's period every run and the power workload are renamed.
+     - medium
+     - The grade's design file gives core_clk a period and target of 0.909 ns and
+       keeps release 1.1's runs and plusargs unchanged.
+     - sign-off bench and power of fast_decoder_1g1; runs/r29_grade_signoff
+   * - G4
+     - SRAM power rounded the relaxing way
+     - 3.3 and 2.2 mW are the 1.0 GHz figures scaled to 0.90909 ns. At the locked
+       0.909 ns the same energy per access gives 3.3003 and 2.2002 mW.
+     - low
+     - The limits give 3.301 and 2.201 mW.
+     - sign-off power and ir of fast_decoder_1g1; runs/r29_grade_signoff
 
 2 Findings of the Protocol Models
 =================================
