@@ -15,7 +15,9 @@ STAMPS    := $(FLOW)/stamps
 REPORTS   := $(FLOW)/reports
 
 RTL         := $(sort $(wildcard rtl/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The release's modes; the 1.1 GHz grade's own func mode (func_1g1.sdc) is
+# read only by its stages.
+CONSTRAINTS := $(addprefix constraints/,derates.sdc func.sdc ports.sdc shift.sdc)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/hooks.tcl
 
 include tools/tools.mk
@@ -216,9 +218,13 @@ record_build = $(PYTHON) scripts/handoff_manifest.py record $(1)
 VIEW_LIB_CORNER_slow := SS
 VIEW_LIB_CORNER_typ  := TT
 VIEW_LIB_CORNER_fast := FF
-$(VIEWS)/constraints/func.sdc: $(CONSTRAINTS)
+# VIEW_FUNC_SDC is the func mode that the views are timed with; the 1.1 GHz
+# grade gives its own.
+VIEW_FUNC_SDC ?= constraints/func.sdc
+$(VIEWS)/constraints/func.sdc: $(CONSTRAINTS) $(VIEW_FUNC_SDC)
 	@mkdir -p $(@D)
 	for file in $(CONSTRAINTS); do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+	grep -v '^set_driving_cell' $(VIEW_FUNC_SDC) > $@
 
 $(VIEWS)/fast_decoder_%.lib: $(FINAL_DEF) $(VIEWS)/constraints/func.sdc flow/timing_view.tcl
 	@mkdir -p $(VIEWS)
@@ -425,3 +431,6 @@ FORCE:
 
 # Release 1.1: the POISON_COUNT ECO, on the stages above
 include eco.mk
+
+# Release 1.2: the 1.1 GHz grade, a timing ECO on release 1.1
+include grade.mk
