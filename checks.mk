@@ -407,7 +407,7 @@ handoff-sdc:
 # set_max_delay -ignore_clock_latency, which the model cannot carry (its
 # arcs hold the clock tree), so they are listed and not judged.
 MODEL_CORNERS   ?= SS FF
-MODEL_TOLERANCE := 3
+MODEL_TOLERANCE ?= 3
 MODEL_UNJUDGED  := resets scan
 MODEL_OUT       ?= $(HANDOFF_CHECKS)/model
 MODEL_LIBERTY   ?=
@@ -415,6 +415,11 @@ MODEL_SDC       ?= $(HANDOFF)/fast_decoder_func.sdc
 MODEL_NAME      ?= $(MODEL_SESSION)
 MODEL_VIEW_SS   := slow
 MODEL_VIEW_FF   := fast
+
+# A block timed faster than its port budgets leave room for can read well
+# flat and fail at the top, so a view set may also be held to no negative
+# slack of the model.
+MODEL_NO_NEGATIVE ?=
 
 handoff-model:
 	@rm -rf $(MODEL_OUT)
@@ -426,6 +431,7 @@ handoff-model:
 	    done; \
 	done; \
 	$(PYTHON) scripts/compare_model.py --tolerance $(MODEL_TOLERANCE) --unjudged $(MODEL_UNJUDGED) \
+	    $(if $(MODEL_NO_NEGATIVE),--no-negative) \
 	    $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(MODEL_OUT)/flat_$(corner).txt \
 	    $(MODEL_OUT)/model_$(corner).txt) --out $(MODEL_OUT)/comparison.txt || status=1; exit $$status
 
@@ -471,6 +477,19 @@ test-check-handoff:
 	    MODEL_LIBERTY=$(HANDOFF_BAD)/none.lib MODEL_OUT=$(CHECKS)/cases/handoff_liberty_missing,missing input)
 	$(call expect_failure,handoff_liberty_cut,$(MAKE) --no-print-directory handoff-model MODEL_CORNERS=SS \
 	    MODEL_LIBERTY=$(HANDOFF_BAD)/cut.lib MODEL_OUT=$(CHECKS)/cases/handoff_liberty_cut,FAIL SS: .*incomplete\|FAIL SS: missing)
+
+# The egress arc shifted by more than the model's slack at SS, compared
+# with a tolerance wide enough that only the sign of the slack can fail.
+.PHONY: test-check-handoff-negative
+test-check-handoff-negative: CHECKS := $(HANDOFF_CHECKS)
+test-check-handoff-negative:
+	@mkdir -p $(HANDOFF_BAD)
+	$(MAKE) --no-print-directory handoff-model-session MODEL_SESSION=flat MODEL_CORNER=SS MODEL_OUT=$(HANDOFF_BAD)
+	$(PYTHON) tests/cases/handoff_liberty_shift.py --lib $(HANDOFF)/fast_decoder_slow.lib \
+	    --out $(HANDOFF_BAD)/late.lib --flat $(HANDOFF_BAD)/flat_SS.txt --group egress --shift 200
+	$(call expect_failure,handoff_liberty_negative,$(MAKE) --no-print-directory handoff-model MODEL_CORNERS=SS \
+	    MODEL_NO_NEGATIVE=1 MODEL_TOLERANCE=1000 MODEL_LIBERTY=$(HANDOFF_BAD)/late.lib \
+	    MODEL_OUT=$(CHECKS)/cases/handoff_liberty_negative,FAIL SS egress setup: model slack .* is negative)
 
 # =============================================================================
 # Sign-off: final layout, the sign-off run and the own checks
@@ -556,11 +575,13 @@ ci-step-scripts-bad: ci-step-mutant-bad $(MACRO_ABSTRACT)
 	$(call ci_step,scripts-bad,$(MAKE) --no-print-directory test-check-ir-map test-early-ir \
 	    test-cell-kinds test-power-by-unit test-integration-figures)
 
-CI_STEPS := signoff eco-signoff eco-tests model vectors flow floorplan floorplan-bad equiv mutant-proofs mutant-bad scripts-bad early
+CI_STEPS := signoff eco-signoff eco-tests grade-signoff model vectors flow floorplan floorplan-bad equiv mutant-proofs \
+            mutant-bad scripts-bad early
 
 ci:
 	@rm -rf $(CI)
-	@$(MAKE) --no-print-directory -j 4 ci-step-signoff ci-step-early ci-step-scripts-bad ci-step-eco-tests
+	@$(MAKE) --no-print-directory -j 4 ci-step-signoff ci-step-early ci-step-scripts-bad ci-step-eco-tests \
+	    ci-step-grade-signoff
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "failed: $$step (log $(CI)/$$step.log)"; fi; \

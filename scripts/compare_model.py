@@ -55,6 +55,8 @@ def main():
                         metavar=("NAME", "FLAT", "MODEL"), help="a corner's two reports")
     parser.add_argument("--tolerance", type=float, required=True, help="ps, either way")
     parser.add_argument("--unjudged", nargs="*", default=[], help="groups listed but not judged")
+    parser.add_argument("--no-negative", action="store_true",
+                        help="also fail on a negative slack of the model at a judged port group")
     parser.add_argument("--out", required=True, help="table and verdict")
     args = parser.parse_args()
 
@@ -94,6 +96,9 @@ def main():
                 cells.append((slack(flat_value), slack(model_value), f"{difference:+.1f}"))
                 if group in args.unjudged:
                     continue
+                if args.no_negative and model_value[0] < 0:
+                    faults.append(f"{corner} {group} {check}: model slack {model_value[0]:.1f} ps is negative "
+                                  f"(flat {flat_value[0]:.1f} ps)")
                 worst = max(worst, abs(difference))
                 if abs(difference) > args.tolerance:
                     faults.append(f"{corner} {group} {check}: model {model_value[0]:.1f} ps, "
