@@ -160,11 +160,13 @@ signoff-eco: eco-final eco-vectors $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 	-$(MAKE) --no-print-directory eco-handoff || echo "ECO hand-off and its view checks" >> $(ECO_FAILED)
 	@if [ -s $(ECO_FAILED) ]; then echo "failed:"; cat $(ECO_FAILED); exit 1; fi
 
-# Release 1.0, then the ECO on its database
+# Release 1.0, then release 1.1 and the 1.1 GHz grade side by side: the
+# grade's layout is built first, since it starts from release 1.1's.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-final grade-final || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-eco signoff-grade || status=1; \
 	exit $$status
 
 # =============================================================================
