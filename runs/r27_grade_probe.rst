@@ -56,8 +56,9 @@ endpoints against one in release 1.0's probe, and the worst, ``accepted_count[31
 misses by 41.6 ps at the end of its 32-bit increment. Release 1.1's ECO put the
 POISON_COUNT counter and its read path among these registers (runs/r24). The lanes hold 54 of the 67 endpoints, as in release
 1.0, with the dictionary results after the bank read (up to -33.8 ps) and the input
-FIFO counts after the tokenizer's offset (up to -31.5 ps). Of the gap tracker's 7
-endpoints, all start at the gap table's read port and pass a 32-bit compare. No
+FIFO counts after the tokenizer's offset (up to -31.5 ps). The gap tracker's 7
+endpoints and the distributor's 2 all start at the gap table's read port, whose
+word passes the sequence-number arithmetic in the same cycle. No
 egress output fails (release 1.0 had one at -0.1 ps).
 
 The following table compares the probe with release 1.0's.

@@ -34,3 +34,8 @@ r24_eco_first_layouts,first ECO layout: event and adder in one cycle (flow timin
 r24_eco_first_layouts,ECO layout with early clock leaves: SIGNOFF PASS with 72 ps of skew (sign-off timing),+57.3,0.0,+9.7,0,0,10887.6
 r25_eco_signoff,make signoff of release 1.0 and the ECO from a clean checkout: SIGNOFF PASS for both (ECO figures),+55.8,0.0,+9.7,0,0,10883.9
 r26_release_1_1,sign-off release run of fast_decoder_eco on the build of r25: SIGNOFF PASS (30 passed),+55.8,0.0,+9.7,0,0,10883.9
+r27_grade_probe,probe of release 1.1's final database timed as at 909 ps (SS; setup uncertainty raised by 91 ps),-41.6,-664.4,+27.6 (SS),,,10884
+r28_grade_eco,grade layout 1: threshold swaps and the repair's upsizing and buffering (1523 buffers; over the area; flow timing),-8.7,-19.3,+8.8,0,0,
+r28_grade_eco,grade layout 2: with register swaps and side-input sizing (1153 buffers; over the area; flow timing),-6.0,-7.0,+9.5,0,0,
+r28_grade_eco,grade layout 3: buffering on failing paths only (313 buffers; flow timing; sign-off setup -1.6),-8.0,-9.1,+9.5,0,0,10912
+r28_grade_eco,grade layout 4 kept: hold cells on swapped registers' scan hops (355 buffers; flow timing; sign-off setup +3.4),-3.3,-3.3,+9.5,0,0,10915
