@@ -1442,7 +1442,130 @@ results above, which it did. For mutant 9 it requires the proof to find the same
 change at bit 7 different, which it did, since a signed one-byte item then loses its
 sign at bit 7. Both targets are part of ``make eco-tests`` and take about 7 and 14 s.
 
-13 Open Points
+13 Release 1.2: 1.1 GHz Grade
+=============================
+
+Release 1.2 is a faster speed grade of release 1.1, ``fast_decoder_1g1``. It has the
+same function, ports, pins, outline and macros, with ``core_clk`` at 1.1 GHz, so that
+it drops into the same slot of the strip. At three lanes it decodes 3.3 G fields/s.
+The grade is made as a timing ECO on release 1.1's routed database, whose
+placement, clock tree, scan chains and power grid are kept. ``make`` still builds
+releases 1.0 and 1.1 to their final DEFs (sha256 b9007d02bcef and e8c5e227efa1,
+runs/r27).
+
+13.1 Targets
+------------
+
+The following table gives the targets that differ from release 1.1. Every other
+target of the specification holds unchanged.
+
+======================== =================== ======================================
+Target                   Release 1.1         1.1 GHz grade
+======================== =================== ======================================
+``core_clk`` at SS       1.000 ns            0.909 ns (1.1001 GHz, the period
+                                             rounded down)
+SRAM power for IR        3.0 and 2.0 mW      3.301 and 2.201 mW, at the same energy
+                                             per access
+throughput and latency   in cycles           unchanged, in cycles of the grade's
+                                             clock
+======================== =================== ======================================
+
+The port budgets stay the same in picoseconds, since the neighbours' delays do not
+shrink with the block's clock. ``apb_clk`` and the scan shift clock stay at 100 MHz,
+so the APB clock is 11 core cycles long where it was 10.
+
+13.2 Constraints
+----------------
+
+The grade's func mode is constraints/func_1g1.sdc, the release's func mode with
+``core_clk`` at 909 ps. The maximum delays of the reset pins, the scan ports and the
+APB crossing, each of one core period, become 909 ps with it. Shift mode is the
+release's. The ECO's repair takes the egress output delays 12 ps tighter than the
+sign-off SDC (462 ps). A top reads these outputs through the Liberty model at the
+reference pin's early arrival with no common-path credit, which at 1.0 GHz read 31 ps
+less than sign-off, while the layout tool read about 19 ps less.
+
+13.3 Timing ECO
+---------------
+
+The ECO stage (flow/grade_eco.tcl) starts from release 1.1's final database with its
+own parasitics, and saves a database after each step. Registers, clock gates, clock
+tree cells, macros and taps are held, so the clock tree and the scan chains stay as
+signed off. Every step aims at 5 ps of setup slack at SS. A change is refused where
+a hold path through the changed cell keeps less than 12 ps at SS or FF, so the
+release's worst hold, 9.7 ps at FF on a scan hop, stays the worst. The steps are the
+following.
+
+#. Threshold swaps of the cells on failing paths, LVT to SLVT. A swap keeps the
+   footprint and every pin shape, so no cell moves and no wire changes.
+#. Register swaps. A register that launches or captures a failing path takes its SLVT
+   twin where the setup around it gains. An SLVT flop also shortens its own scan hop,
+   so where that hop falls under 12 ps of hold, a hold cell (HB1xp67) goes before the
+   next flop's scan input. The hop is timed in shift mode at 10 ns, where the cell
+   costs nothing.
+#. Upsizing. A resized cell keeps its origin and grows only into sites that are free
+   once the fill is removed. Besides the repair's own upsizing of path cells, each
+   cell on a failing path and each driver of a side input of one, two levels back,
+   tries the larger drives and the other flavour of its own function and keeps the
+   one that gains most in total negative slack. The timer gives a cell's output the
+   slowest slew of all its inputs, so a weak driver on an adder's side input slows
+   every carry behind it although it lies on no failing path.
+#. Buffering, on the nets of the failing paths and of their side inputs alone. The
+   repair's legalization of a new buffer may push a release cell aside, so every
+   release cell is put back and locked, and only the buffers are legalized. A round
+   that puts a buffer on a hold path under 12 ps is taken back, and the net that it
+   split is held for the next round.
+#. Routing of the nets whose pins changed, fill, and the release's final stage
+   (flow/final.tcl) with its views and GDS.
+
+Release 1.1 leaves 31.9 um2 under the 52.5% utilization bound, which limits the
+buffers and the upsizing. Without the restriction to failing paths and side inputs
+the repair added 1,153 to 1,523 buffers for the same slack (runs/r28).
+
+13.4 Sizes and goals
+--------------------
+
+The goals in signoff/fast_decoder_1g1.toml are derived from the probe of release
+1.1's database (runs/r27), as the following table shows. The measured figures are
+those of the kept layout of runs/r28.
+
+================= ======================================== ============= ========
+Figure            Derivation                               Bound         Measured
+================= ======================================== ============= ========
+cells_resized     the 72 registers and 567 other cells on  1 to 2,994    203
+                  the probe's failing paths and the 2,355
+                  drivers of their side inputs
+cells_added       31.9 um2 of room over the smallest       at most 364   355
+                  buffer's 0.0875 um2
+cells_removed     the ECO removes nothing                  0             0
+cells_moved       every release cell keeps its place       0             0
+nets_rerouted     at most six nets for each grown cell and at most 1,500 739
+                  two for each buffer
+================= ======================================== ============= ========
+
+The frozen check keeps the ports, pins, pin order, outline, logic, placement and
+clock tree of release 1.1 with no except list.
+
+13.5 Verification
+-----------------
+
+The grade's bench is release 1.1's, run at the grade's clock: the design file
+grade/design.json gives ``core_clk`` a period and target of 0.909 ns and keeps release
+1.1's twelve runs and plusargs, since sign-off adds ``+period_ns`` from the design
+file itself. The peak workload runs at 0.9954 fields per lane per cycle and the
+latency is 13 cycles, as at 1.0 GHz. The netlist runs of sign-off (gatesim) cover the
+grade's final netlist, and equivalence proves it equal to release 1.1's synthesis and
+RTL (``make grade-equiv-final``).
+
+The own checks run on the grade's layout under ``fast_decoder_1g1_`` keys (``make
+grade-checks``): scan shift through every chain, the four-state reset check on the
+grade's netlist, the Vt mix, utilization, clock skew at the port registers and the IR
+map at 1.25 times the grade's peak power. The hand-off views are those of release
+1.1, timed with the grade's func constraints, and their check also fails on a negative
+port slack of a Liberty model at SS or FF (``make grade-handoff``, with the bad model
+of ``make test-check-handoff-negative``).
+
+14 Open Points
 ==============
 
 The following points are open.
