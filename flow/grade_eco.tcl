@@ -10,15 +10,16 @@ source [file join [file dirname [info script]] .. tools grade_hooks.tcl]
 # =============================================================================
 
 # Setup slack in ps that each repair step aims for at SS, against the
-# grade's constraints with the egress outputs tightened below.
+# grade's constraints with the port delays tightened below.
 set grade_setup_margin  5
 
-# A top reads the egress outputs through the Liberty model at the reference
-# pin's early arrival with no common-path credit, 31 ps short of sign-off
-# at 1.0 GHz; this session reads them about 19 ps short of sign-off. The
-# repair therefore takes their output delay 12 ps tighter.
-set egress_tightening   12
-set egress_budget       450
+# A top reads every core_clk port through the Liberty model without the
+# common-path credit of the block's clock tree, which sign-off takes: 12.2
+# ps at SS for the ingress, re-seed and egress ports of this layout. The
+# repair therefore takes their input and output delays 12 ps tighter, so
+# that no model reads a negative slack where sign-off passes.
+set port_tightening     12
+set port_budgets        {ing 400 rsd 500 egr 450}
 
 # A swap, an upsizing or a buffer is refused where a hold path through the
 # cell keeps less than this many ps at either corner, so the release's
@@ -45,8 +46,13 @@ foreach corner $timing_corner_names {
 }
 read_constraints func_1g1
 
-set egress_outputs [get_ports {egr_tdata[*] egr_tuser[*] egr_tvalid}]
-set_output_delay {*}[at_mean_arrival core_clk] -max [expr {$egress_budget + $egress_tightening}] $egress_outputs
+set outside [at_mean_arrival core_clk]
+foreach {interface budget} $port_budgets {
+    set inputs  [get_ports -quiet ${interface}_* -filter "direction == input"]
+    set outputs [get_ports -quiet ${interface}_* -filter "direction == output"]
+    set_input_delay  {*}$outside -max [expr {$budget + $port_tightening}] $inputs
+    set_output_delay {*}$outside -max [expr {$budget + $port_tightening}] $outputs
+}
 
 set report_dir [file join $flow_dir reports]
 file mkdir $report_dir
