@@ -298,9 +298,12 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
      - high
      - The ECO's repair constraints take the egress output delays 12 ps tighter
        than the sign-off SDC, and the grade's hand-off check also fails on a
-       negative port slack of the models at SS and FF.
+       negative port slack of the models at SS and FF. That check then found the
+       same loss of credit at ``rsd_tready`` (-2.0 ps through the SS model), so the
+       repair takes every core_clk port 12 ps tighter.
      - the grade's hand-off check, seen to fail on a model whose egress arc is
-       200 ps late (``make test-check-handoff-negative``); runs/r29_grade_signoff
+       200 ps late (``make test-check-handoff-negative``); runs/r28_grade_eco,
+       r29_grade_signoff
    * - G2
      - Upsizing against the frozen placement
      - Every larger drive of a kit cell is at least one 0.054 um site wider

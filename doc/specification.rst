@@ -1480,10 +1480,13 @@ so the APB clock is 11 core cycles long where it was 10.
 The grade's func mode is constraints/func_1g1.sdc, the release's func mode with
 ``core_clk`` at 909 ps. The maximum delays of the reset pins, the scan ports and the
 APB crossing, each of one core period, become 909 ps with it. Shift mode is the
-release's. The ECO's repair takes the egress output delays 12 ps tighter than the
-sign-off SDC (462 ps). A top reads these outputs through the Liberty model at the
-reference pin's early arrival with no common-path credit, which at 1.0 GHz read 31 ps
-less than sign-off, while the layout tool read about 19 ps less.
+release's. The ECO's repair takes the input and output delays of every core_clk port
+(``ing_*``, ``rsd_*``, ``egr_*``) 12 ps tighter than the sign-off SDC. A top reads
+these ports through the Liberty model with no common-path credit of the block's clock
+tree, which sign-off takes: 12.2 ps at SS on this layout. The plan tightened only the
+egress outputs, and the first layout that passed sign-off read -2.0 ps through the SS
+model at ``rsd_tready``, whose path runs from the core reset synchronizer across the
+strip (runs/r28).
 
 13.3 Timing ECO
 ---------------
@@ -1532,14 +1535,14 @@ those of the kept layout of runs/r28.
 ================= ======================================== ============= ========
 Figure            Derivation                               Bound         Measured
 ================= ======================================== ============= ========
-cells_resized     the 72 registers and 567 other cells on  1 to 2,994    203
+cells_resized     the 72 registers and 567 other cells on  1 to 2,994    204
                   the probe's failing paths and the 2,355
                   drivers of their side inputs
-cells_added       31.9 um2 of room over the smallest       at most 364   355
+cells_added       31.9 um2 of room over the smallest       at most 364   344
                   buffer's 0.0875 um2
 cells_removed     the ECO removes nothing                  0             0
 cells_moved       every release cell keeps its place       0             0
-nets_rerouted     at most six nets for each grown cell and at most 1,500 739
+nets_rerouted     at most six nets for each grown cell and at most 1,500 723
                   two for each buffer
 ================= ======================================== ============= ========
 

@@ -1,5 +1,5 @@
 .. =============================================================================
-.. r28_grade_eco.rst : timing ECO of the 1.1 GHz grade, four layouts
+.. r28_grade_eco.rst : timing ECO of the 1.1 GHz grade, five layouts
 .. =============================================================================
 
 =====================================================================
@@ -11,12 +11,13 @@ r28 Timing ECO of the 1.1 GHz grade
 
 The grade starts from release 1.1's final database (sha256 e8c5e227efa1 of its DEF,
 runs/r27) with its own SPEF, timed with the grade's func constraints at 909 ps and
-the egress output delays 12 ps tighter. The ECO stage (flow/grade_eco.tcl, ``make
+the egress output delays 12 ps tighter (every core_clk port in the fifth layout).
+The ECO stage (flow/grade_eco.tcl, ``make
 grade-layout``) read at its start::
 
     start  slow setup -41.6 (TNS -678.2) hold 27.6  fast setup 160.4 (TNS 0.0) hold 9.5
 
-Four layouts were made, each from the same start. Every figure below comes from the
+Five layouts were made, each from the same start. Every figure below comes from the
 stage's own timing after routing (the layout tool's reading, SS for setup and FF for
 hold) unless it names sign-off. All four kept every release cell in its place and
 left no router marker.
@@ -69,38 +70,60 @@ Sign-off read that endpoint 6.4 ps better than the layout tool. The capture regi
 twin gained 3.4 ps of setup but left its scan hop 6.7 ps of hold at FF, under the
 release's 9.5 ps.
 
-The fourth layout, the one kept, puts a hold cell (HB1xp67) before the next flop's
-scan input where a faster register's own scan hop falls under 12 ps. The hop is timed
-in shift mode at 10 ns, where the cell costs nothing. With it, 71 of 74 register swaps
-were kept with 11 hold cells, and the steps after it started 3.4 ps further on.
+The fourth layout puts a hold cell (HB1xp67) before the next flop's scan input where
+a faster register's own scan hop falls under 12 ps. The hop is timed in shift mode at
+10 ns, where the cell costs nothing. With it, 71 of 74 register swaps were kept with
+11 hold cells, and the steps after it started 3.4 ps further on. Its full sign-off run
+passed (29 checks; ``make signoff-grade``), but its hand-off check failed on the
+negative slack that it looks for (G1)::
+
+    corner SS, slack in ps, difference = model - flat
+    group     setup flat    model    diff   hold flat    model    diff
+    ingress         14.7     14.0    -0.8        58.1     58.1    +0.0
+    reseed          -1.5     -2.0    -0.5        30.0     30.0    +0.0
+    egress           8.3      7.6    -0.8        55.9     55.9    -0.0
+    flat slack is taken without CRPR credit; credit in the flat run: ingress setup 12.2,
+    reseed setup 12.2, egress setup 12.2
+    FAIL SS reseed setup: model slack -2.0 ps is negative (flat -1.5 ps)
+
+The path runs from the core reset synchronizer across the strip to the gate of
+``rsd_tready``, which sign-off passed with 12.2 ps of common-path credit that no top
+gets through the model. The egress outputs, taken 12 ps tighter, read +7.6 ps. The
+fifth layout, the one kept, therefore takes the input and output delays of every
+core_clk port (``ing_*``, ``rsd_*``, ``egr_*``) 12 ps tighter in the repair. The
+threshold swaps mended ``rsd_tready`` and ``ing_tready`` with one more cell, and the
+model then read +7.9 ps at the re-seed ports and +20.1 ps at the ingress ports.
 
 3 Result
 ========
 
 The following table gives the four layouts.
 
-=======================  ========  ========  ========  ========
-Figure                   Layout 1  Layout 2  Layout 3  Layout 4
-=======================  ========  ========  ========  ========
-threshold swaps          39        147       151       159
-cells grown in place     2         37        39        44
-buffers and hold cells   1,523     1,153     313       355
-nets routed again        2,735     2,157     645       739
-setup WNS, routed (ps)   -8.7      -6.0      -8.0      -3.3
-setup TNS, routed (ps)   -19.3     -7.0      -9.1      -3.3
-hold WNS at FF (ps)      +8.8      +9.5      +9.5      +9.5
-sign-off setup WNS (ps)  not run   not run   -1.6      +3.4
-within the area          no        no        yes       yes
-=======================  ========  ========  ========  ========
+=======================  ========  ========  ========  ========  ========
+Figure                   Layout 1  Layout 2  Layout 3  Layout 4  Layout 5
+=======================  ========  ========  ========  ========  ========
+threshold swaps          39        147       151       159       160
+cells grown in place     2         37        39        44        44
+buffers and hold cells   1,523     1,153     313       355       344
+nets routed again        2,735     2,157     645       739       723
+setup WNS, routed (ps)   -8.7      -6.0      -8.0      -3.3      -3.4
+setup TNS, routed (ps)   -19.3     -7.0      -9.1      -3.3      -3.5
+hold WNS at FF (ps)      +8.8      +9.5      +9.5      +9.5      +9.5
+sign-off setup WNS (ps)  not run   not run   -1.6      +3.4      SIGNOFF_SETUP
+worst model port slack   not run   not run   not run   -2.0      +7.6
+at SS (ps)
+within the area          no        no        yes       yes       yes
+=======================  ========  ========  ========  ========  ========
 
-The kept layout changes 203 release cells and adds 355, and its final DEF has sha256
-ffac0af79f7b. Its changes are 89 logic threshold swaps (9 OAI21x1, 9 INVx1, 8
-NAND2x1, 8 FAx1 and others), 70 scan flops swapped to SLVT (57 SDFHx1, 7 SDFHx2, 3
-SDFHx3, 3 SDFHx4), 44 cells grown into free sites (such as INVx1 to INVx2 and
-AO221x1 to AO221x2), 344 buffers (205 BUFx2, 94 BUFx3, 32 BUFx6f and others) and 11
-hold cells. The utilization check reads 52.498% against the 52.5% bound, so 0.6
-um2 of room is left. ``runs/grade_layout.png`` shows the changes: most sit by the gap
-table and in the dictionaries of lanes 0 and 1.
+The kept layout, the fifth, changes 204 release cells and adds 344, and its final
+DEF has sha256 9b08dba82d7a. Its changes are 90 logic threshold swaps (9 OAI21x1, 9
+INVx1, 8 NAND2x1, 8 FAx1 and others), 70 scan flops swapped to SLVT (57 SDFHx1, 7
+SDFHx2, 3 SDFHx3, 3 SDFHx4), 44 cells grown into free sites (such as INVx1 to INVx2
+and AO221x1 to AO221x2), 333 buffers (202 BUFx2, 82 BUFx3, 37 BUFx6f and others) and
+11 hold cells. The cells, taps and macros cover 14,967.7 um2 of the 28,511.5 um2
+core, 52.497% against the 52.5% bound, so 0.9 um2 of room is left.
+``runs/grade_layout.png`` shows the changes: most sit by the gap table and in the
+dictionaries of lanes 0 and 1.
 
 Before and after, as ``make grade-timing`` read them (flow/grade_timing.tcl, the
 sign-off SDC of each mode)::
@@ -110,20 +133,19 @@ sign-off SDC of each mode)::
     release 1.1 func_1g1 slow  egress output setup  -2.1 ps at egr_tdata[61]
     release 1.1 shift    slow  setup WNS 4885.8 ps                hold WNS 27.6 ps
     release 1.1 shift    fast  setup WNS 4924.3 ps                hold WNS  9.5 ps
-    grade       func_1g1 slow  setup WNS   -3.3 ps TNS   -3.3 ps  hold WNS 27.6 ps
-    grade       func_1g1 fast  setup WNS  160.4 ps TNS    0.0 ps  hold WNS  9.5 ps
-    grade       func_1g1 slow  egress output setup  20.9 ps at egr_tuser[9]
+    grade       func_1g1 slow  setup WNS   -3.4 ps TNS   -3.5 ps  hold WNS 27.6 ps
+    grade       func_1g1 fast  setup WNS  161.1 ps TNS    0.0 ps  hold WNS  9.5 ps
+    grade       func_1g1 slow  egress output setup  20.5 ps at egr_tdata[58]
     grade       shift    slow  setup WNS 4885.8 ps                hold WNS 27.6 ps
     grade       shift    fast  setup WNS 4924.3 ps                hold WNS  9.5 ps
 
-Neither mode has a slew, capacitance or fanout violation before or after. Sign-off
-read the kept layout's func setup at SS as +3.4 ps (``commit_deferred`` again) and
-hold at FF as +9.7 ps, and passed 36 of 36 slack items and 13 of 13 electrical items.
-The full sign-off run of this layout is runs/r29.
+Neither mode has a slew, capacitance or fanout violation before or after. The
+layout tool reads ``commit_deferred`` about 6.7 ps worse than sign-off, which read
+the fourth layout at +3.4 ps. The fifth layout's sign-off runs are runs/r29.
 
-The ECO stage took 6 min 54 s on 8 threads, most of it in the one-cell-at-a-time
-sizing. Detailed routing of the 739 nets took 9 s, and the final views and the GDS
-2 min 17 s. A second run of the stage gave the same final DEF.
+The ECO stage took 6 to 7 minutes on 8 threads, most of it in the one-cell-at-a-time
+sizing. Detailed routing of the 723 nets took 11 s, and the final views and the GDS
+about 2 minutes. Two runs of the fourth layout's stage gave the same final DEF.
 
 4 Not checked
 =============
