@@ -25,6 +25,32 @@ fast_decoder,setup_slack_ns,0.057533
 fast_decoder,synth_cells,54078
 fast_decoder,timed_endpoints,60779
 fast_decoder,wire_length_um,540508
+fast_decoder_1g1,bench_cycles,5298
+fast_decoder_1g1,bench_fields_per_lane_cycle,0.9954
+fast_decoder_1g1,bench_fields_per_lane_cycle_1400_interleaved,1
+fast_decoder_1g1,bench_fields_per_lane_cycle_1400_whole,0.3595
+fast_decoder_1g1,bench_fields_per_lane_cycle_1field,0.5
+fast_decoder_1g1,bench_fields_per_lane_cycle_2field,1
+fast_decoder_1g1,bench_fields_per_lane_cycle_3field,1
+fast_decoder_1g1,bench_fields_per_lane_cycle_3field_items,1
+fast_decoder_1g1,bench_fields_per_lane_cycle_bursts,0.4951
+fast_decoder_1g1,bench_fields_per_lane_cycle_mixed,0.8
+fast_decoder_1g1,bench_latency_cycles,13
+fast_decoder_1g1,bench_peak_end_ns,1818.2
+fast_decoder_1g1,bench_peak_start_ns,1325
+fast_decoder_1g1,cell_area_um2,10915.3
+fast_decoder_1g1,core_area_um2,28511.5
+fast_decoder_1g1,die_area_um2,29568.2
+fast_decoder_1g1,excepted_endpoints,10964
+fast_decoder_1g1,exceptions,20
+fast_decoder_1g1,hold_slack_ns,0.009691
+fast_decoder_1g1,max_delays_ns,10.909
+fast_decoder_1g1,period_ns,0.909
+fast_decoder_1g1,power_mw,64.9338
+fast_decoder_1g1,setup_slack_ns,0.003414
+fast_decoder_1g1,synth_cells,54116
+fast_decoder_1g1,timed_endpoints,60930
+fast_decoder_1g1,wire_length_um,548895
 fast_decoder_eco,bench_cycles,4870
 fast_decoder_eco,bench_fields_per_lane_cycle,0.9954
 fast_decoder_eco,bench_fields_per_lane_cycle_1400_interleaved,1
