@@ -500,3 +500,63 @@ and ``make signoff`` builds them after those of release 1.0. Every view file dif
 from release 1.0's, since the cells and wires inside the block changed, while the LEF
 abstract keeps its pins and the Liberty models keep their ports. The generated
 tables of sections 2, 3 and 8 were read from release 1.0's views and runs.
+
+13 Release 1.2, the 1.1 GHz Grade
+=================================
+
+Release 1.2 is a speed grade of release 1.1 with ``core_clk`` at 1.1 GHz (0.909 ns
+at SS). Its function, registers, ports, pins, outline, macros and power feed are
+those of release 1.1, so sections 2 to 9 hold for it, and it drops into the same slot
+of the strip (FAST Decoder Specification, section 13). The port budgets of section 3
+stay the same in picoseconds, ``apb_clk`` stays at 100 MHz and the scan shift clock
+at 10 ns. The neighbours on the three stream interfaces must run at the grade's
+clock.
+
+The grade was made as a timing ECO on release 1.1's routed database: threshold
+swaps, larger drives grown into free sites, buffers and 11 hold cells on scan hops,
+with every release cell in its place and the clock tree unchanged. The clock tree's
+insertion delay and skew are therefore those of release 1.1. The following table
+gives the figures at the block's boundary from the grade's sign-off run and own
+checks of runs/r29, beside release 1.1's of runs/r25.
+
+=============================== ======================= =======================
+Figure                          1.1 GHz grade           Release 1.1
+=============================== ======================= =======================
+core_clk period at SS           0.909 ns                1.000 ns
+core_clk insertion at SS        308 to 336 ps           308 to 336 ps
+(mean)                          (321 ps)                (321 ps)
+port registers from the mean    12.5 ps                 12.5 ps
+at SS
+worst setup at SS, func         +3.4 ps                 +55.8 ps
+worst hold at FF, func          +9.7 ps                 +9.7 ps
+power over the peak window      64.93 mW                59.11 mW
+(TT, 0.7 V)
+static drop at 1.25 times peak  VDD 1.58%, VSS 1.66%    VDD 1.44%, VSS 1.51%
+=============================== ======================= =======================
+
+The following table gives the worst slack of each port group as a top reads it
+through the grade's Liberty models, from the hand-off check of runs/r29. The reset
+and scan ports are bounded by maximum delays that a model cannot carry (section 10).
+
+=========== =============== ===============
+Ports       Setup at SS     Hold at FF
+=========== =============== ===============
+``ing_*``   +20.1 ps        +21.2 ps
+``rsd_*``   +7.9 ps         +9.5 ps
+``egr_*``   +7.6 ps         +23.0 ps
+``apb_p*``  +4,959.7 ps     +9.1 ps
+=========== =============== ===============
+
+A top that times the grade through its Liberty models reads every stream port with
+positive slack at SS and FF. The models carry no common-path credit of the block's
+clock tree, which flat timing of the block takes (12.2 ps at SS), so the grade's
+repair held every core_clk port 12 ps tighter than its budget, and the hand-off check
+fails on any negative port slack of a model. The power and drop figures are
+*estimates*, as in section 8, and rest on the specification's SRAM power scaled to the
+grade's clock (3.301 and 2.201 mW a macro). Each bump's current of section 8 rises in
+proportion to the power.
+
+``make grade-handoff`` gathers the grade's views in ``build/1g1/flow/handoff``, with
+the views, manifest and checks of section 10. The Liberty models and the two SDC
+files are timed with the grade's func constraints (constraints/func_1g1.sdc), whose
+core period and bounds of one core period are 909 ps.

@@ -1530,20 +1530,22 @@ the repair added 1,153 to 1,523 buffers for the same slack (runs/r28).
 
 The goals in signoff/fast_decoder_1g1.toml are derived from the probe of release
 1.1's database (runs/r27), as the following table shows. The measured figures are
-those of the kept layout of runs/r28.
+those of the grade's sign-off run (runs/r29).
 
 ================= ======================================== ============= ========
 Figure            Derivation                               Bound         Measured
 ================= ======================================== ============= ========
-cells_resized     the 72 registers and 567 other cells on  1 to 2,994    204
+cells_resized     the 72 registers and 567 other cells on  1 to 2,994    203
                   the probe's failing paths and the 2,355
                   drivers of their side inputs
 cells_added       31.9 um2 of room over the smallest       at most 364   344
                   buffer's 0.0875 um2
 cells_removed     the ECO removes nothing                  0             0
 cells_moved       every release cell keeps its place       0             0
-nets_rerouted     at most six nets for each grown cell and at most 1,500 723
-                  two for each buffer
+nets_rerouted     two nets for each of the 364 buffers     at most 1,500 1,246
+                  that the area allows, and as many again
+                  for the grown cells and the neighbours
+                  that detailed routing moves
 ================= ======================================== ============= ========
 
 The frozen check keeps the ports, pins, pin order, outline, logic, placement and

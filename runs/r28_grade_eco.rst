@@ -109,7 +109,7 @@ nets routed again        2,735     2,157     645       739       723
 setup WNS, routed (ps)   -8.7      -6.0      -8.0      -3.3      -3.4
 setup TNS, routed (ps)   -19.3     -7.0      -9.1      -3.3      -3.5
 hold WNS at FF (ps)      +8.8      +9.5      +9.5      +9.5      +9.5
-sign-off setup WNS (ps)  not run   not run   -1.6      +3.4      SIGNOFF_SETUP
+sign-off setup WNS (ps)  not run   not run   -1.6      +3.4      +3.4
 worst model port slack   not run   not run   not run   -2.0      +7.6
 at SS (ps)
 within the area          no        no        yes       yes       yes

@@ -39,3 +39,7 @@ r28_grade_eco,grade layout 1: threshold swaps and the repair's upsizing and buff
 r28_grade_eco,grade layout 2: with register swaps and side-input sizing (1153 buffers; over the area; flow timing),-6.0,-7.0,+9.5,0,0,
 r28_grade_eco,grade layout 3: buffering on failing paths only (313 buffers; flow timing; sign-off setup -1.6),-8.0,-9.1,+9.5,0,0,10912
 r28_grade_eco,grade layout 4 kept: hold cells on swapped registers' scan hops (355 buffers; flow timing; sign-off setup +3.4),-3.3,-3.3,+9.5,0,0,10915
+r29_grade_signoff,sign-off of release 1.1 again on its rebuilt DEF: SIGNOFF PASS (29 passed),+55.8,0.0,+9.7,0,0,10883.9
+r29_grade_signoff,make signoff-grade of the fourth grade layout: SIGNOFF PASS (29 passed); hand-off failed at rsd_tready through the SS model,+3.4,0.0,+9.7,0,0,10915.5
+r29_grade_signoff,make signoff-grade of the fifth grade layout: SIGNOFF PASS (29 passed) with equivalence and every own check and hand-off check passed,+3.4,0.0,+9.7,0,0,10915.3
+r29_grade_signoff,sign-off release run of fast_decoder_1g1 on the same build: SIGNOFF PASS (30 passed),+3.4,0.0,+9.7,0,0,10915.3

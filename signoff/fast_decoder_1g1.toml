@@ -49,8 +49,9 @@ figure = "cells_moved"
 max    = 0
 
 # A threshold swap keeps every pin shape, so only a grown cell's nets and a
-# buffer's input and output are routed again: at most six nets for each
-# grown cell with up to five pins, and two for each buffer.
+# buffer's input and output are routed again: two nets for each of the 364
+# buffers that the area allows (728), and as many again for the grown cells
+# and for the neighbours that detailed routing moves.
 [[goal]]
 figure = "nets_rerouted"
 max    = 1500

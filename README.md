@@ -11,7 +11,8 @@ keeps receiving packets. The block holds 13 SRAM macros (9 two-port dictionary
 banks, 3 template stores, 1 sequence table) and 73,890 placed cells (54,116
 synthesized), and its power grid is fed from the chip's bumps. Release 1.1 adds
 the POISON_COUNT register as a functional ECO on the routed database of release
-1.0.
+1.0, and release 1.2 is a 1.1 GHz speed grade of release 1.1, made as a timing ECO
+on its routed database.
 
 ![Floorplan of the final layout, cells coloured by unit](doc/layout.png)
 
@@ -22,6 +23,59 @@ ingress pins on the west edge through lanes 0 to 2 to the egress pins on the eas
 edge. Only the macros are placed by zone, so the lanes' cells spread along the
 strip (doc/specification.rst section 6.2). [runs/layout_routed.png](runs/layout_routed.png)
 shows the routed wires.*
+
+## Release 1.2: 1.1 GHz grade
+
+**Status: signed off.** `make signoff-grade` at commit 365f395 ran the grade's sign-off with `--record`, the equivalence of its netlist with release 1.1's RTL, its own checks and its hand-off, and every step passed, with `SIGNOFF PASS` (29 passed). The release run `signoff run signoff/fast_decoder_1g1.toml --release` on the same build gave `SIGNOFF PASS` with 30 checks passed, the record comparison included (runs/r29). The pending list is empty. Release 1.2, `fast_decoder_1g1`, is release 1.1 with
+`core_clk` at 0.909 ns (1.1 GHz) at SS, 0.63 V, 100 C, for 3.3 G fields/s at three
+lanes. Function, ports, pins, outline and macros are release 1.1's, and every other
+target holds unchanged; the port budgets stay the same in picoseconds. The grade is a
+timing ECO on release 1.1's routed database (doc/specification.rst section 13): LVT
+to SLVT swaps, register swaps with hold cells on their scan hops, larger drives grown
+into free sites, and buffers on the failing paths, with every release cell in its
+place, the clock tree and scan chains untouched, and only the changed nets routed
+again. `make` still builds releases 1.0 and 1.1 to their final DEFs (sha256
+b9007d02bcef and e8c5e227efa1, runs/r27). The ECO took five layouts (runs/r28), and
+[runs/grade_layout.png](runs/grade_layout.png) shows the kept one's changes.
+
+The following table sets the targets against the grade's sign-off run and own checks
+(runs/r29, commit 365f395) and against release 1.1's (runs/r25, commit 5f775e9;
+its sign-off was run again on the same DEF in runs/r29).
+
+| Target | Limit | Release 1.2 (1.1 GHz) | Release 1.1 | Measured by |
+|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 30/10 ps uncertainty | 0.909 ns (1.0 ns for 1.1); setup and hold met in func and shift, SS/TT/FF | setup +3.4 ps (SS), hold +9.7 ps (FF) | setup +55.8 ps (SS), hold +9.7 ps (FF) | sign-off slack (*estimate* on SRAM paths) |
+| Port budgets | as locked, in ps | met; port registers within 12.5 ps of the mean; every stream port positive through the Liberty models at SS and FF | met; 12.5 ps | sign-off sdc, clocks; hand-off check |
+| Throughput | at least 0.98 fields per lane per cycle | 0.9954 | 0.9954 | bench `test=peak_workload` |
+| Latency | at most 13 cycles | 13 | 13 | bench `test=latency` |
+| Cells | about 50,000 (ceiling 100,000) | 54,116 synthesized, 74,175 placed | 54,116, 73,831 | sign-off size and placement |
+| ECO size | goals of signoff/fast_decoder_1g1.toml | 203 cells resized, 344 added, 0 removed, 0 moved, 1,246 nets routed again | not applicable | sign-off frozen, goals |
+| SLVT share | at most 28% of cells | 2.9% | 2.8% | own check `vt_mix` |
+| Utilization | 52% (under 52.5%) | 52.5% (52.497%) | 52.4% | own check `utilisation` |
+| Outline, pins, macros | frozen | unchanged | 421.20 x 70.20 um | sign-off frozen |
+| Static IR drop at peak power | at most 2.4% | VDD 1.26%, VSS 1.32% at 64.93 mW (*estimate*) | VDD 1.15%, VSS 1.21% at 59.11 mW (*estimate*) | sign-off ir |
+| Static IR drop at 1.25 times peak | at most 3% | VDD 1.58% (11.1 mV), VSS 1.66% (11.6 mV) (*estimate*) | VDD 1.44%, VSS 1.51% | own check `ir_map` |
+| Scan | 8 chains within 10 flops | 8 chains of 1,809 flops, shift clean | 8 chains of 1,809 flops | own check `scan_shift` |
+| Clock tree | port registers within 30 ps of the mean | unchanged: insertion 308 to 336 ps, skew 28 ps (SS) | 308 to 336 ps, 28 ps | own check `clock_skew`, sign-off clocks |
+| Reset | no control output unknown after reset | none unknown on the grade's netlist | none unknown | own check `reset_x` |
+| Equivalence | final netlist equal to the RTL | proved against release 1.1's RTL | proved | sign-off equiv and rtl, `make grade-equiv-final` |
+| Verification | bench passes; 90% coverage; mutant bars | 12 runs pass at 0.909 ns on RTL and netlists; 99.5% lines, 98.0% branches; mutants 29/30 and 18/20 | 12 runs; 99.5%, 98.0%; 29/30, 18/20 | sign-off bench, gatesim, coverage, mutants |
+| DRC and LVS | no error beyond a stock block's | clean on the 69 sampled windows; LVS clean | the same | sign-off drc, lvs |
+
+Closed in this release:
+
+- The 1.1 GHz grade as a timing ECO: the probe of release 1.1 at 909 ps (runs/r27),
+  the ECO stage and its goals from the probe (runs/r28), and the grade's sign-off,
+  own checks and hand-off (runs/r29).
+- The review findings G1 to G4 of the grade's plan
+  ([doc/design_review.rst](doc/design_review.rst)). The hand-off check fails on a
+  negative port slack of a Liberty model, and it found one at `rsd_tready` in the
+  fourth layout, so the repair holds every core_clk port 12 ps tighter.
+- The three survivors of the second mutant draw of release 1.1 (9, 99 and 106) are
+  covered by a proof and a unit bench, and the reset check names a POISON_COUNT read
+  that ends in an error.
+
+Open: the points under Known limits.
 
 ## Release 1.1
 
@@ -178,16 +232,32 @@ measure a target, the project's own checks that the same run made (figures in
 - A check in the bench's stream player that a sync has not yet been posted cannot
   tell a post made in its own time step from an earlier one (tb/vectors/README.rst
   section 8).
-- A second draw of mutants on the patched RTL (`--seed 2`, outside sign-off) left
-  three survivors in unchanged release logic, mutant 9 in the field extractor and
-  99 and 106 in the dictionary unit's flags, with no test yet that catches them
-  (doc/specification.rst section 12.7).
+- A second draw of mutants on the patched RTL (`--seed 2`, outside sign-off) caught
+  29 of 30 mutants, and 18 of 20 in control logic. Its three survivors in unchanged
+  release logic are covered outside sign-off: mutant 9 in the field extractor is
+  proved equivalent at the dictionary unit, and a unit bench of the dictionary
+  unit's flags fails on mutants 99 and 106 and passes on the RTL (`make
+  test-mutant-units`, doc/specification.rst section 12.7). The block's bench still
+  does not kill 99 and 106.
 - The ECO's new bench cases are described in doc/specification.rst section 12.7,
   not in tb/vectors/README.rst, which belongs to the frozen release. When the
-  four-state reset check's POISON_COUNT read ends in an error, its failure line
-  still speaks of unknown control outputs.
+  four-state reset bench's ID read ends in an error, the check's failure line still
+  speaks of unknown control outputs; a POISON_COUNT read that ends in an error is
+  named as such.
 - The ECO's hand-off views were checked against its own flat timing, as release
   1.0's were, but no top has been timed with them.
+- The 1.1 GHz grade's setup slack at SS is +3.4 ps, on a path from the gap table's
+  read port to `u_gap_tracker.commit_deferred` whose launch rests on the SRAM's
+  typical-only view (*estimate*). The layout tool reads that endpoint about 6.7 ps
+  worse than sign-off, so the ECO stage's own report shows it at -3.4 ps (runs/r28).
+- The grade leaves 0.9 um2 under the 52.5% utilization bound, so a further change of
+  its layout has almost no room for cells.
+- The grade's 11 hold cells sit on the scan hops of swapped registers, which the
+  scan shift check runs through; the grade's own hold was not repaired again, and
+  its worst hold at FF is release 1.1's +9.7 ps.
+- The grade's final stage is the release's flow/final.tcl, whose own summary times
+  the release's 1.0 ns constraints; the grade's timing at 909 ps comes from `make
+  grade-timing` and sign-off.
 
 ## Building and testing
 
@@ -203,12 +273,16 @@ which installs the packages it needs and runs `make ci`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, and the ECO's lock, design and bench checks with `make eco-tests` | about 11 to 16 min |
+| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, and the grade's lock, design and bench checks | about 27 min beside two sign-off runs (runs/r29); 11 to 16 min alone before the grade |
 | `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture | about 20 min |
-| `make signoff` | rebuilds release 1.0 to GDS, runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist and the own checks, then `make handoff check-handoff test-check-handoff`; then the same for the ECO (`make signoff-eco`) | about 145 min (runs/r25) |
+| `make signoff` | rebuilds release 1.0 to GDS, runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist and the own checks, then `make handoff check-handoff test-check-handoff`; then builds the ECO and the 1.1 GHz grade and runs the same for both side by side (`make signoff-eco`, `make signoff-grade`) | about 150 min by its parts (runs/r29); not run whole from a clean checkout since the grade was added |
+| `make grade-final` | the 1.1 GHz grade on release 1.1's database: the timing ECO, routing of the changed nets, fill, final views and GDS under `build/1g1/` | about 10 min after release 1.1's layout |
+| `make grade-probe`, `make grade-timing` | release 1.1's layout timed as at 909 ps, and both modes' timing at 909 ps before and after the ECO | about 1 min each |
+| `make signoff-grade` | the grade's sign-off run with `--record`, the equivalence of its netlist with release 1.1's RTL, its own checks under `fast_decoder_1g1_` keys and its hand-off (`make grade-handoff`), whose model check also fails on a negative port slack | about 75 min (runs/r29) |
+| `make grade-picture` | the picture of the grade's changed cells (runs/grade_layout.png) | under 1 min |
 | `make eco-final` | the ECO on the release database: patched sources, synthesis, changed registers, cone transfer, placement, scan, repair, routing, the release flow's repair, final views and GDS under `build/eco/` | about 5 min after the release layout |
 | `make eco-handoff` | the hand-off views of the ECO and their checks, under `build/eco/flow/handoff/`; needs the ECO's sign-off run | about 10 min |
-| `make eco-tests` | the patched model's test, the ECO vector check, the wrap unit test (`make test-poison-count-wrap`) and the reset check, each with its bad input | about 3 min |
+| `make eco-tests` | the patched model's test, the ECO vector check, the wrap unit test (`make test-poison-count-wrap`), the proof and flags bench of the second mutant draw (`make test-mutant-units`), and the reset check, each with its bad inputs | about 4 min |
 | `make eco-picture`, `make eco-frozen` | the picture of the ECO's cells (runs/eco_layout.png), and the cells that the ECO's frozen check lets differ (signoff/fast_decoder_eco.frozen.toml) | about 3 min, under 1 min |
 | `make handoff` | gathers GDS, DEF, netlist, LEF, Liberty at SS/TT/FF, both SPEFs, self-contained func and shift SDC, the sign-off run's IR drop map and a manifest under `build/flow/handoff/`; needs a sign-off run of the same DEF | about 5 min after the layout |
 | `make check-handoff` | the LEF abstract against the final DEF, both SDC files with the netlist, and the Liberty models against flat timing at SS and FF within 3 ps; `make test-check-handoff` runs its bad views | about 3 min |
