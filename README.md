@@ -26,21 +26,28 @@ shows the routed wires.*
 
 ## Release 1.2: 1.1 GHz grade
 
-**Status: signed off.** `make signoff-grade` at commit 365f395 ran the grade's sign-off with `--record`, the equivalence of its netlist with release 1.1's RTL, its own checks and its hand-off, and every step passed, with `SIGNOFF PASS` (29 passed). The release run `signoff run signoff/fast_decoder_1g1.toml --release` on the same build gave `SIGNOFF PASS` with 30 checks passed, the record comparison included (runs/r29). The pending list is empty. Release 1.2, `fast_decoder_1g1`, is release 1.1 with
-`core_clk` at 0.909 ns (1.1 GHz) at SS, 0.63 V, 100 C, for 3.3 G fields/s at three
-lanes. Function, ports, pins, outline and macros are release 1.1's, and every other
-target holds unchanged; the port budgets stay the same in picoseconds. The grade is a
-timing ECO on release 1.1's routed database (doc/specification.rst section 13): LVT
-to SLVT swaps, register swaps with hold cells on their scan hops, larger drives grown
-into free sites, and buffers on the failing paths, with every release cell in its
-place, the clock tree and scan chains untouched, and only the changed nets routed
-again. `make` still builds releases 1.0 and 1.1 to their final DEFs (sha256
-b9007d02bcef and e8c5e227efa1, runs/r27). The ECO took five layouts (runs/r28), and
+Release 1.2, `fast_decoder_1g1`, is release 1.1 with `core_clk` at 0.909 ns (1.1
+GHz) at SS, 0.63 V, 100 C, for 3.3 G fields/s at three lanes. Function, ports, pins,
+outline and macros are release 1.1's, and every other target holds unchanged, the
+port budgets in picoseconds too. The grade is a timing ECO on release 1.1's routed
+database (doc/specification.rst section 13): LVT to SLVT swaps, register swaps with
+hold cells on their scan hops, larger drives grown into free sites, and buffers on
+the failing paths, with every release cell in its place, the clock tree and scan
+chains untouched, and only the changed nets routed again. `make` still builds
+releases 1.0 and 1.1 to their final DEFs (sha256 b9007d02bcef and e8c5e227efa1,
+runs/r27). The ECO took five layouts (runs/r28), and
 [runs/grade_layout.png](runs/grade_layout.png) shows the kept one's changes.
 
+**Status: signed off.** `make signoff-grade` at commit 365f395 ran the grade's
+sign-off with `--record`, the equivalence of its netlist with release 1.1's RTL, its
+own checks and its hand-off, and every step passed, with `SIGNOFF PASS` (29 passed). The
+release run `signoff run signoff/fast_decoder_1g1.toml --release` on the same build
+gave `SIGNOFF PASS` with 30 checks passed, the record comparison included
+(runs/r29). The pending list is empty.
+
 The following table sets the targets against the grade's sign-off run and own checks
-(runs/r29, commit 365f395) and against release 1.1's (runs/r25, commit 5f775e9;
-its sign-off was run again on the same DEF in runs/r29).
+(runs/r29, commit 365f395) and against release 1.1's (runs/r25, commit 5f775e9).
+Release 1.1's sign-off was run again on the same DEF in runs/r29 and passed.
 
 | Target | Limit | Release 1.2 (1.1 GHz) | Release 1.1 | Measured by |
 |---|---|---|---|---|
