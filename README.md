@@ -281,7 +281,7 @@ which installs the packages it needs and runs `make ci`.
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, and the grade's lock, design and bench checks | about 27 min beside two sign-off runs (runs/r29); 11 to 16 min alone before the grade |
-| `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture | about 20 min |
+| `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture, then the 1.1 GHz grade through its GDS and picture | about 30 min |
 | `make signoff` | rebuilds release 1.0 to GDS, runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist and the own checks, then `make handoff check-handoff test-check-handoff`; then builds the ECO and the 1.1 GHz grade and runs the same for both side by side (`make signoff-eco`, `make signoff-grade`) | about 150 min by its parts (runs/r29); not run whole from a clean checkout since the grade was added |
 | `make grade-final` | the 1.1 GHz grade on release 1.1's database: the timing ECO, routing of the changed nets, fill, final views and GDS under `build/1g1/` | about 10 min after release 1.1's layout |
 | `make grade-probe`, `make grade-timing` | release 1.1's layout timed as at 909 ps, and both modes' timing at 909 ps before and after the ECO | about 1 min each |
