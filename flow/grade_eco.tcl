@@ -626,7 +626,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     if {[llength $split] == 0} break
     trial_undo
     foreach name [lsort -unique $split] {
-        [$block findNet $name] setDoNotTouch 1
+        set net [$block findNet $name]
+        $net setDoNotTouch 1
+        lappend held_for_buffering $net
         incr held_nets
     }
     lappend summary [slack_line "buffer round $round taken back: [llength [lsort -unique $split]] nets on hold paths held"]
