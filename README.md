@@ -43,7 +43,8 @@ sign-off with `--record`, the equivalence of its netlist with release 1.1's RTL,
 own checks and its hand-off, and every step passed, with `SIGNOFF PASS` (29 passed). The
 release run `signoff run signoff/fast_decoder_1g1.toml --release` on the same build
 gave `SIGNOFF PASS` with 30 checks passed, the record comparison included
-(runs/r29). The pending list is empty.
+(runs/r29). Releases 1.0 and 1.1 gave `SIGNOFF PASS` again on their rebuilt DEFs, with
+29 checks each, and CI passed in a fresh clone (runs/r29). The pending list is empty.
 
 The following table sets the targets against the grade's sign-off run and own checks
 (runs/r29, commit 365f395) and against release 1.1's (runs/r25, commit 5f775e9).
