@@ -8,7 +8,7 @@ include tools/checks.mk
         mutant-proofs mutant-proof test-mutant-proofs \
         check-scan-shift check-reset-x check-vt-mix check-utilisation check-clock-skew check-ir-map \
         test-check-scan-shift test-check-reset-x test-check-vt-mix test-check-utilisation \
-        test-check-clock-skew test-check-ir-map test-early-ir clock-skew-session checks test-checks figures \
+        test-check-clock-skew test-check-ir-map test-early-ir clock-skew-session checks test-checks figures figures-file \
         signoff signoff-release ci ci-step-signoff ci-step-model ci-step-vectors ci-step-flow ci-step-early \
         ci-step-floorplan ci-step-floorplan-bad ci-step-equiv ci-step-mutant-proofs ci-step-mutant-bad ci-step-scripts-bad
 
@@ -242,13 +242,15 @@ test-checks: test-check-scan-shift test-check-reset-x test-check-vt-mix test-che
              test-integration-figures
 
 # A check that left no figure did not run, and counts as failed.
-figures:
+figures-file:
 	@mkdir -p $(CHECKS)
 	@for check in $(OWN_CHECKS); do \
 	    if [ -s $(CHECKS)/$$check/figure.txt ]; then cat $(CHECKS)/$$check/figure.txt; \
 	    else echo "fast_decoder_$$check  FAIL  not run"; fi; \
 	done | awk '{ key = $$1; verdict = $$2; $$1 = $$2 = ""; sub(/^ +/, ""); \
 	    printf "%-26s %-5s %s\n", key, verdict, $$0 }' > $(FIGURES)
+
+figures: figures-file
 	@cat $(FIGURES)
 
 # -----------------------------------------------------------------------------
@@ -455,7 +457,7 @@ handoff-model-session:
 # shifted by 50 ps. The logs stay in build/handoff_checks/cases.
 HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
 test-check-handoff: CHECKS := $(HANDOFF_CHECKS)
-test-check-handoff:
+test-check-handoff: handoff
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
 	$(PYTHON) tests/cases/handoff_abstract_damage.py --lef $(HANDOFF)/fast_decoder.lef \
@@ -480,15 +482,19 @@ test-check-handoff:
 
 # The egress arc shifted by more than the model's slack at SS, compared
 # with a tolerance wide enough that only the sign of the slack can fail.
+# Its files have a folder of their own, since make -j may make the other
+# bad views at the same time.
+HANDOFF_NEGATIVE := $(HANDOFF_CHECKS)/negative
 .PHONY: test-check-handoff-negative
 test-check-handoff-negative: CHECKS := $(HANDOFF_CHECKS)
-test-check-handoff-negative:
-	@mkdir -p $(HANDOFF_BAD)
-	$(MAKE) --no-print-directory handoff-model-session MODEL_SESSION=flat MODEL_CORNER=SS MODEL_OUT=$(HANDOFF_BAD)
+test-check-handoff-negative: handoff
+	@rm -rf $(HANDOFF_NEGATIVE)
+	@mkdir -p $(HANDOFF_NEGATIVE)
+	$(MAKE) --no-print-directory handoff-model-session MODEL_SESSION=flat MODEL_CORNER=SS MODEL_OUT=$(HANDOFF_NEGATIVE)
 	$(PYTHON) tests/cases/handoff_liberty_shift.py --lib $(HANDOFF)/fast_decoder_slow.lib \
-	    --out $(HANDOFF_BAD)/late.lib --flat $(HANDOFF_BAD)/flat_SS.txt --group egress --shift 200
+	    --out $(HANDOFF_NEGATIVE)/late.lib --flat $(HANDOFF_NEGATIVE)/flat_SS.txt --group egress --shift 200
 	$(call expect_failure,handoff_liberty_negative,$(MAKE) --no-print-directory handoff-model MODEL_CORNERS=SS \
-	    MODEL_NO_NEGATIVE=1 MODEL_TOLERANCE=1000 MODEL_LIBERTY=$(HANDOFF_BAD)/late.lib \
+	    MODEL_NO_NEGATIVE=1 MODEL_TOLERANCE=1000 MODEL_LIBERTY=$(HANDOFF_NEGATIVE)/late.lib \
 	    MODEL_OUT=$(CHECKS)/cases/handoff_liberty_negative,FAIL SS egress setup: model slack .* is negative)
 
 # =============================================================================

@@ -70,6 +70,16 @@ $(ECO_CONES)/cones.tsv: $(ECO)/stamps/cones.sum
 
 ECO_LAYOUT_INPUTS := $(RELEASE_DB) $(ECO_CONES)/cones.tsv $(LAYOUT_COMMON) flow/eco_layout.tcl
 
+ECO_FINAL     := $(ECO_FLOW)/final
+ECO_FINAL_DEF := $(ECO_FINAL)/fast_decoder.def
+ECO_FINAL_GDS := $(ECO_FINAL)/fast_decoder.gds
+
+# The ECO's hand-off runs the release's rules with FLOW set to this folder,
+# where they name the same files as the stages below. That sub-make takes
+# the final views as built and reads the release's rules alone, so that no
+# file has two.
+ifneq ($(FLOW),$(ECO_FLOW))
+
 $(ECO_FLOW)/stamps/layout.sum: $(FINAL_DEF) $(ECO_CONES)/cones.tsv FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS),$(LAYOUT_VERSION))
 
@@ -85,10 +95,6 @@ $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/stamps/eco.sum
 	$(call run_eco_layout,flow/eco.tcl,$(ECO_FLOW)/eco_func.log,$(CORNERS_ALL) ECO_MODE=func)
 	$(call run_eco_layout,flow/eco.tcl,$(ECO_FLOW)/eco_shift.log,$(CORNERS_ALL) ECO_MODE=shift)
 
-ECO_FINAL     := $(ECO_FLOW)/final
-ECO_FINAL_DEF := $(ECO_FINAL)/fast_decoder.def
-ECO_FINAL_GDS := $(ECO_FINAL)/fast_decoder.gds
-
 $(ECO_FLOW)/stamps/final.sum: $(ECO_FLOW)/eco.odb FORCE
 	$(call stamp,$(ECO_FLOW)/eco.odb $(LAYOUT_COMMON) flow/final.tcl,$(LAYOUT_VERSION))
 
@@ -100,6 +106,8 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) scripts/def_to_gds.py
 	    $(addprefix --lef ,$(abspath $(KIT_LEFS))) $(addprefix --cells ,$(KIT_GDS)) \
 	    --allow-empty 'fake.*' --out $@ > $(@:.gds=_gds.log) 2>&1 \
 	    || { tail -n 30 $(@:.gds=_gds.log); exit 1; }
+
+endif
 
 .PHONY: eco-cones eco-layout eco-final
 eco-cones: $(ECO_CONES)/cones.tsv
@@ -190,6 +198,9 @@ ci-step-eco-tests: ci-step-eco-signoff
 
 ECO_PICTURE_RUN ?= r25
 
+# Not read in the ECO's hand-off, like the stages
+ifneq ($(FLOW),$(ECO_FLOW))
+
 $(ECO_FLOW)/stamps/picture.sum: $(ECO_FINAL_DEF) FORCE
 	$(call stamp,$(ECO_FINAL_DEF) $(FINAL_DEF) $(ECO_CONES)/cones.tsv scripts/eco_picture.py \
 	    scripts/floorplan_picture.py,ECO_PICTURE_RUN=$(ECO_PICTURE_RUN))
@@ -197,6 +208,8 @@ $(ECO_FLOW)/stamps/picture.sum: $(ECO_FINAL_DEF) FORCE
 runs/eco_layout.png: $(ECO_FLOW)/stamps/picture.sum
 	$(PYTHON) scripts/eco_picture.py --def $(ECO_FINAL_DEF) --start $(FINAL_DEF) --cones $(ECO_CONES)/cones.tsv \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --run $(ECO_PICTURE_RUN) --out $@
+
+endif
 
 eco-picture: runs/eco_layout.png
 

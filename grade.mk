@@ -35,18 +35,22 @@ grade-probe: $(GRADE_PROBE)/probe.txt
 
 GRADE_LAYOUT_INPUTS := $(ECO_FINAL_DEF) $(LAYOUT_COMMON) $(GRADE_SDC) flow/grade_eco.tcl
 
+GRADE_FINAL     := $(GRADE_FLOW)/final
+GRADE_FINAL_DEF := $(GRADE_FINAL)/fast_decoder.def
+GRADE_FINAL_GDS := $(GRADE_FINAL)/fast_decoder.gds
+
+# The grade's hand-off runs the release's rules with FLOW set to this
+# folder, where they name the same files as the stages below. That sub-make
+# takes the final views as built and reads the release's rules alone, so
+# that no file has two.
+ifneq ($(FLOW),$(GRADE_FLOW))
+
 $(GRADE_FLOW)/stamps/eco.sum: $(ECO_FINAL_DEF) FORCE
 	$(call stamp,$(GRADE_LAYOUT_INPUTS),$(LAYOUT_VERSION))
 
 $(GRADE_FLOW)/eco.odb: $(GRADE_FLOW)/stamps/eco.sum
 	$(call run_grade_layout,flow/grade_eco.tcl,$(GRADE_FLOW)/grade_eco.log,$(CORNERS_ALL) \
 	    GRADE_START=$(GRADE_START).odb GRADE_SPEF=$(GRADE_START))
-
-grade-layout: $(GRADE_FLOW)/eco.odb
-
-GRADE_FINAL     := $(GRADE_FLOW)/final
-GRADE_FINAL_DEF := $(GRADE_FINAL)/fast_decoder.def
-GRADE_FINAL_GDS := $(GRADE_FINAL)/fast_decoder.gds
 
 $(GRADE_FLOW)/stamps/final.sum: $(GRADE_FLOW)/eco.odb FORCE
 	$(call stamp,$(GRADE_FLOW)/eco.odb $(LAYOUT_COMMON) flow/final.tcl,$(LAYOUT_VERSION))
@@ -62,6 +66,9 @@ $(GRADE_FINAL_GDS): $(GRADE_FINAL_DEF) scripts/def_to_gds.py
 	    --allow-empty 'fake.*' --out $@ > $(@:.gds=_gds.log) 2>&1 \
 	    || { tail -n 30 $(@:.gds=_gds.log); exit 1; }
 
+endif
+
+grade-layout: $(GRADE_FLOW)/eco.odb
 grade-final: $(GRADE_FINAL_DEF) $(GRADE_FINAL_GDS)
 
 # =============================================================================
@@ -105,17 +112,21 @@ GRADE_CHECK_VARIABLES := CHECKS=$(GRADE_OWN) CHECK_NETLIST=$(GRADE_FINAL)/fast_d
     CHECK_DEF=$(GRADE_FINAL_DEF) CHECK_DATABASE=$(GRADE_FINAL_DEF) CHECK_SPEF_DIR=$(GRADE_SIGNOFF_OUT)/parasitics \
     CHECK_SIGNOFF=$(GRADE_SIGNOFF_OUT) STITCH_LOG=$(ECO_FLOW)/eco_layout.log SIGNOFF_TOML=$(GRADE_SIGNOFF_TOML)
 
+# The layout checks' figures are written under the release's keys and
+# printed under the grade's, with the netlist's reset check.
+GRADE_LAYOUT_FIGURES := $(subst -,_,$(ECO_LAYOUT_CHECKS))
+
 grade-checks: $(CHECKS)/cell_models.v
 	@status=0; for check in $(ECO_LAYOUT_CHECKS); do \
 	    $(MAKE) --no-print-directory check-$$check $(GRADE_CHECK_VARIABLES) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-check-reset-x-netlist ECO_RESET_X_OUT=$(GRADE_OWN)/reset_x \
 	    ECO_RESET_X_NETLIST=$(GRADE_FINAL)/fast_decoder.v || status=1; \
-	$(MAKE) --no-print-directory figures $(GRADE_CHECK_VARIABLES) FIGURES=$(GRADE_OWN)/release_keys.txt; \
+	$(MAKE) --no-print-directory figures-file $(GRADE_CHECK_VARIABLES) OWN_CHECKS="$(GRADE_LAYOUT_FIGURES)" \
+	    FIGURES=$(GRADE_OWN)/release_keys.txt; \
 	{ cat $(GRADE_OWN)/release_keys.txt; cat $(GRADE_OWN)/reset_x_netlist/figure.txt 2>/dev/null \
 	    || echo "fast_decoder_reset_x_netlist FAIL not run"; } \
-	    | sed 's/^fast_decoder_\(eco_\)\{0,1\}/fast_decoder_1g1_/' | grep -v "^fast_decoder_1g1_reset_x " \
-	    | tee $(GRADE_OWN)/figures.txt; \
+	    | sed 's/^fast_decoder_\(eco_\)\{0,1\}/fast_decoder_1g1_/' | tee $(GRADE_OWN)/figures.txt; \
 	exit $$status
 
 # The release's hand-off rules on the grade's folder, its views timed with
@@ -153,6 +164,9 @@ ci-step-grade-signoff: eco-vectors $(MACRO_LIBERTY)
 
 GRADE_PICTURE_RUN ?= r28
 
+# Not read in the grade's hand-off, like the stages
+ifneq ($(FLOW),$(GRADE_FLOW))
+
 $(GRADE_FLOW)/stamps/picture.sum: $(GRADE_FINAL_DEF) FORCE
 	$(call stamp,$(GRADE_FINAL_DEF) $(GRADE_FLOW)/reports/grade_changes.tsv scripts/grade_picture.py \
 	    scripts/floorplan_picture.py,GRADE_PICTURE_RUN=$(GRADE_PICTURE_RUN))
@@ -160,6 +174,8 @@ $(GRADE_FLOW)/stamps/picture.sum: $(GRADE_FINAL_DEF) FORCE
 runs/grade_layout.png: $(GRADE_FLOW)/stamps/picture.sum
 	$(PYTHON) scripts/grade_picture.py --def $(GRADE_FINAL_DEF) --changes $(GRADE_FLOW)/reports/grade_changes.tsv \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --run $(GRADE_PICTURE_RUN) --out $@
+
+endif
 
 grade-picture: runs/grade_layout.png
 
