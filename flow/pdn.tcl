@@ -115,16 +115,25 @@ proc draw {net layer x0 y0 x1 y1} {
 # Bumps
 # -----------------------------------------------------------------------------
 
-# Bumps inside the die, VDD where i + j is even.
+# Bumps whose whole pad lies over the die, VDD where i + j is even. A pad
+# across the die's edge would also land on the neighbour's grid, whose
+# split the chip decides, so such a bump feeds nothing here. Below a die
+# height of 83 um this leaves the row at y = 25 um alone; at 421.2 x 70.2
+# um it selects the same eight bumps as the bump centres inside the die.
 set die_x1 [microns [[$block getDieArea] xMax]]
 set die_y1 [microns [[$block getDieArea] yMax]]
+set pad_half [expr {$bump_landing / 2.0}]
 set bumps {}
-for {set j 0} {$bump_offset + $j * $bump_pitch < $die_y1} {incr j} {
-    for {set i 0} {$bump_offset + $i * $bump_pitch < $die_x1} {incr i} {
+for {set j 0} {$bump_offset + $j * $bump_pitch + $pad_half <= $die_y1} {incr j} {
+    for {set i 0} {$bump_offset + $i * $bump_pitch + $pad_half <= $die_x1} {incr i} {
+        set x [expr {$bump_offset + $i * $bump_pitch}]
+        set y [expr {$bump_offset + $j * $bump_pitch}]
+        if {$x - $pad_half < 0.0 || $y - $pad_half < 0.0} continue
         set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
-        lappend bumps [list $net [expr {$bump_offset + $i * $bump_pitch}] [expr {$bump_offset + $j * $bump_pitch}]]
+        lappend bumps [list $net $x $y]
     }
 }
+puts "Bumps: [llength $bumps] under the die, [join $bumps {, }]"
 
 proc bump_columns {net} {
     set columns {}
