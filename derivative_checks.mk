@@ -1,0 +1,72 @@
+# =============================================================================
+# derivative_checks.mk : vectors, model test and bench of the derivative
+# =============================================================================
+#
+# Included from derivative.mk. Everything here reads the derivative's patched
+# copy of the sources under build/4lane/src (make 4lane-sources).
+
+.PHONY: 4lane-vectors 4lane-check-vectors 4lane-check-three-lanes 4lane-model-test \
+        4lane-signoff-bench 4lane-tests
+
+DERIV_VECTORS     := $(DERIV_SRC)/tb/vectors
+DERIV_GENERATOR   := $(DERIV_SRC)/ref/make_vectors.py
+DERIV_TEST_CHECKS := $(DERIV_OWN)/tests
+
+# =============================================================================
+# Vectors of the derivative's bench
+# =============================================================================
+
+# The patched generator writes them beside the patched bench, which reads
+# them from there.
+$(DERIV_VECTORS)/.generated: $(DERIV_SRC)/bench.patched
+	@rm -rf $(DERIV_VECTORS)
+	$(PYTHON) $(DERIV_GENERATOR) --out $(DERIV_VECTORS)
+	@touch $@
+
+4lane-vectors: $(DERIV_VECTORS)/.generated
+
+# The generator writes the same files twice.
+4lane-check-vectors: $(DERIV_VECTORS)/.generated
+	@rm -rf $(DERIV_TEST_CHECKS)/vectors
+	$(PYTHON) $(DERIV_GENERATOR) --out $(DERIV_TEST_CHECKS)/vectors > /dev/null
+	diff -r -x .generated $(DERIV_TEST_CHECKS)/vectors $(DERIV_VECTORS)
+	@echo "$(DERIV_VECTORS) match the derivative's generator"
+
+# At three lanes the derivative's channel sets are release 1.1's, so its
+# generator must write release 1.1's vectors byte for byte.
+4lane-check-three-lanes: $(DERIV_SRC)/bench.patched $(ECO_VECTORS)/.generated
+	@rm -rf $(DERIV_TEST_CHECKS)/vectors_3lane
+	$(PYTHON) $(DERIV_GENERATOR) --lanes 3 --out $(DERIV_TEST_CHECKS)/vectors_3lane > /dev/null
+	diff -r -x .generated $(DERIV_TEST_CHECKS)/vectors_3lane $(ECO_VECTORS)
+	@echo "the derivative's generator at three lanes writes $(ECO_VECTORS)"
+
+# =============================================================================
+# The model's self-test, at four lanes
+# =============================================================================
+
+# A copy of the test beside a copy of the derivative's model, with release
+# 1.1's patch of the test and then the derivative's.
+DERIV_MODEL_TEST := $(DERIV_TEST_CHECKS)/model_test
+
+4lane-model-test: $(DERIV_SRC)/bench.patched
+	@rm -rf $(DERIV_MODEL_TEST)
+	@mkdir -p $(DERIV_MODEL_TEST)/tests
+	cp -r $(DERIV_SRC)/ref $(DERIV_MODEL_TEST)/
+	cp tests/test_fast_model.py $(DERIV_MODEL_TEST)/tests/
+	@for patch in eco/model_test.patch derivative/model_test.patch; do \
+	    patch -p1 -s -d $(DERIV_MODEL_TEST) --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) $(DERIV_MODEL_TEST)/tests/test_fast_model.py
+
+# =============================================================================
+# Sign-off function checks of the derivative's configuration
+# =============================================================================
+
+4lane-signoff-bench: $(DERIV_VECTORS)/.generated $(DERIV_SRC)/rtl/patched
+	$(SIGNOFF_TOOL) run $(DERIV_SIGNOFF_TOML) --only lock,design,bench -j $(CHECK_THREADS) \
+	    --out $(BUILD)/signoff/4lane_bench
+
+# =============================================================================
+# The quick ones
+# =============================================================================
+
+4lane-tests: 4lane-model-test 4lane-check-vectors 4lane-check-three-lanes
