@@ -18,14 +18,17 @@ RTL         := $(sort $(wildcard rtl/*.sv))
 # The release's modes; the 1.1 GHz grade's own func mode (func_1g1.sdc) is
 # read only by its stages.
 CONSTRAINTS := $(addprefix constraints/,derates.sdc func.sdc ports.sdc shift.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/hooks.tcl
+# A derivative names its own settings file, which flow/settings.tcl reads
+# last; the release names none.
+FLOW_SETTINGS ?=
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/hooks.tcl $(FLOW_SETTINGS)
 
 include tools/tools.mk
 include checks.mk
 include murphi/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth macro-lefs floorplan place cts global-route route fill eco final views handoff \
+.PHONY: all synth macro-lefs floorplan spares place cts global-route route fill eco final views handoff \
         check-place early-ir macro-pins picture clock-tree check-floorplan test-check-floorplan ci-flow \
         clean-flow FORCE
 
@@ -86,16 +89,33 @@ $(FLOW)/floorplan.odb: $(STAMPS)/floorplan.sum
 floorplan: $(FLOW)/floorplan.odb
 
 # =============================================================================
+# Spare cells: groups on a grid, between the floorplan and placement
+# =============================================================================
+
+# Only a layout whose settings name spare groups has this stage; its
+# placement then starts from the spares' database (PLACE_START=spares).
+SPARES_INPUTS := $(FLOW)/floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/spares.tcl
+
+$(STAMPS)/spares.sum: $(FLOW)/floorplan.odb FORCE
+	$(call stamp,$(SPARES_INPUTS),$(LAYOUT_VERSION))
+
+$(FLOW)/spares.odb: $(STAMPS)/spares.sum
+	$(call run_layout,flow/spares.tcl,$(FLOW)/spares.log)
+
+spares: $(FLOW)/spares.odb
+
+# =============================================================================
 # Placement: scan chains, repair, legal sites
 # =============================================================================
 
-PLACE_INPUTS := $(FLOW)/floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+PLACE_START  ?= floorplan
+PLACE_INPUTS := $(FLOW)/$(PLACE_START).odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 
-$(STAMPS)/place.sum: $(FLOW)/floorplan.odb FORCE
+$(STAMPS)/place.sum: $(FLOW)/$(PLACE_START).odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(LAYOUT_VERSION))
 
 $(FLOW)/place.odb: $(STAMPS)/place.sum
-	$(call run_layout,flow/place.tcl,$(FLOW)/place.log)
+	$(call run_layout,flow/place.tcl,$(FLOW)/place.log,PLACE_START=$(PLACE_START))
 
 place: $(FLOW)/place.odb
 
@@ -106,7 +126,7 @@ place: $(FLOW)/place.odb
 LAYOUT_COMMON := $(CONSTRAINTS) $(FLOW_COMMON) $(MACRO_LEFS)
 CORNERS_ALL   := CORNERS="slow fast"
 
-CTS_INPUTS := $(FLOW)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_hold.tcl
+CTS_INPUTS := $(FLOW)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_hold.tcl $(CTS_EXTRA_INPUTS)
 
 $(STAMPS)/cts.sum: $(FLOW)/place.odb FORCE
 	$(call stamp,$(CTS_INPUTS),$(LAYOUT_VERSION))
@@ -434,3 +454,6 @@ include eco.mk
 
 # Release 1.2: the 1.1 GHz grade, a timing ECO on release 1.1
 include grade.mk
+
+# Release 1.3: the four-lane derivative, on the stages above in its own folder
+include derivative.mk

@@ -86,6 +86,12 @@ foreach iterm $held_clock_pins {
     puts "Clock tree: [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] on [$net getName]"
 }
 
+# Spare flops are sinks of the tree like any flop; once it is built they
+# move to leaves that clock flops alone and are protected (spares_clock.tcl).
+if {[llength $spare_groups]} {
+    source [file join $flow_root flow spares_clock.tcl]
+}
+
 # A clock with few registers can be left without a tree. A buffer at its
 # port then gives the registers a driver inside the block.
 foreach clock_port {core_clk apb_clk} {

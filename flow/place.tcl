@@ -4,7 +4,13 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db [file join $flow_dir floorplan.odb]
+# The floorplan's database, or that of the stage after it that a layout
+# with spare cells runs (PLACE_START).
+set place_start floorplan
+if {[info exists ::env(PLACE_START)] && $::env(PLACE_START) ne ""} {
+    set place_start $::env(PLACE_START)
+}
+read_db [file join $flow_dir $place_start.odb]
 read_constraints func
 
 # -----------------------------------------------------------------------------

@@ -253,3 +253,23 @@ set macro_power_mw      [dict create fakeregfile_128x64 3.0 fakeram7_128x64 2.0]
 # Switching activity per cycle of every standard-cell net, until the peak
 # workload's dump is given.
 set ir_activity         0.20
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Groups of spare cells for metal-only fixes, placed by flow/spares.tcl
+# between the floorplan and placement. The release has none; a derivative
+# that carries them sets the groups in its own settings.
+set spare_groups        {}
+
+# =============================================================================
+# Settings of a derivative
+# =============================================================================
+
+# A derivative of the block names a file of its own settings in
+# FLOW_SETTINGS, read last, so that each of its values replaces the
+# release's. Without it every stage runs on the release's settings above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source [file join $flow_root $::env(FLOW_SETTINGS)]
+}
