@@ -35,6 +35,20 @@ of about 64.9 mW gives about 1.66% of drop at 1.25 times peak, release 1.1 leave
 31.9 um2 under 52.5% utilization, and an SLVT scan flop takes 3.4 to 4.6 ps off its
 clock-to-output at FF against the worst hop's 9.7 ps of hold slack.
 
+The plan of release 1.3, the four-lane derivative ``fast_decoder_4lane`` built from
+release 1.1's RTL at ``LANES = 4``, was reviewed the same way, by a reading of the
+requirements, the architecture, the plan with its limits, and the released project.
+Findings D1 to D5 came from that review. The plan was fixed for each of them, and the
+limits needed no change. The review also recomputed the plan's main figures and found
+them to hold: 34 mW of SRAM power for the IR analysis and 4,053 um2 of macro area,
+3.92 G fields/s at 0.98 fields per lane per cycle, about 85,000 placed cells, with
+about 63,600 synthesized cells against the size check's bound of 150,000, lane zones
+of about 98 um against the 63.2 um that the north-edge macros and their halos take, VSS
+fed from one side over about 84 um at the east end with about 1.8% of drop at 1.25
+times peak, and 22 spare groups of about 24 cells for the 40 um grid. Finding D6 did
+not come from the review. The derivative's first bench run found it, with two
+throughput runs below their minimum at four lanes.
+
 The following table gives each finding with its failing case, its severity, the fix,
 and the test or run that covers it. Where the last column names a case rather than a
 run, the case belongs to one of the testbench's runs (specification, section 11.1).
@@ -333,6 +347,91 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
      - low
      - The limits give 3.301 and 2.201 mW.
      - sign-off power and ir of fast_decoder_1g1; runs/r29_grade_signoff
+   * - D1
+     - Derivative's bench left on the three-lane vectors
+     - Release 1.1's bench patch reads the vectors under build/eco/src/tb/vectors/.
+       With a derivative patch that changed only the lane count, the bench would keep
+       those vectors. The peak workload's ID read would expect 0xFD000003 and see
+       0xFD000004, channel 64's fields would be expected on lane 1 (64 mod 3) and
+       leave on lane 0, and a clean checkout without release 1.1's vectors would fail
+       every run on missing files.
+     - high
+     - The derivative's bench patch also points the bench at the derivative's
+       vectors (build/4lane/src/tb/vectors/), which its patched generator writes.
+     - sign-off bench of fast_decoder_4lane from a clean build folder (``make
+       4lane-signoff-bench``)
+   * - D2
+     - Channel sets picked for three lanes
+     - At four lanes the peak workload's channels 0, 64, 2, 66, 1 and 65 map to lanes
+       0, 0, 2, 2, 1 and 1. Lane 3 receives no field, the wait for 16 fields on every
+       lane runs into the watchdog, and the rate could not pass 0.75 fields per lane
+       per cycle in any case. ``long_packets`` (channels 6, 7 and 8) leaves lane 1
+       idle, ``short_messages`` (channels 0 to 5) gives lanes 2 and 3 half the load of
+       lanes 0 and 1, and the IR power would be taken from three busy lanes.
+     - high
+     - The vector generator derives every channel set from the lane count, and each
+       run loads every lane as it does at three lanes. All four lanes decode in every
+       cycle of the peak window.
+     - sign-off bench and power of fast_decoder_4lane, the bench's per-lane field
+       counts and the peak-window check (``make 4lane-signoff-bench``)
+   * - D3
+     - A second bump row shorts the rails
+     - An outline at 52% utilization is 75.6 to 77 um high. The grid script took every
+       bump whose centre lies inside the die and added the row at y = 75 um, whose VSS
+       bumps stand at x = 25, 125, ..., 425 um above the first row's VDD bumps. Each
+       bump lands on five M9 straps across the core height, so VDD and VSS straps
+       overlap at nine columns. Routing, DRC and LVS see a short, and supply pins reach
+       y = 82 um, outside the die.
+     - high
+     - A bump feeds the block only where its whole 16 um pad lies over the die, and
+       the grid script (flow/pdn.tcl) gains that rule. At 421.20 x 70.20 um it selects
+       the same eight bumps as before.
+     - final DEF hashes of releases 1.0 to 1.2 after the change
+       (runs/r31_4lane_outline), and sign-off grid, routing, drc, lvs and ir of
+       fast_decoder_4lane
+   * - D4
+     - Spare scan flops in the chains
+     - The scan stitch takes every SDFH flop on core_clk. The 44 spare scan flops
+       along the strip would fall into every chain, and with scan enable tied low they
+       load 0 in shift, which fails the scan shift check. Left out of the stitch, they
+       would be reported by the floorplan check as 44 scan flops on no chain.
+     - medium
+     - Spare flops are plain DFFHQNx1, and the stitch leaves them out by name, as it
+       does the reset synchronizers.
+     - scan shift check and the floorplan check's chain counts on fast_decoder_4lane
+   * - D5
+     - Protected spare flops stop the clock tree
+     - Spare cells are dont_touch, which keeps them from repair, resizing and
+       removal. The spare flops are also clock sinks, and the tree builder stops on
+       a dont_touch flop when it reconnects the sink's clock pin.
+     - medium
+     - Spare gates and tie cells are dont_touch from their placement on, and the
+       spare flops only once the tree is built. Every spare must reach the final
+       netlist.
+     - the derivative's clock tree stage (flow/spares_clock.tcl) and the spare
+       check's count of spares in the final netlist (``make 4lane-check-spares``)
+   * - D6
+     - Ingress bandwidth at four lanes
+     - Found by the derivative's first bench run, not by the review. At four lanes
+       ``long_packets`` measures 0.9397 fields per lane per cycle on interleaved
+       1,400-byte packets and ``short_messages`` 0.7500 on 55-byte packets of 3-field
+       messages with items of 1 to 7 bytes, both against 0.98 and both 1.000 at three
+       lanes. The long packets carry 4.25 bytes a field, so four lanes at 0.98 would
+       need about 16.7 bytes a cycle, and the 16 bytes a cycle of the 128-bit ingress
+       bound them at 16/17 = 0.941 a lane. A 55-byte packet takes four beats and one
+       more cycle, in which the distributor holds its start-of-packet beat until the
+       sequence check grants it. One packet for each lane then takes 20 cycles at
+       four lanes for 15 fields a lane (0.75), where three lanes took 15 cycles (1.0).
+       The peak workload, which the requirements hold to 0.98, measures 0.9966.
+     - medium
+     - None in this release. Release 1.3 keeps release 1.1's RTL, and the interface
+       fixes the ingress width, so the bench keeps release 1.1's minima and the two
+       runs stand as listed misses in the pending list. A later release could take a
+       start-of-packet beat without the wait for the grant, which lifts short items
+       to 1.0 and long packets to the bus bound, or widen the ingress, which changes
+       the interface. The limit is stated in interface 9.2.
+     - ``long_packets`` and ``short_messages`` runs of fast_decoder_4lane (``make
+       4lane-signoff-bench``), which fail
 
 2 Findings of the Protocol Models
 =================================

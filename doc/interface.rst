@@ -459,3 +459,75 @@ An APB reset alone resets the bridge, and ``apb_pready`` is low while it lasts. 
 access in flight is abandoned on the APB side, and a write so cut may or may not take
 effect. The core finishes it without acknowledging it and only then takes a new
 request, so the first access after the reset is carried out correctly.
+
+9 Four-Lane Derivative
+======================
+
+9.1 Ports and registers
+-----------------------
+
+Release 1.3 (``fast_decoder_4lane``) is release 1.1, with its POISON_COUNT register,
+built with four decode lanes, since its RTL sets the top's ``LANES`` default to 4.
+Channel ``c`` belongs to lane ``c mod 4``, so every lane serves 32 channels, and the 256
+dictionary entries of those channels fill the lane's two dictionary banks. Every other
+port, register, format and rule of sections 1 to 8 holds as it does for release 1.1.
+The following table gives what differs.
+
+=================== ========================== ==========================================
+Item                Release 1.1                Release 1.3
+=================== ========================== ==========================================
+ing_lane_ready      3 bits                     4 bits, bit ``l`` for lane ``l``
+ID register         0xFD00_0003                0xFD00_0004
+egr_tdata[255:192]  slot 3, all zero           slot 3, a field from lane 3
+egr_tuser[75:57]    slot 3, all zero           slot 3, user bits of that field
+channels a lane     43, 43 and 42              32
+dictionary banks    3 a lane                   2 a lane
+=================== ========================== ==========================================
+
+Slot 3 is valid whenever it holds a field, as the other slots are, and each egress beat
+can carry up to four fields. Its user bits follow the layout of section 5.2 from bit 57
+upward, as the following table gives.
+
+======== ======== ===================================================================
+Bits     Name     Meaning
+======== ======== ===================================================================
+75       valid    the slot holds a field
+74       poison   the value rests on a poisoned entry
+73       null     the value is NULL (the data is 0)
+72:66    channel
+65:62    template template ID of the message
+61:59    field    field index within the template
+58       first    first field of the message
+57       last     last field of the message
+======== ======== ===================================================================
+
+9.2 Ingress limit
+-----------------
+
+At four lanes the ingress bus, not the lanes, can set the rate. The bus carries 16
+bytes a cycle. A feed of ``b`` bytes a field therefore gives each of four lanes at most
+``16 / (4b)`` fields a cycle, which falls below 0.98 once ``b`` exceeds about 4.08. The
+distributor also holds every start-of-packet beat for one cycle while it waits for the
+packet's sequence check, so a packet of ``n`` beats takes the ingress for ``n + 1``
+cycles.
+
+The following table gives the rates that the testbench measured on the derivative, in
+fields per lane per cycle, with the bound that a lane's rate of one field a cycle and these two
+limits give.
+
+============================================ ======== ========== ======== =============
+Condition                                    3 lanes  4 lanes    Bound    Run
+============================================ ======== ========== ======== =============
+peak workload                                0.9954   0.9966     1.0      peak_workload
+1,400-byte packets interleaved by            1.0      0.9397     0.941    long_packets
+``ing_lane_ready``, 4.25 bytes a field
+3-field messages, items of 1 to 7 bytes,     1.0      0.7500     0.75     short_messages
+55-byte packets of 15 fields
+============================================ ======== ========== ======== =============
+
+The interleaved packets would need about 16.7 bytes a cycle for four lanes at 0.98,
+and the bus bounds them at 16/17 of a field per lane per cycle. A 55-byte packet takes
+four beats and the cycle of its start-of-packet beat, so one packet for each lane takes
+20 cycles at four lanes and gives each lane 15 fields (0.75). Three lanes take the same
+round in 15 cycles and reach 1.0. The peak workload, whose rate the requirements fix at
+0.98 or more, is not limited.
