@@ -44,3 +44,4 @@ r29_grade_signoff,make signoff-grade of the fourth grade layout: SIGNOFF PASS (2
 r29_grade_signoff,make signoff-grade of the fifth grade layout: SIGNOFF PASS (29 passed) with equivalence and every own check and hand-off check passed,+3.4,0.0,+9.7,0,0,10915.3
 r29_grade_signoff,sign-off release run of fast_decoder_1g1 on the same build: SIGNOFF PASS (30 passed),+3.4,0.0,+9.7,0,0,10915.3
 r29_grade_signoff,sign-off of release 1.0 again on its rebuilt DEF: SIGNOFF PASS (29 passed),+57.5,0.0,+9.7,0,0,10829.0
+r30_4lane_synthesis,synthesis of the four-lane derivative (63045 cells; 17369 registers),+31 (estimate),,,,,9705.0
