@@ -39,6 +39,7 @@ KINDS = [
     ("setup repair logic",   True,  r"remap\d+",                         LOGIC + r"\w*" + FLAVOUR),
     ("rule repair buffers",  True,  r"(load_slew|wire|max_cap|fanout)\d+", r"(BUF|INV)\w*" + FLAVOUR),
     ("port buffers",         True,  r"(input|output)\d+|(scan_en|scan_mode)_port\d*", r"(BUF|HB\d)\w*" + FLAVOUR),
+    ("spare cells",          True,  r"spare_\d+_(\d+|tie)",             r"(" + LOGIC[1:-1] + r"|DFFHQN|TIELO)\w*" + FLAVOUR),
     ("ties",                 True,  r".*",                               r"TIE(HI|LO)\w*" + FLAVOUR),
     ("flops",                True,  r".*\$_\w*DFF\w*",                   r"(SDFH|DFFHQN)\w*" + FLAVOUR),
     ("clock gates",          True,  r".*\.u_cell",                       r"ICG\w*" + FLAVOUR),
