@@ -10,12 +10,10 @@
 # Floorplan
 # =============================================================================
 
-# Outline: derived from the synthesized cell area and the growth that
-# release 1.0 measured from synthesis to its final stage (1.329, runs/r11),
-# at 52% utilization, in whole rows, six times as long as high, until the
-# derivative's first full layout freezes it.
-set die_size            {}
-set placed_growth       1.33
+# Frozen outline in um: 271 rows, six times as long as high, derived from
+# the synthesized cell area at release 1.0's growth of 1.33 to the final
+# stage and 52% utilization; the first full layout ended at 52.3%.
+set die_size            {451.980 75.330}
 
 # West zone with the pins, ingress, gap tracker, distributor and registers;
 # four lane zones of about 98 um; east zone with egress and re-seed.
@@ -57,6 +55,16 @@ set scan_exclude_patterns {u_core_reset.* u_apb_reset.* spare_*}
 set spare_reach_um        40.0
 
 # =============================================================================
+# Placement
+# =============================================================================
+
+# With the release's 0.60, the placer packed cells under the north macros'
+# pin rows and global routing left 4 gcell edges on M2, M4 and M6 a track
+# over capacity. The cells take about 48% of the free core, and 0.55 left
+# none, with 44 ps of setup slack at global route against 33 ps.
+set place_density       0.55
+
+# =============================================================================
 # Clock tree and timing repair
 # =============================================================================
 
@@ -64,3 +72,13 @@ set spare_reach_um        40.0
 # wide at SS, and the west end's ingress port registers, under a leaf buffer
 # of 63 ps, 38 ps from the mean. A bound of 20 ps gave 22.6 ps and 15.5 ps.
 set clock_max_skew      20
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# The template stores' M4 pin rows stand closer along the strip than at
+# three lanes, and with 0.10 of M4 kept back one gcell edge at a pin-row
+# corner stayed a track over capacity after global routing, where M4 as a
+# whole was 43% used. 0.05 of M4 gives those corners the track.
+set routing_adjustments {M2 0.15 M3 0.25 M4 0.05 M5 0.25 M6 0.10 M7 0.25}
