@@ -279,7 +279,13 @@ $(HANDOFF_IR)/ir_map.png: $(CHECK_SIGNOFF)/report.json scripts/ir_map.py
 # The final stage writes these beside its DEF.
 $(FINAL)/fast_decoder.v $(FINAL)/fast_decoder_slow.spef $(FINAL)/fast_decoder_fast.spef: $(FINAL_DEF) ;
 
-HANDOFF_FROM_FINAL := fast_decoder.gds fast_decoder.def fast_decoder.v fast_decoder_slow.spef fast_decoder_fast.spef
+# A derivative may add files of its final stage to the hand-off, each with
+# its manifest entry (NAME,STAGE,SOURCE); the release adds none.
+HANDOFF_EXTRA_FINAL    ?=
+HANDOFF_EXTRA_MANIFEST ?=
+
+HANDOFF_FROM_FINAL := fast_decoder.gds fast_decoder.def fast_decoder.v fast_decoder_slow.spef fast_decoder_fast.spef \
+                      $(HANDOFF_EXTRA_FINAL)
 HANDOFF_FROM_VIEWS := fast_decoder.lef fast_decoder_slow.lib fast_decoder_typ.lib fast_decoder_fast.lib \
                       fast_decoder_func.sdc fast_decoder_shift.sdc
 
@@ -313,7 +319,8 @@ HANDOFF_MANIFEST := \
     fast_decoder_func.sdc,constraints-func,$(VIEWS)/fast_decoder_func.sdc \
     fast_decoder_shift.sdc,constraints-shift,$(VIEWS)/fast_decoder_shift.sdc \
     $(if $(HANDOFF_IR_FILES),ir_map.png$(comma)signoff-ir$(comma)$(HANDOFF_IR)/ir_map.png \
-                             ir_map.txt$(comma)signoff-ir$(comma)$(HANDOFF_IR)/figure.txt)
+                             ir_map.txt$(comma)signoff-ir$(comma)$(HANDOFF_IR)/figure.txt) \
+    $(HANDOFF_EXTRA_MANIFEST)
 
 $(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FROM_FINAL) $(HANDOFF_FROM_VIEWS)) $(HANDOFF_IR_FILES) \
                          scripts/handoff_manifest.py

@@ -581,13 +581,13 @@ ci-step-scripts-bad: ci-step-mutant-bad $(MACRO_ABSTRACT)
 	$(call ci_step,scripts-bad,$(MAKE) --no-print-directory test-check-ir-map test-early-ir \
 	    test-cell-kinds test-power-by-unit test-integration-figures)
 
-CI_STEPS := signoff eco-signoff eco-tests grade-signoff model vectors flow floorplan floorplan-bad equiv mutant-proofs \
+CI_STEPS := signoff eco-signoff eco-tests grade-signoff 4lane-signoff 4lane-tests model vectors flow floorplan floorplan-bad equiv mutant-proofs \
             mutant-bad scripts-bad early
 
 ci:
 	@rm -rf $(CI)
 	@$(MAKE) --no-print-directory -j 4 ci-step-signoff ci-step-early ci-step-scripts-bad ci-step-eco-tests \
-	    ci-step-grade-signoff
+	    ci-step-grade-signoff ci-step-4lane-tests
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	    if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "failed: $$step (log $(CI)/$$step.log)"; fi; \

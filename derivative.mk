@@ -153,6 +153,22 @@ endef
 	    | tee $(DERIV_FIGURES); \
 	exit $$status
 
+# The release's hand-off rules on the derivative's folder, with the list of
+# spare cells beside the final views. The Liberty models must also show no
+# negative port slack, since a top times the block through them.
+DERIV_SPARE_LIST := $(DERIV_FINAL)/spare_cells.txt
+DERIV_HANDOFF_VARIABLES = $(DERIV_VARIABLES) HANDOFF_CHECKS=$(DERIV)/handoff_checks CHECKS=$(DERIV_OWN) \
+    CHECK_SIGNOFF=$(DERIV_SIGNOFF_OUT) SIGNOFF_TOML=$(DERIV_SIGNOFF_TOML) MODEL_NO_NEGATIVE=1 \
+    HANDOFF_EXTRA_FINAL=spare_cells.txt HANDOFF_EXTRA_MANIFEST=spare_cells.txt,spare-list,$(DERIV_SPARE_LIST) \
+    -o $(DERIV_FINAL_DEF) -o $(DERIV_FINAL_GDS)
+
+.PHONY: 4lane-handoff
+
+4lane-handoff: $(DERIV_SRC)/rtl/patched
+	$(MAKE) --no-print-directory 4lane-spare-list SPARE_LIST=$(DERIV_SPARE_LIST)
+	$(MAKE) --no-print-directory handoff check-handoff test-check-handoff test-check-handoff-negative \
+	    $(DERIV_HANDOFF_VARIABLES)
+
 # Every step runs, whatever an earlier one gave.
 signoff-4lane: 4lane-final 4lane-vectors $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 	@mkdir -p $(DERIV_OWN)
@@ -169,3 +185,19 @@ include derivative_checks.mk
 
 # Spare cells: their check and hand-off list
 include spares.mk
+
+# =============================================================================
+# CI
+# =============================================================================
+
+.PHONY: ci-step-4lane-signoff ci-step-4lane-tests
+
+# The bench's two runs on the pending list leave the verdict open, not
+# failed; any other miss fails the step.
+ci-step-4lane-signoff: 4lane-vectors $(DERIV_SRC)/rtl/patched $(MACRO_LIBERTY)
+	$(call ci_step,4lane-signoff,$(SIGNOFF_TOOL) run $(DERIV_SIGNOFF_TOML) \
+	    --only lock$(comma)design$(comma)bench -j $(CHECK_THREADS) --out $(BUILD)/signoff/ci_4lane)
+
+# The model test, the vector checks and the spare check's bad inputs
+ci-step-4lane-tests: ci-step-4lane-signoff
+	$(call ci_step,4lane-tests,$(MAKE) --no-print-directory 4lane-tests 4lane-test-check-spares)
