@@ -68,7 +68,7 @@ DERIV_VARIABLES  = FLOW=$(DERIV_FLOW) LANES=$(DERIV_LANES) RTL="$(DERIV_RTL)" FL
                    PLACE_START=spares CTS_EXTRA_INPUTS=flow/spares_clock.tcl
 DERIV_MAKE       = $(MAKE) --no-print-directory $(DERIV_VARIABLES)
 
-DERIV_STAGES := synth floorplan spares place cts global-route route fill eco views early-ir \
+DERIV_STAGES := synth floorplan spares place cts global-route route fill eco views early-ir clock-tree \
                 check-place check-floorplan
 
 $(addprefix 4lane-,$(DERIV_STAGES)): 4lane-%: $(DERIV_SRC)/rtl/patched
@@ -201,3 +201,29 @@ ci-step-4lane-signoff: 4lane-vectors $(DERIV_SRC)/rtl/patched $(MACRO_LIBERTY)
 # The model test, the vector checks and the spare check's bad inputs
 ci-step-4lane-tests: ci-step-4lane-signoff
 	$(call ci_step,4lane-tests,$(MAKE) --no-print-directory 4lane-tests 4lane-test-check-spares)
+
+# =============================================================================
+# Picture of the derivative's layout
+# =============================================================================
+
+.PHONY: 4lane-picture
+
+DERIV_PICTURE_RUN ?= r32
+
+# Not read in the sub-make, like the final views' rule
+ifneq ($(FLOW),$(DERIV_FLOW))
+
+$(DERIV)/stamps/picture.sum: $(DERIV_FINAL_DEF) FORCE
+	$(call stamp,$(DERIV_FINAL_DEF) $(DERIV_SETTINGS) scripts/derivative_picture.py scripts/floorplan_picture.py \
+	    scripts/flow_settings.py,DERIV_PICTURE_RUN=$(DERIV_PICTURE_RUN))
+
+runs/4lane_layout.png: $(DERIV)/stamps/picture.sum
+	FLOW_SETTINGS=$(DERIV_SETTINGS) $(PYTHON) scripts/derivative_picture.py --def $(DERIV_FINAL_DEF) \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) --run $(DERIV_PICTURE_RUN) --out $@
+
+endif
+
+4lane-picture: runs/4lane_layout.png
+
+# make builds the derivative with the releases.
+all: 4lane-final 4lane-picture
