@@ -50,8 +50,10 @@ row at y = 25 um gives nine bumps, which the floorplan log lists::
     M8 segment   75.00 to  375.00 um: VSS share 0.50
     M8 segment  375.00 to  450.90 um: VSS share 0.75
 
-VSS is fed from one side over 75.9 um at the east end, and VDD over 49.9 um at the
-west end, so each end segment gives its one-sided rail three of every four M8 straps.
+The outermost VSS bumps stand at x = 75 and 375 um, so VSS is fed from one side over
+73.9 um at the west end and 75.9 um at the east end, and both end segments give VSS
+three of every four M8 straps. Release 1.1 fed VDD from one side at its east end,
+where its fifth VDD bump fell outside the die.
 
 3 Releases unchanged
 ====================
