@@ -103,14 +103,17 @@ proc is_first_stage {inst} {
     return 0
 }
 
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set order [lindex $chains $chain]
+proc end_off_first_stage {order} {
     set last [expr {[llength $order] - 1}]
     for {set index $last} {$index >= 0 && [is_first_stage [lindex $order $index]]} {incr index -1} {}
     if {$index < $last} {
         set order [linsert [lreplace $order $index $index] end [lindex $order $index]]
-        lset chains $chain $order
     }
+    return $order
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lset chains $chain [end_off_first_stage [lindex $chains $chain]]
 }
 
 # -----------------------------------------------------------------------------
@@ -176,8 +179,10 @@ proc remove_old_drivers {} {
 set lockup_cell [[ord::get_db] findMaster $lockup_master]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [lindex $chains $chain]
+    # The APB part ends on the lockup latch, whose D input loads the last
+    # APB flop in every mode, so that flop must not be a first stage either.
     if {$chain == 0} {
-        set order [concat [snake_order $apb_flops] $order]
+        set order [concat [end_off_first_stage [snake_order $apb_flops]] $order]
     }
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set count 0

@@ -72,6 +72,10 @@ Release      Final DEF      sha256
 1.2 (grade)  build/1g1      9b08dba82d7a
 ===========  =============  =============
 
+The scan stitch later gained the rule that the APB part of chain 0 must not end on a
+synchronizer's first stage (r33). A second rebuild into an empty folder with that
+rule, in 19 min beside the derivative's sign-off run, gave the same three hashes.
+
 4 Early IR
 ==========
 
