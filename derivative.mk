@@ -227,3 +227,15 @@ endif
 
 # make builds the derivative with the releases.
 all: 4lane-final 4lane-picture
+
+# =============================================================================
+# Integration notes of the derivative
+# =============================================================================
+
+.PHONY: 4lane-integration-figures
+
+# Rewrites the generated tables of the derivative's notes from its final
+# DEF, its Liberty models and its sign-off run; they are then committed.
+4lane-integration-figures: $(DERIV_SRC)/rtl/patched
+	$(DERIV_MAKE) integration-figures INTEGRATION_DOC=doc/integration_4lane.rst \
+	    INTEGRATION_RUN=$(DERIV_SIGNOFF_OUT)
