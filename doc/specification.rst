@@ -1570,7 +1570,200 @@ map at 1.25 times the grade's peak power. The hand-off views are those of releas
 port slack of a Liberty model at SS or FF (``make grade-handoff``, with the bad model
 of ``make test-check-handoff-negative``).
 
-14 Open Points
+14 Release 1.3: Four-Lane Derivative
+====================================
+
+Release 1.3 is a four-lane derivative of release 1.1, ``fast_decoder_4lane``. It is
+release 1.1's RTL with its POISON_COUNT register, built at ``LANES = 4``, so that four
+lanes of 32 channels with two dictionary banks each fill all four slots of the egress
+beat. At 1.0 GHz it decodes 4 G fields/s. The derivative has an outline of its own,
+sized for 52% utilization, and carries spare cells for later fixes in the metal layers
+alone. The name is shared by its sign-off configuration, its locked limits, its build
+folder (build/4lane) and the keys of its checks. ``make`` still builds releases 1.0 to
+1.2 to their final DEFs (sha256 b9007d02bcef, e8c5e227efa1 and 9b08dba82d7a, runs/r31).
+
+14.1 Targets
+------------
+
+The following table gives the targets that differ from release 1.1. Every other target
+of the specification holds unchanged, the ceiling of 100,000 cells among them. The
+ports and registers that differ are given in section 9.1 of the interface datasheet.
+
+====================== =========================== =======================================
+Target                 Release 1.1                 Four-lane derivative
+====================== =========================== =======================================
+lanes                  3, of 43, 43 and 42         4, of 32 channels each
+                       channels
+SRAM macros            9 two-port, 4 single-port   8 two-port (2 a lane), 5 single-port
+egress beat            slot 3 all zero             four slots that carry fields
+``ing_lane_ready``     3 bits                      4 bits
+ID register            0xFD00_0003                 0xFD00_0004
+throughput per lane    0.98 fields per cycle       the same, 3.92 G fields/s in all
+                       (2.94 G fields/s in all)
+latency                at most 13 cycles           unchanged
+cells                  54,129 synthesized          63,045 synthesized (runs/r30), 87,304
+                       (runs/r30), 73,831 placed   placed (runs/r32)
+                       (runs/r25)
+outline                421.20 x 70.20 um           451.98 x 75.33 um (section 14.3)
+SRAM power for IR      3.0 and 2.0 mW a macro,     the same a macro, 34 mW in all
+                       35 mW in all
+spare cells            none                        550 in 22 groups (section 14.4)
+====================== =========================== =======================================
+
+Of the placed cells 16,582 are hold cells, 13,820 of them on scan hops (runs/r32).
+
+14.2 Sources and testbench
+--------------------------
+
+The derivative's sources are patched copies under build/4lane/src. The RTL takes
+eco/rtl.patch and then derivative/rtl.patch, which sets the top's ``LANES`` default to
+4. The benches and sign-off cannot override a parameter, so the default is the only
+place for the lane count, and nothing else in the RTL changes. The model and benches
+take eco/model.patch, eco/tb.patch, derivative/model.patch and derivative/tb.patch in
+this order, on a separate copy, so that a bench change leaves synthesis alone.
+
+The bench patch gives both benches four lane ready bits and reads the vectors from
+build/4lane/src/tb/vectors, which expect an ID of 0xFD00_0004 (design review finding
+D1). Release 1.1's channel sets were chosen for three lanes, and at four lanes the peak
+workload would leave lane 3 idle (finding D2). The patched generator therefore derives
+the channel sets from the lane count, so that each run loads the lanes as it does at
+three lanes. The peak workload's two feed lines take one channel each on all four
+lanes, and the four lanes decode in every cycle of the peak window.
+
+At four lanes all runs pass except ``long_packets`` and ``short_messages``, whose
+rates the ingress bus bounds as section 9.2 of the interface datasheet gives (finding
+D6). The release keeps release 1.1's RTL, ingress width and bench minima, and the two
+runs stand in signoff/pending as listed misses with their figures. The peak workload,
+which carries the throughput target, is not bounded by the ingress.
+
+14.3 Floorplan and power
+------------------------
+
+The outline follows the rule of section 6.1. The 9,705.0 um2 of synthesized cells
+(runs/r30), grown by release 1.0's 1.33 to 12,907.7 um2, with 4,052.9 um2 of SRAMs and
+the taps at 52%, give 271 rows and a die of 451.98 x 75.33 um (runs/r31). The first
+full layout ended at 52.3% utilization (runs/r32), inside the band of 52% to 52.5%, so
+the outline is frozen in ``die_size`` of flow/settings_4lane.tcl and held by sign-off
+as a ``die_area_um2`` goal.
+
+The west zone is 40 um wide, the four lane zones 96.2 um each and the east zone 25 um.
+In each lane zone, bank 0 and the template store sit R90 on the north edge, 63.2 um
+with their halos, and bank 1 sits R270 on the south edge, centred under bank 0. Each
+macro has a 2 um halo, and its pin edge faces the centre band (section 6.3).
+
+.. figure:: ../runs/4lane_layout.png
+
+   The derivative's final layout (runs/r32) with its lane zones, SRAMs and spare
+   groups, drawn by scripts/derivative_picture.py (``make 4lane-picture``).
+
+A bump feeds the block only where its whole 16 um pad lies over the die. By bump
+centres alone a die higher than 75 um would take the row at y = 75 um, whose VSS bumps
+stand above the first row's VDD bumps and short the rails on the M9 straps (finding
+D3). On the derivative's outline the rule takes nine bumps at y = 25 um, VDD at x = 25,
+125, 225, 325 and 425 um and VSS at x = 75, 175, 275 and 375 um (runs/r31). At both
+ends the outermost VSS bump lies farther in than the VDD bump, and VSS takes three of
+every four M8 straps from x = 1.08 to 75 um and from x = 375 to 450.90 um. Between
+these segments the rails alternate.
+
+The early IR run (``make 4lane-early-ir``) fed the placed design from the nine bumps,
+with an activity of 0.2 on all standard-cell nets (47.1 mW) and 34 mW for the SRAMs.
+It gave 10.00 mV (1.43%) on VDD, between the bumps at x = 325 and 425 um near the north
+edge, and 8.97 mV (1.28%) on VSS, against the limit of 16.80 mV (runs/r31, an
+estimate).
+
+14.4 Spare cells
+----------------
+
+The spare stage (flow/spares.tcl) places the spare cells after the floorplan in 22
+groups, on a grid of 2 rows and 11 columns over the core, numbered 00 to 21 row by row
+from the south-west. Each group fills three cell rows about its grid point. The
+following table gives the content of a group.
+
+=============================================================== ======
+Masters (``_ASAP7_75t_L``)                                      Count
+=============================================================== ======
+NAND2x1, NOR2x1 and INVx1                                       4 each
+AOI21x1 and OAI21x1                                             2 each
+AOI22x1, OAI22x1 and XOR2x1                                     1 each
+BUFx2                                                           3
+DFFHQNx1 (plain flop)                                           2
+TIELOx1, which holds the spare inputs low                       1
+=============================================================== ======
+
+The grid holds 550 cells, 44 of them flops, with 58.4 um2 of area. The cells are
+named ``spare_<group>_<index>`` and ``spare_<group>_tie``, with the tie net
+``spare_<group>_low``, and their outputs are left open. Every spare is placed FIXED,
+and gates, ties and tie nets are dont_touch from the spare stage on. The spare flops
+are protected only once the tree is built, because the tree builder stops on a
+dont_touch flop when it reconnects a sink's clock pin (finding D5). The clock tree
+stage first puts each of them on the nearest ungated ``core_clk`` leaf that clocks
+flops alone (flow/spares_clock.tcl), so that a fix can use it without rebalancing the
+tree. The scan stitch leaves the spare flops out by name, since a spare scan flop
+with its scan enable tied low would load 0 in shift (finding D4).
+
+Every standard cell must lie within 40 um of a group, measured Manhattan from the
+cell's centre to the group's box, the smallest rectangle round its cells. The spare
+grid check (scripts/check_spares.py, ``make 4lane-check-spares``) reads the final DEF
+and netlist. It requires the group content above, each spare FIXED where the stage
+placed it and present in the netlist, the spare inputs on their group's tie net, the
+outputs open, the spare flops on flops-only ungated leaves and all cells within
+reach. The worst distance on the final layout is recorded with the sign-off in
+runs/r33. A trial layout through the clock tree gave 36.6 um.
+
+14.5 Flow
+---------
+
+The derivative runs the release's stages in build/4lane/flow through a sub-make of
+derivative.mk, which passes its folder, patched RTL, lane count and settings
+(``FLOW_SETTINGS=flow/settings_4lane.tcl``). Placement starts from the spare stage's
+database. ``make 4lane-final`` builds the layout to GDS in about 7 minutes on 8
+threads (runs/r32). The settings file is read after flow/settings.tcl, and besides the
+outline and spare cells it changes the settings in the following table.
+
+=================== ========= ========== ==================================================
+Setting             Release   Derivative Reason (runs/r32)
+=================== ========= ========== ==================================================
+``clock_max_skew``  30 ps     20 ps      ingress port registers 38.1 ps from the mean at
+                                         30 ps, 8.7 ps at 20 ps
+``place_density``   0.60      0.55       four gcell edges over capacity under the north
+                                         macros at 0.60
+M4 reserve          0.10      0.05       one gcell edge over at lane 3's template store
+                                         with 0.10
+=================== ========= ========== ==================================================
+
+The release's margins are kept, 10 ps for setup and hold and 5 ps in the ECO, since no
+run has measured the correlation of the derivative's hold slack with sign-off. The
+final stage reports +45.0 ps of setup at SS, +9.2 ps of hold at FF and no routing
+violation (runs/r32).
+
+The scan stitch gains one rule, for all builds. The APB part of chain 0 must not end
+on a synchronizer's first stage, because the lockup latch's D input loads that flop in
+both modes. The sign-off crossing check found this on the derivative. With the bump
+rule and the hooks in flow/settings.tcl, flow/place.tcl and flow/cts.tcl, releases 1.0
+to 1.2 still build to their final DEF hashes (runs/r31).
+
+14.6 Verification
+-----------------
+
+The sign-off configuration signoff/fast_decoder_4lane.toml includes the locked
+signoff/fast_decoder_4lane.limits.toml. Its design file lists the patched RTL and keeps
+release 1.1's twelve runs and plusargs. The bench, the model's self-test (``make
+4lane-model-test``) and the vector check run at four lanes, and at three lanes the
+patched generator must write release 1.1's vectors byte for byte (``make
+4lane-check-three-lanes``). CI runs these, with the bench's two listed misses leaving
+the verdict open, and the spare check's nine bad inputs.
+
+``make signoff-4lane`` runs the sign-off command on the final layout, proves the final
+netlist equal to the derivative's RTL (``make 4lane-equiv-final``), runs the own checks
+and gathers the hand-off. The own checks of section 11.3 run on the derivative's layout
+under ``fast_decoder_4lane_`` keys (``make 4lane-checks``): scan shift, four-state reset
+on the RTL and the final netlist, Vt mix, utilization, clock skew, the IR map at 1.25
+times peak and the spare grid. The hand-off views are release 1.1's set, with the list
+of spare cells by group, master and place, and their check also fails on a negative
+port slack of a Liberty model (``make 4lane-handoff``). The sign-off of the derivative
+is recorded in runs/r33.
+
+15 Open Points
 ==============
 
 The following points are open.
