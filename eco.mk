@@ -169,20 +169,22 @@ signoff-eco: eco-final eco-vectors $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 	@if [ -s $(ECO_FAILED) ]; then echo "failed:"; cat $(ECO_FAILED); exit 1; fi
 
 # Release 1.0's sign-off beside the layouts of releases 1.1 and 1.2 and the
-# derivative, which start from release 1.0's final layout or need nothing
-# of it; then releases 1.1 and 1.2 side by side, and the derivative alone,
-# so that at most two sign-off runs share the memory.
+# derivative and then the derivative's sign-off; then releases 1.1 and 1.2
+# side by side, so that at most two sign-off runs share the memory. The
+# files that both sides read are made first.
 .PHONY: signoff-layouts
 
 signoff-layouts:
-	$(MAKE) --no-print-directory eco-final grade-final 4lane-final
+	@status=0; \
+	$(MAKE) --no-print-directory eco-final grade-final 4lane-final || status=1; \
+	$(MAKE) --no-print-directory signoff-4lane || status=1; \
+	exit $$status
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory final $(MACRO_LIBERTY) $(MACRO_ABSTRACT) $(CHECKS)/cell_models.v || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-release signoff-layouts || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-eco signoff-grade || status=1; \
-	$(MAKE) --no-print-directory signoff-4lane || status=1; \
 	exit $$status
 
 # =============================================================================
