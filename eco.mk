@@ -174,9 +174,12 @@ signoff-eco: eco-final eco-vectors $(MACRO_LIBERTY) $(MACRO_ABSTRACT)
 # files that both sides read are made first.
 .PHONY: signoff-layouts
 
+# Release 1.0's own make re-reads its stage stamps at the same time, so this
+# side takes its synthesis and final layout as built.
 signoff-layouts:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-final grade-final 4lane-final || status=1; \
+	$(MAKE) --no-print-directory -o $(SYNTH_DIR)/synth.v -o $(FINAL_DEF) eco-final grade-final 4lane-final \
+	    || status=1; \
 	$(MAKE) --no-print-directory signoff-4lane || status=1; \
 	exit $$status
 
