@@ -208,7 +208,7 @@ ci-step-4lane-tests: ci-step-4lane-signoff
 
 .PHONY: 4lane-picture
 
-DERIV_PICTURE_RUN ?= r32
+DERIV_PICTURE_RUN ?= r33
 
 # Not read in the sub-make, like the final views' rule
 ifneq ($(FLOW),$(DERIV_FLOW))

@@ -21,6 +21,8 @@ That is 271 rows and a core of 449.82 x 73.17 um (32,913 um2). The first full la
 on it (r32) ended at 52.3% utilization by the final stage's count, within the 52% to
 52.5% band, so ``die_size`` in ``flow/settings_4lane.tcl`` is frozen at 451.98 x
 75.33 um and the sign-off configuration holds it as a ``die_area_um2`` goal. The
+sign-off layout (r32's L5) ended at 51.9%, which the utilization check judges, as
+the specification gives it, in whole percent. The
 following table sets the derivative against release 1.1.
 
 ===============  ==============  ==============

@@ -28,6 +28,8 @@ L2     0.05 of M4 in reserve             global route 4 edges over, M2, M4, M6
 L3     placement density 0.55            routed with no violation, final stage
                                          at 52.3% utilization
 L4     outline frozen as derived         final DEF identical to L3 (513ac65d4a95)
+L5     APB part of chain 0 kept off a    sign-off layout of r33 (a10d6c118163), at
+       synchronizer's first stage (r33)  51.9% utilization
 =====  ================================  ==========================================
 
 2 Clock tree
@@ -70,24 +72,27 @@ violation.
 4 Final layout
 ==============
 
-The following table gives the final stage's own summary of L3 and L4 against
-release 1.1's (r25). Sign-off's figures are in r33.
+The following table gives the final stage's own summary of L3 and L4, and of L5,
+against release 1.1's sign-off figures (r25). L5 differs from L4 only in the order
+of the last APB flops of chain 0, and its placement, tree and repairs followed that
+order to another result. Sign-off's figures of L5 are in r33.
 
-=========================  ===============  ===============
-Figure                     Release 1.1      Derivative
-=========================  ===============  ===============
-placed cells               73,831           87,304
-hold cells                 13,200 (r18)     16,582
-utilization (final stage)  52.4%            52.3%
-setup at SS                +55.8 ps         +45.0 ps
-hold at FF                 +9.7 ps          +9.2 ps
-core_clk range at SS       308 to 336 ps    343.5 to 362.2 ps
-port registers at SS       12.5 ps          8.7 ps
-routing violations         0                0
-=========================  ===============  ===============
+=========================  ===============  ===============  ===============
+Figure                     Release 1.1      L3 and L4        L5
+=========================  ===============  ===============  ===============
+placed cells               73,831           87,304           86,486
+hold cells                 13,200 (r18)     16,582           16,023
+utilization (final stage)  52.4%            52.3%            51.9%
+setup at SS                +55.8 ps         +45.0 ps         +16.6 ps
+hold at FF                 +9.7 ps          +9.2 ps          +9.7 ps
+core_clk range at SS       308 to 336 ps    343.5 to 362.2   320.4 to 342.7
+port registers at SS       12.5 ps          8.7 ps           8.1 ps
+routing violations         0                0                0
+=========================  ===============  ===============  ===============
 
-Hold cells are 19.0% of the placed cells, 13,820 of them on scan hops
-(``scripts/cell_kinds.py``). The chains hold 2,170 to 2,171 flops each, and the 44
+Hold cells are 19.0% of the placed cells of L4, 13,820 of them on scan hops, and
+18.5% of L5's, 13,537 on scan hops (``scripts/cell_kinds.py``). L5 built twice, in
+a clean checkout and in the working folder, to the same final DEF. The chains hold 2,170 to 2,171 flops each, and the 44
 spare flops stayed off them. The layout kept release 1.0's margins of 10 ps for
 setup and hold and 5 ps in the ECO, since no run here measured the correlation of
 its hold slack with sign-off that another figure would need. The placed count is
