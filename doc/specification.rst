@@ -1601,7 +1601,7 @@ ID register            0xFD00_0003                 0xFD00_0004
 throughput per lane    0.98 fields per cycle       the same, 3.92 G fields/s in all
                        (2.94 G fields/s in all)
 latency                at most 13 cycles           unchanged
-cells                  54,129 synthesized          63,045 synthesized (runs/r30), 87,304
+cells                  54,129 synthesized          63,045 synthesized (runs/r30), 86,486
                        (runs/r30), 73,831 placed   placed (runs/r32)
                        (runs/r25)
 outline                421.20 x 70.20 um           451.98 x 75.33 um (section 14.3)
@@ -1610,7 +1610,7 @@ SRAM power for IR      3.0 and 2.0 mW a macro,     the same a macro, 34 mW in al
 spare cells            none                        550 in 22 groups (section 14.4)
 ====================== =========================== =======================================
 
-Of the placed cells 16,582 are hold cells, 13,820 of them on scan hops (runs/r32).
+Of the placed cells 16,023 are hold cells, 13,537 of them on scan hops (runs/r32).
 
 14.2 Sources and testbench
 --------------------------
@@ -1644,7 +1644,8 @@ The outline follows the rule of section 6.1. The 9,705.0 um2 of synthesized cell
 the taps at 52%, give 271 rows and a die of 451.98 x 75.33 um (runs/r31). The first
 full layout ended at 52.3% utilization (runs/r32), inside the band of 52% to 52.5%, so
 the outline is frozen in ``die_size`` of flow/settings_4lane.tcl and held by sign-off
-as a ``die_area_um2`` goal.
+as a ``die_area_um2`` goal. The sign-off layout, built after the stitch rule of section
+14.5, ends at 51.9%, which is 52% to the whole percent that the target gives.
 
 The west zone is 40 um wide, the four lane zones 96.2 um each and the east zone 25 um.
 In each lane zone, bank 0 and the template store sit R90 on the north edge, 63.2 um
@@ -1724,7 +1725,7 @@ outline and spare cells it changes the settings in the following table.
 Setting             Release   Derivative Reason (runs/r32)
 =================== ========= ========== ==================================================
 ``clock_max_skew``  30 ps     20 ps      ingress port registers 38.1 ps from the mean at
-                                         30 ps, 8.7 ps at 20 ps
+                                         30 ps, 15.5 ps at 20 ps
 ``place_density``   0.60      0.55       four gcell edges over capacity under the north
                                          macros at 0.60
 M4 reserve          0.10      0.05       one gcell edge over at lane 3's template store
@@ -1733,8 +1734,8 @@ M4 reserve          0.10      0.05       one gcell edge over at lane 3's templat
 
 The release's margins are kept, 10 ps for setup and hold and 5 ps in the ECO, since no
 run has measured the correlation of the derivative's hold slack with sign-off. The
-final stage reports +45.0 ps of setup at SS, +9.2 ps of hold at FF and no routing
-violation (runs/r32).
+sign-off layout's final stage reports +16.6 ps of setup at SS, +9.7 ps of hold at FF
+and no routing violation (runs/r32, L5).
 
 The scan stitch gains one rule, for all builds. The APB part of chain 0 must not end
 on a synchronizer's first stage, because the lockup latch's D input loads that flop in
