@@ -298,9 +298,11 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_FROM_VIEWS)): $(HANDOFF)/%: $(VIEWS)/%
 	cp $< $@
 
 $(HANDOFF)/ir_map.png: $(HANDOFF_IR)/ir_map.png
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/ir_map.txt: $(HANDOFF_IR)/ir_map.png
+	@mkdir -p $(@D)
 	cp $(HANDOFF_IR)/figure.txt $@
 
 HANDOFF_IR_FILES := $(HANDOFF)/ir_map.png $(HANDOFF)/ir_map.txt
