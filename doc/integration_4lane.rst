@@ -146,7 +146,7 @@ apb        +5065.1 ps   +5249.7 ps   +33.5 ps    +9.4 ps
 =========  ===========  ===========  ==========  ==========
 
 Every figure lies within 0.8 ps of flat timing. The egress outputs are the nearest to
-their budget at SS, as in release 1.1.
+their budget at SS.
 
 4 Power Feed
 ============
