@@ -1202,7 +1202,10 @@ the final layout (FAST Decoder Integration Notes, section 10). The block is sign
 off when one such run gives SIGNOFF PASS and those checks pass. Until then each miss
 stands in signoff/pending with its figure. From release 1.1, ``make signoff`` then
 builds the ECO on the release's database and runs the same steps for it, with the
-configuration signoff/fast_decoder_eco.toml (section 12).
+configuration signoff/fast_decoder_eco.toml (section 12). From release 1.3 it also
+builds the 1.1 GHz grade (section 13) and the four-lane derivative (section 14), and
+runs their sign-off, equivalence, own checks and hand-off, with at most two sign-off
+runs at a time.
 
 On every landing, ``make ci`` runs the reference model's tests, the vector check, the
 sign-off command's lock, design, bench, mutants and coverage checks, the flow through
@@ -1211,7 +1214,9 @@ check with its bad input, the proofs of the three mutants of section 11.2 with t
 bad mutants, the bad inputs of the own scripts that need no layout, the sign-off
 command's early run on the placed design (run r06), and, for release 1.1, the ECO
 configuration's lock, design and bench checks with the ECO's own tests (``make
-eco-tests``).
+eco-tests``), the grade's lock, design and bench checks and, for release 1.3, the
+derivative's with its own tests (``make 4lane-tests``) and the spare check's bad
+inputs.
 
 The bench, coverage and mutant figures above come from the sign-off command. The
 ``make signoff`` run from a clean checkout (runs/r22) gave SIGNOFF PASS, with the
