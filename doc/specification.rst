@@ -1202,10 +1202,10 @@ the final layout (FAST Decoder Integration Notes, section 10). The block is sign
 off when one such run gives SIGNOFF PASS and those checks pass. Until then each miss
 stands in signoff/pending with its figure. From release 1.1, ``make signoff`` then
 builds the ECO on the release's database and runs the same steps for it, with the
-configuration signoff/fast_decoder_eco.toml (section 12). From release 1.3 it also
-builds the 1.1 GHz grade (section 13) and the four-lane derivative (section 14), and
-runs their sign-off, equivalence, own checks and hand-off, with at most two sign-off
-runs at a time.
+configuration signoff/fast_decoder_eco.toml (section 12). It also builds the
+1.1 GHz grade (section 13) and, from release 1.3, the four-lane derivative (section
+14), and runs their sign-off, equivalence, own checks and hand-off, with at most two
+sign-off runs at a time.
 
 On every landing, ``make ci`` runs the reference model's tests, the vector check, the
 sign-off command's lock, design, bench, mutants and coverage checks, the flow through
