@@ -45,3 +45,15 @@ r29_grade_signoff,make signoff-grade of the fifth grade layout: SIGNOFF PASS (29
 r29_grade_signoff,sign-off release run of fast_decoder_1g1 on the same build: SIGNOFF PASS (30 passed),+3.4,0.0,+9.7,0,0,10915.3
 r29_grade_signoff,sign-off of release 1.0 again on its rebuilt DEF: SIGNOFF PASS (29 passed),+57.5,0.0,+9.7,0,0,10829.0
 r30_4lane_synthesis,synthesis of the four-lane derivative (63045 cells; 17369 registers),+31 (estimate),,,,,9705.0
+r31_4lane_outline,early IR of the placed derivative on its derived outline (VDD 1.43% / VSS 1.28%),,,,,,
+r32_4lane_T1,global route without spares at the release's skew bound (port registers 38.1 ps off the mean),+33.3,0.0,+10.0,1,,
+r32_4lane_T2,global route with a 20 ps skew bound (port registers 15.5 ps off the mean at the tree),+39.2,0.0,+10.0,0,,
+r32_4lane_L1,global route with spares at density 0.60,,,,1,,
+r32_4lane_L2,global route with 0.05 of M4 in reserve,+33.3,0.0,+10.0,4,,12847.4
+r32_4lane_L3,final stage at density 0.55 (52.3%; 16582 hold cells),+45.0,0.0,+9.2,0,0,13054.4
+r32_4lane_L5,final stage with the APB stitch rule (51.9%; 16023 hold cells),+16.6,0.0,+9.7,0,0,12946.2
+r33_4lane_signoff,sign-off of L4: SIGNOFF FAIL (23 passed; crossings and three bench-bound checks failed),+50.9,0.0,+9.1,0,0,13054.4
+r33_4lane_signoff,clean-checkout make signoff: fast_decoder_4lane SIGNOFF OPEN (24 passed; bench; coverage; mutants; gatesim open),+20.2,0.0,+9.2,0,0,12946.2
+r33_4lane_signoff,clean-checkout make signoff: fast_decoder SIGNOFF PASS (28 passed),+57.5,0.0,+9.7,0,0,10829.0
+r33_4lane_signoff,clean-checkout make signoff: fast_decoder_eco SIGNOFF PASS (29 passed),+55.8,0.0,+9.7,0,0,10884.2
+r33_4lane_signoff,clean-checkout make signoff: fast_decoder_1g1 SIGNOFF PASS (29 passed),+3.4,0.0,+9.7,0,0,10915.3

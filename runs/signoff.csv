@@ -51,6 +51,25 @@ fast_decoder_1g1,setup_slack_ns,0.003414
 fast_decoder_1g1,synth_cells,54116
 fast_decoder_1g1,timed_endpoints,60930
 fast_decoder_1g1,wire_length_um,548895
+fast_decoder_4lane,bench_cycles,5170
+fast_decoder_4lane,bench_fields_per_lane_cycle,0.9966
+fast_decoder_4lane,bench_fields_per_lane_cycle_bursts,0.4623
+fast_decoder_4lane,bench_latency_cycles,13
+fast_decoder_4lane,bench_peak_end_ns,1930
+fast_decoder_4lane,bench_peak_start_ns,1393
+fast_decoder_4lane,cell_area_um2,12946.2
+fast_decoder_4lane,core_area_um2,32913.3
+fast_decoder_4lane,die_area_um2,34047.7
+fast_decoder_4lane,excepted_endpoints,11420
+fast_decoder_4lane,exceptions,20
+fast_decoder_4lane,hold_slack_ns,0.009205
+fast_decoder_4lane,max_delays_ns,11
+fast_decoder_4lane,period_ns,1
+fast_decoder_4lane,power_mw,63.2994
+fast_decoder_4lane,setup_slack_ns,0.020184
+fast_decoder_4lane,synth_cells,63032
+fast_decoder_4lane,timed_endpoints,72647
+fast_decoder_4lane,wire_length_um,666980
 fast_decoder_eco,bench_cycles,4870
 fast_decoder_eco,bench_fields_per_lane_cycle,0.9954
 fast_decoder_eco,bench_fields_per_lane_cycle_1400_interleaved,1

@@ -11,8 +11,9 @@ keeps receiving packets. The block holds 13 SRAM macros (9 two-port dictionary
 banks, 3 template stores, 1 sequence table) and 73,890 placed cells (54,116
 synthesized), and its power grid is fed from the chip's bumps. Release 1.1 adds
 the POISON_COUNT register as a functional ECO on the routed database of release
-1.0, and release 1.2 is a 1.1 GHz speed grade of release 1.1, made as a timing ECO
-on its routed database.
+1.0, release 1.2 is a 1.1 GHz speed grade of release 1.1, made as a timing ECO
+on its routed database, and release 1.3 is a four-lane derivative of release 1.1
+with an outline of its own and spare cells.
 
 ![Floorplan of the final layout, cells coloured by unit](doc/layout.png)
 
@@ -23,6 +24,83 @@ ingress pins on the west edge through lanes 0 to 2 to the egress pins on the eas
 edge. Only the macros are placed by zone, so the lanes' cells spread along the
 strip (doc/specification.rst section 6.2). [runs/layout_routed.png](runs/layout_routed.png)
 shows the routed wires.*
+
+## Release 1.3: four-lane derivative
+
+Release 1.3, `fast_decoder_4lane`, is release 1.1's RTL with its POISON_COUNT
+register, built at `LANES = 4`: four lanes of 32 channels with two dictionary banks
+each, all four slots of the egress beat live, and the 13 SRAM macros of the
+requirements (8 two-port banks, 4 template stores and the gap table). At 1.0 GHz it
+decodes 4 G fields/s. It has its own outline of 451.98 x 75.33 um at 52% utilization
+and carries 550 spare cells in 22 groups for later fixes in the metal layers alone
+(doc/specification.rst section 14, doc/integration_4lane.rst). The release's stages
+build it in `build/4lane` from a patched copy of the sources and a settings file of
+its own (`flow/settings_4lane.tcl`), and releases 1.0 to 1.2 keep their final DEF
+hashes (runs/r31). [runs/4lane_layout.png](runs/4lane_layout.png) shows its layout
+with the lane zones, SRAMs and spare groups.
+
+**Status: not signed off.** The derivative's layout was built and judged in the
+clean-checkout `make signoff` of runs/r33. Its sign-off run gave `SIGNOFF OPEN` (24
+passed), with every open item on the pending list: the bench's runs `long_packets`
+and `short_messages`, which the 128-bit ingress bounds below release 1.1's bar at
+four lanes, the same two runs on both netlists, and coverage and the mutant check,
+which need a passing bench. Every other check passed. The final netlist was proved
+equal to the derivative's RTL, every own check under `fast_decoder_4lane_` keys
+passed, and the hand-off with its spare list passed its view checks. In the same run
+releases 1.0, 1.1 and 1.2 gave `SIGNOFF PASS` again (28, 29 and 29 passed) on their
+unchanged final DEFs, with their equivalence and own checks. `make signoff` exited 2
+after 2 h 55 min, on release 1.0's hand-off: under `-j` its IR map was copied before
+the hand-off folder existed. Commit fd67650 makes the folder, and the hand-off then
+passed in the same clone (runs/r33).
+
+The following table sets the derivative's targets against its sign-off run and own
+checks in the clean-checkout `make signoff` of runs/r33 (commit bee878b) and against
+release 1.1's figures (runs/r25, commit 5f775e9).
+
+| Target | Limit | Release 1.3 (four lanes) | Release 1.1 | Measured by |
+|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, 5% OCV, 30/10 ps uncertainty | setup and hold met in func and shift, SS/TT/FF | setup +20.2 ps (SS), hold +9.2 ps (FF) | setup +55.8 ps, hold +9.7 ps | sign-off slack (*estimate* on SRAM paths) |
+| Port budgets | as locked | met; port registers within 7.0 ps of the mean; every judged port positive through the Liberty models at SS and FF (egress setup +20.3 ps at SS) | met; 12.5 ps | sign-off sdc, clocks; hand-off check |
+| Throughput | at least 0.98 fields per lane per cycle | 0.9966 (3.99 G fields/s); two bench runs bounded by the ingress (Open) | 0.9954 | bench `test=peak_workload` |
+| Latency | at most 13 cycles | 13 | 13 | bench `test=latency` |
+| Cells | about 63,600 at four lanes (ceiling 100,000) | 63,045 synthesized (runs/r30), 86,486 placed, 16,023 of them hold cells | 54,116, 73,831 | sign-off size and placement, `scripts/cell_kinds.py` |
+| SLVT share | at most 28% of cells | 3.5% | 2.8% | own check `vt_mix` |
+| Utilization | 52% (under 52.5%) | 51.9%, 52% to the whole percent | 52.4% | own check `utilisation` |
+| Outline | 6:1, pins on the short edges only | 451.98 x 75.33 um, frozen (runs/r31) | 421.20 x 70.20 um | sign-off goals, `make 4lane-check-floorplan` |
+| Macros | 13, long side along the strip, 2 um halo | 8 two-port, 5 single-port, by lane zone | 9 two-port, 4 single-port | `make 4lane-check-floorplan` |
+| Static IR drop at peak power | at most 2.4% | VDD 1.51%, VSS 1.25% at 63.30 mW (*estimate*) | 1.15%, 1.21% at 59.11 mW | sign-off ir |
+| Static IR drop at 1.25 times peak | at most 3% | VDD 1.89% (13.2 mV), VSS 1.56% (10.9 mV) (*estimate*) | 1.44%, 1.51% | own check `ir_map` |
+| Scan | 8 chains within 10 flops | 8 chains of 2,170 to 2,171 flops, shift clean | 8 chains of 1,809 | own check `scan_shift` |
+| Clock tree | port registers within 30 ps of the mean | insertion 324 to 346 ps, skew 22 ps (SS) | 308 to 336 ps, 28 ps | own check `clock_skew`, sign-off clocks |
+| Reset | no control output unknown after reset | none unknown (RTL and final netlist) | none unknown | own check `reset_x` |
+| Spare cells | every cell within 40 um of a group | 550 cells in 22 groups, worst 36.6 um | none | own check `spare_grid` |
+| Equivalence | final netlist equal to the RTL | proved against the derivative's RTL, spares in | proved | sign-off equiv and rtl, `make 4lane-equiv-final` |
+| Verification | bench passes; 90% coverage; mutant bars | 10 of 12 runs pass on RTL and netlists; coverage and mutants not measured (Open) | 12 runs; 99.5%, 98.0%; 29/30, 18/20 | sign-off bench, gatesim, coverage, mutants |
+| DRC and LVS | no error beyond a stock block's | clean on the 74 sampled windows of 368; LVS clean | clean on 69 windows; LVS clean | sign-off drc, lvs |
+
+Closed in this release:
+
+- The derivative's sources, bench and vectors at four lanes, with every channel set
+  derived from the lane count (D1, D2), its first synthesis (runs/r30), its outline,
+  bumps and early IR (runs/r31), its layouts (runs/r32) and its sign-off (runs/r33).
+- The grid takes a bump only where its whole pad lies over the die (D3). Spare flops
+  stay out of the scan chains and are protected only once the tree is built (D4,
+  D5). The APB part of scan chain 0 no longer ends on a synchronizer's first stage,
+  which sign-off's crossing check found on the derivative.
+- The hand-off checks wait for the hand-off under any `-j`, each layout target is
+  defined once, and the grade's own checks print only the grade's keys.
+
+Open:
+
+- The 128-bit ingress bounds two of the bench's twelve runs at four lanes: interleaved
+  1,400-byte packets reach 0.9397 fields per lane per cycle and 55-byte three-field
+  packets 0.7500, against release 1.1's bar of 0.98 (doc/design_review.rst D6,
+  doc/interface.rst section 9.2). The peak workload, which the requirements hold to
+  0.98, reaches 0.9966. The two runs fail on the RTL and on both netlists, so coverage
+  and the mutant check, which need a passing bench, are not measured. These eight rows
+  are in [signoff/pending](signoff/pending).
+- The release run `signoff run signoff/fast_decoder_4lane.toml --release` was not
+  made: it admits nothing open, so with the pending rows above it cannot pass.
 
 ## Release 1.2: 1.1 GHz grade
 
@@ -267,6 +345,21 @@ measure a target, the project's own checks that the same run made (figures in
   the release's 1.0 ns constraints; the grade's timing at 909 ps comes from `make
   grade-timing` and sign-off.
 
+- The derivative's bench keeps release 1.1's bars, and two of its twelve runs miss
+  them at four lanes because the 128-bit ingress bounds them (doc/design_review.rst
+  D6). Coverage and mutants, which need a passing bench, are not measured on the
+  derivative, so its RTL has no coverage or mutant figure of its own.
+- The derivative's hold at FF is +9.2 ps. It keeps release 1.0's flow margins, since
+  no run measured the correlation of its hold slack with sign-off; 16,023 of its
+  86,486 placed cells are hold cells, 13,537 of them on scan hops.
+- As in release 1.0, only the derivative's macros are placed by zone, and each lane's
+  cells spread beyond their lane zone along the strip (runs/4lane_layout.png).
+- No metal-only fix has yet been made with the spare cells. The spare flops are
+  plain flops without a reset, and a fix that needs scan or a reset must bring its
+  own.
+- The derivative's hand-off views were checked against its own flat timing, but no
+  top has been timed with them.
+
 ## Building and testing
 
 The required tools are the sign-off command `signoff` (the project's sign-off;
@@ -281,9 +374,14 @@ which installs the packages it needs and runs `make ci`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, and the grade's lock, design and bench checks | about 27 min beside two sign-off runs (runs/r29); 11 to 16 min alone before the grade |
-| `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture, then the 1.1 GHz grade through its GDS and picture | about 30 min |
-| `make signoff` | rebuilds release 1.0 to GDS, runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist and the own checks, then `make handoff check-handoff test-check-handoff`; then builds the ECO and the 1.1 GHz grade and runs the same for both side by side (`make signoff-eco`, `make signoff-grade`) | about 150 min by its parts (runs/r29); not run whole from a clean checkout since the grade was added |
+| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, the grade's lock, design and bench checks, and the derivative's lock, design and bench checks with `make 4lane-tests` and the spare check's bad inputs | 15 min beside a clean-checkout `make signoff` (runs/r33, 16 steps) |
+| `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture, the 1.1 GHz grade through its GDS and picture, and the four-lane derivative through its GDS and picture | about 40 min by its parts (runs/r31, r32) |
+| `make signoff` | rebuilds release 1.0 to GDS; runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist, the own checks and `make handoff check-handoff test-check-handoff`, beside the layouts of the ECO, the 1.1 GHz grade and the derivative and then the derivative's sign-off (`make signoff-4lane`); then the ECO's and the grade's side by side (`make signoff-eco`, `make signoff-grade`), so that at most two sign-off runs share the memory | 2 h 55 min from a clean checkout (runs/r33); that run exited 2 on release 1.0's hand-off, which a missing folder stopped under `-j` and which passed after the fix |
+| `make 4lane-final` | the four-lane derivative: patched sources, synthesis at `LANES = 4`, floorplan on its own outline, spare cells, placement, scan, clock tree, repair, routing, ECO, fill, final views and GDS under `build/4lane/` (also `make 4lane-STAGE` for each stage) | about 7 min |
+| `make signoff-4lane` | the derivative's sign-off run with `--record`, the equivalence of its netlist with its RTL, its own checks under `fast_decoder_4lane_` keys with the spare grid (`make 4lane-checks`) and its hand-off with the spare list (`make 4lane-handoff`), whose model check also fails on a negative port slack | about 80 min (runs/r33) |
+| `make 4lane-tests`, `make 4lane-signoff-bench` | the derivative's model test, vector checks at four and three lanes, and its lock, design and bench checks | about 2 min, 1 min |
+| `make 4lane-check-spares`, `make 4lane-test-check-spares`, `make 4lane-spare-list` | the spare grid check on the final DEF and netlist, its nine bad inputs, and the hand-off list of spare cells | under 1 min |
+| `make 4lane-picture`, `make 4lane-integration-figures` | the derivative's layout picture (runs/4lane_layout.png), and the generated tables of doc/integration_4lane.rst from its sign-off run | under 1 min |
 | `make grade-final` | the 1.1 GHz grade on release 1.1's database: the timing ECO, routing of the changed nets, fill, final views and GDS under `build/1g1/` | about 10 min after release 1.1's layout |
 | `make grade-probe`, `make grade-timing` | release 1.1's layout timed as at 909 ps, and both modes' timing at 909 ps before and after the ECO | about 1 min each |
 | `make signoff-grade` | the grade's sign-off run with `--record`, the equivalence of its netlist with release 1.1's RTL, its own checks under `fast_decoder_1g1_` keys and its hand-off (`make grade-handoff`), whose model check also fails on a negative port slack | about 75 min (runs/r29) |
@@ -308,6 +406,7 @@ which installs the packages it needs and runs `make ci`.
 | [doc/specification.rst](doc/specification.rst) | the design: units, pipeline, gap tracking, memories, floorplan, clock tree, power grid, test and verification |
 | [doc/interface.rst](doc/interface.rst) | ports, formats, decoding rules, registers, shared resources and resets |
 | [doc/integration.rst](doc/integration.rst) | pins by bus and edge, clocks and insertion delay, port budgets, resets, scan, duties of the neighbours, power feed with each bump's current at peak, SRAM placeholders, hand-off views, and what was not checked |
+| [doc/integration_4lane.rst](doc/integration_4lane.rst) | the four-lane derivative's outline, pins, clock insertion, port slack through its models, bumps with their currents at peak, spare cells and hand-off views |
 | [doc/power.rst](doc/power.rst) | peak-power estimate, sign-off power by unit, and threshold-voltage plan |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [runs/](runs/) | run table and records of the runs that decided something |
