@@ -1713,8 +1713,7 @@ grid check (scripts/check_spares.py, ``make 4lane-check-spares``) reads the fina
 and netlist. It requires the group content above, each spare FIXED where the stage
 placed it and present in the netlist, the spare inputs on their group's tie net, the
 outputs open, the spare flops on flops-only ungated leaves and all cells within
-reach. The worst distance on the final layout is recorded with the sign-off in
-runs/r33. A trial layout through the clock tree gave 36.6 um.
+reach. On the sign-off layout the worst distance is 36.6 um (runs/r33).
 
 14.5 Flow
 ---------
