@@ -1781,3 +1781,9 @@ The following points are open.
   specification's figure on abstract views.
 * The block's share of the chip's IR budget must be agreed (FAST Decoder Integration
   Notes, section 6).
+* The four-lane derivative is not signed off. Its bench keeps release 1.1's bars, and
+  the runs ``long_packets`` and ``short_messages`` miss them at four lanes, bounded by
+  the ingress (design review D6, interface section 9.2). Meeting them needs a
+  start-of-packet beat without the grant bubble in the distributor or a wider
+  ingress, or a decision that the two bars do not apply at four lanes. Until then
+  coverage and mutants are not measured on the derivative (runs/r33).
