@@ -134,7 +134,8 @@ failed as expected, the 200 ps late egress model with::
 ``.ci/run`` in a fresh clone of commit bee878b, with an empty HOME and at low
 priority beside the clean-checkout ``make signoff``, gave ``ci: 16 passed, 0
 failed`` in 913 s. The derivative's lock, design and bench checks ended open on the
-bench's two listed runs, as the pending list gives.
+bench's two listed runs, as the pending list gives. A second run in a fresh clone
+of commit 6a867a8, alone on the machine, gave the same 16 passed in 659 s.
 
 6 Not run
 =========
