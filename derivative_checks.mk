@@ -6,7 +6,7 @@
 # copy of the sources under build/4lane/src (make 4lane-sources).
 
 .PHONY: 4lane-vectors 4lane-check-vectors 4lane-check-three-lanes 4lane-model-test \
-        4lane-signoff-bench 4lane-tests
+        4lane-signoff-bench 4lane-ingress-bound 4lane-tests
 
 DERIV_VECTORS     := $(DERIV_SRC)/tb/vectors
 DERIV_GENERATOR   := $(DERIV_SRC)/ref/make_vectors.py
@@ -64,6 +64,21 @@ DERIV_MODEL_TEST := $(DERIV_TEST_CHECKS)/model_test
 4lane-signoff-bench: $(DERIV_VECTORS)/.generated $(DERIV_SRC)/rtl/patched
 	$(SIGNOFF_TOOL) run $(DERIV_SIGNOFF_TOML) --only lock,design,bench -j $(CHECK_THREADS) \
 	    --out $(BUILD)/signoff/4lane_bench
+
+# =============================================================================
+# Ingress feed rate of the measured phases
+# =============================================================================
+
+# The fields that the 128-bit ingress can bring a lane in each phase with a
+# bar, at three lanes and at four, from the derivative's generator.
+DERIV_INGRESS_BOUND := $(DERIV_OWN)/ingress_bound.txt
+
+4lane-ingress-bound: $(DERIV_SRC)/bench.patched
+	@mkdir -p $(DERIV_OWN)
+	@for lanes in 3 4; do \
+	    $(PYTHON) scripts/ingress_bound.py $(DERIV_GENERATOR) --lanes $$lanes \
+	        peak_workload long_packets short_messages || exit 1; done > $(DERIV_INGRESS_BOUND)
+	@cat $(DERIV_INGRESS_BOUND)
 
 # =============================================================================
 # The quick ones

@@ -416,22 +416,21 @@ run, the case belongs to one of the testbench's runs (specification, section 11.
        ``long_packets`` measures 0.9397 fields per lane per cycle on interleaved
        1,400-byte packets and ``short_messages`` 0.7500 on 55-byte packets of 3-field
        messages with items of 1 to 7 bytes, both against 0.98 and both 1.000 at three
-       lanes. The long packets carry 4.25 bytes a field, so four lanes at 0.98 would
-       need about 16.7 bytes a cycle, and the 16 bytes a cycle of the 128-bit ingress
-       bound them at 16/17 = 0.941 a lane. A 55-byte packet takes four beats and one
-       more cycle, in which the distributor holds its start-of-packet beat until the
-       sequence check grants it. One packet for each lane then takes 20 cycles at
-       four lanes for 15 fields a lane (0.75), where three lanes took 15 cycles (1.0).
-       The peak workload, which the requirements hold to 0.98, measures 0.9966.
+       lanes. Four lanes at 0.98 take 3.92 fields a beat of the 128-bit ingress, and
+       these packets carry 3.73 and 3.75. The distributor also holds each
+       start-of-packet beat one cycle for its sequence grant, which brings the 55-byte
+       packets down to 0.75. The peak workload, which the requirements hold to 0.98,
+       measures 0.9966.
      - medium
      - None in this release. Release 1.3 keeps release 1.1's RTL, and the interface
        fixes the ingress width, so the bench keeps release 1.1's minima and the two
-       runs stand as listed misses in the pending list. A later release could take a
-       start-of-packet beat without the wait for the grant, which lifts short items
-       to 1.0 and long packets to the bus bound, or widen the ingress, which changes
-       the interface. The limit is stated in interface 9.2.
+       runs stand as listed misses in the pending list. A start beat without the wait
+       for the grant would still feed these phases at only 0.9318 and 0.9375, so
+       meeting the bars at four lanes needs a wider ingress, which changes the
+       interface. The limit is stated in interface 9.2.
      - ``long_packets`` and ``short_messages`` runs of fast_decoder_4lane (``make
-       4lane-signoff-bench``), which fail
+       4lane-signoff-bench``), which fail, and the feed rates of ``make
+       4lane-ingress-bound``
 
 2 Findings of the Protocol Models
 =================================

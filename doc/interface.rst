@@ -504,30 +504,33 @@ Bits     Name     Meaning
 9.2 Ingress limit
 -----------------
 
-At four lanes the ingress bus, not the lanes, can set the rate. The bus carries 16
-bytes a cycle. A feed of ``b`` bytes a field therefore gives each of four lanes at most
-``16 / (4b)`` fields a cycle, which falls below 0.98 once ``b`` exceeds about 4.08. The
+At four lanes the ingress bus, not the lanes, can set the rate. The bus passes one
+beat of up to 16 bytes a cycle, and the last beat of a packet is partly empty. The
 distributor also holds every start-of-packet beat for one cycle while it waits for the
 packet's sequence check, so a packet of ``n`` beats takes the ingress for ``n + 1``
-cycles.
+cycles. A phase that brings a lane ``F`` fields in ``B`` beats of ``P`` packets
+therefore feeds that lane at most ``F / (B + P)`` fields a cycle on average, and
+``F / B`` if the start beat did not wait.
 
-The following table gives the rates that the testbench measured on the derivative, in
-fields per lane per cycle, with the bound that a lane's rate of one field a cycle and these two
-limits give.
+The following table gives, in fields per lane per cycle, the rates that the testbench
+measured on the derivative and the feed rates of the same phases at four lanes (``make
+4lane-ingress-bound``). The testbench measures in a window that opens once every lane
+has started, with beats already waiting in the lane FIFOs, so a measured rate can lie
+slightly above the phase's average feed rate.
 
-============================================ ======== ========== ======== =============
-Condition                                    3 lanes  4 lanes    Bound    Run
-============================================ ======== ========== ======== =============
-peak workload                                0.9954   0.9966     1.0      peak_workload
-1,400-byte packets interleaved by            1.0      0.9397     0.941    long_packets
-``ing_lane_ready``, 4.25 bytes a field
-3-field messages, items of 1 to 7 bytes,     1.0      0.7500     0.75     short_messages
-55-byte packets of 15 fields
-============================================ ======== ========== ======== =============
+============================================ ======== ========== ========== ========== =============
+Condition                                    3 lanes  4 lanes    Feed rate  Feed rate  Run
+                                             measured measured   (grant)    (no grant)
+============================================ ======== ========== ========== ========== =============
+peak workload                                0.9954   0.9966     3.2000     4.0000     peak_workload
+interleaved 1,400-byte packets               1.0      0.9397     0.9213     0.9318     long_packets
+55-byte packets of 3-field messages          1.0      0.7500     0.7500     0.9375     short_messages
+============================================ ======== ========== ========== ========== =============
 
-The interleaved packets would need about 16.7 bytes a cycle for four lanes at 0.98,
-and the bus bounds them at 16/17 of a field per lane per cycle. A 55-byte packet takes
-four beats and the cycle of its start-of-packet beat, so one packet for each lane takes
-20 cycles at four lanes and gives each lane 15 fields (0.75). Three lanes take the same
-round in 15 cycles and reach 1.0. The peak workload, whose rate the requirements fix at
-0.98 or more, is not limited.
+The 1,400-byte packets are interleaved by ``ing_lane_ready`` and carry 4.27 bytes a
+field. The 55-byte packets hold five 3-field messages whose items take 1 to 7 bytes.
+Four lanes at 0.98 take 3.92 fields a beat. The 1,400-byte packets carry 3.73 fields a
+beat and the 55-byte packets 3.75, so neither can be fed at 0.98 through
+the 128-bit ingress, whether or not the start beat waits for its grant. Three lanes
+need 2.94 fields a beat and reach 1.0 on both. The peak workload, whose rate the
+requirements fix at 0.98 or more, is not limited.

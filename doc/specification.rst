@@ -1783,7 +1783,8 @@ The following points are open.
   Notes, section 6).
 * The four-lane derivative is not signed off. Its bench keeps release 1.1's bars, and
   the runs ``long_packets`` and ``short_messages`` miss them at four lanes, bounded by
-  the ingress (design review D6, interface section 9.2). Meeting them needs a
-  start-of-packet beat without the grant bubble in the distributor or a wider
-  ingress, or a decision that the two bars do not apply at four lanes. Until then
-  coverage and mutants are not measured on the derivative (runs/r33).
+  the ingress (design review D6, interface section 9.2). Even a start-of-packet beat
+  without the wait for its sequence grant would feed these phases at only 0.9318 and
+  0.9375 fields per lane per cycle, so meeting them needs a wider ingress or a
+  decision that the two bars do not apply at four lanes. Until then coverage and
+  mutants are not measured on the derivative (runs/r33, r34).

@@ -57,3 +57,4 @@ r33_4lane_signoff,clean-checkout make signoff: fast_decoder_4lane SIGNOFF OPEN (
 r33_4lane_signoff,clean-checkout make signoff: fast_decoder SIGNOFF PASS (28 passed),+57.5,0.0,+9.7,0,0,10829.0
 r33_4lane_signoff,clean-checkout make signoff: fast_decoder_eco SIGNOFF PASS (29 passed),+55.8,0.0,+9.7,0,0,10884.2
 r33_4lane_signoff,clean-checkout make signoff: fast_decoder_1g1 SIGNOFF PASS (29 passed),+3.4,0.0,+9.7,0,0,10915.3
+r34_ingress_feed,ingress feed rates at four lanes (long_packets 0.9213 with the grant cycle and 0.9318 without; short_messages 0.7500 and 0.9375; bar 0.98),,,,,,

@@ -1,0 +1,57 @@
+.. =============================================================================
+.. r34_ingress_feed.rst : ingress feed rates at four lanes
+.. =============================================================================
+
+=========================================
+r34 Ingress Feed Rates at Four Lanes
+=========================================
+
+1 Feed rates
+============
+
+The two bench runs that miss release 1.1's bar at four lanes (design review D6) were
+first read as a bus bound for ``long_packets`` and as the start beat's grant cycle for
+``short_messages``. The second reading implied that a start beat without the wait
+would lift the 55-byte packets to 1.0. ``make 4lane-ingress-bound`` now counts, from
+the derivative's generator, the packets, beats and fields of each phase with a bar,
+and gives the rate at which the ingress can feed a lane on average over the phase,
+with and without the grant cycle of each start beat.
+
+The following table gives its figures for the two phases below their bar, in fields
+per lane per cycle, beside the bench's measured rates (runs/r33).
+
+=========================================  ======  ========  ==========  ==========
+Phase                                      Bar     Measured  Feed rate   Feed rate
+                                                             (grant)     (no grant)
+=========================================  ======  ========  ==========  ==========
+``long_packets``, 1,400-byte interleaved   0.98    0.9397    0.9213      0.9318
+``short_messages``, 3-field items          0.98    0.7500    0.7500      0.9375
+=========================================  ======  ========  ==========  ==========
+
+The first phase brings each lane 328 fields in 352 beats of 4 packets, the second 90
+fields in 96 beats of 24 packets. Four lanes at 0.98 take 3.92 fields a beat, and
+these phases carry 3.73 and 3.75. The grant cycle therefore explains the second
+phase's 0.75 exactly, but a distributor without it would still feed only 0.9375. Both
+phases are bounded by the 128-bit ingress itself, and every other phase with a bar is
+fed at 1.05 fields per lane per cycle or more. The measured 0.9397 lies above the
+phase's average feed of 0.9213 because the bench's window opens once every lane has
+started, with beats already waiting in the lane FIFOs.
+
+At three lanes the same phases are fed at 1.2285 and 1.0000 with the grant cycle,
+which agrees with the 1.0 that release 1.1's bench measured on both.
+
+2 Result
+========
+
+No ordering of these packets and no change to the RTL behind the 128-bit ingress can
+meet the two bars at four lanes. Two vector sets were run (runs/r33), and a third
+attempt behind this interface would be bounded in the same way. The pending rows
+of the two runs now give the feed rates, and design review D6, interface section 9.2,
+the specification's open points and the README were corrected where they said that a
+start beat without the grant wait would meet the bar on short items.
+
+3 Not run
+=========
+
+The feed rates are counted from the generator and not measured on a changed RTL. No
+distributor without the grant cycle was built.

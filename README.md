@@ -82,7 +82,7 @@ Closed in this release:
 
 - The derivative's sources, bench and vectors at four lanes, with every channel set
   derived from the lane count (D1, D2), its first synthesis (runs/r30), its outline,
-  bumps and early IR (runs/r31), its layouts (runs/r32) and its sign-off (runs/r33).
+  bumps and early IR (runs/r31), its layouts (runs/r32) and its sign-off (runs/r33), and the ingress feed rates (runs/r34).
 - The grid takes a bump only where its whole pad lies over the die (D3). Spare flops
   stay out of the scan chains and are protected only once the tree is built (D4,
   D5). The APB part of scan chain 0 no longer ends on a synchronizer's first stage,
@@ -95,8 +95,10 @@ Open:
 - The 128-bit ingress bounds two of the bench's twelve runs at four lanes: interleaved
   1,400-byte packets reach 0.9397 fields per lane per cycle and 55-byte three-field
   packets 0.7500, against release 1.1's bar of 0.98 (doc/design_review.rst D6,
-  doc/interface.rst section 9.2). The peak workload, which the requirements hold to
-  0.98, reaches 0.9966. The two runs fail on the RTL and on both netlists, so coverage
+  doc/interface.rst section 9.2). The ingress feeds these phases at 3.73 and 3.75
+  fields a beat, where four lanes at 0.98 take 3.92, so no change behind the 128-bit
+  ingress meets the bars (`make 4lane-ingress-bound`, runs/r34). The peak workload,
+  which the requirements hold to 0.98, reaches 0.9966. The two runs fail on the RTL and on both netlists, so coverage
   and the mutant check, which need a passing bench, are not measured. These eight rows
   are in [signoff/pending](signoff/pending).
 - The release run `signoff run signoff/fast_decoder_4lane.toml --release` was not
@@ -380,6 +382,7 @@ which installs the packages it needs and runs `make ci`.
 | `make 4lane-final` | the four-lane derivative: patched sources, synthesis at `LANES = 4`, floorplan on its own outline, spare cells, placement, scan, clock tree, repair, routing, ECO, fill, final views and GDS under `build/4lane/` (also `make 4lane-STAGE` for each stage) | about 7 min |
 | `make signoff-4lane` | the derivative's sign-off run with `--record`, the equivalence of its netlist with its RTL, its own checks under `fast_decoder_4lane_` keys with the spare grid (`make 4lane-checks`) and its hand-off with the spare list (`make 4lane-handoff`), whose model check also fails on a negative port slack | about 80 min (runs/r33) |
 | `make 4lane-tests`, `make 4lane-signoff-bench` | the derivative's model test, vector checks at four and three lanes, and its lock, design and bench checks | about 2 min, 1 min |
+| `make 4lane-ingress-bound` | the rate at which the 128-bit ingress can feed each lane in every phase with a bar of `peak_workload`, `long_packets` and `short_messages`, at three and four lanes, from the derivative's generator | 1 s |
 | `make 4lane-check-spares`, `make 4lane-test-check-spares`, `make 4lane-spare-list` | the spare grid check on the final DEF and netlist, its nine bad inputs, and the hand-off list of spare cells | under 1 min |
 | `make 4lane-picture`, `make 4lane-integration-figures` | the derivative's layout picture (runs/4lane_layout.png), and the generated tables of doc/integration_4lane.rst from its sign-off run | under 1 min |
 | `make grade-final` | the 1.1 GHz grade on release 1.1's database: the timing ECO, routing of the changed nets, fill, final views and GDS under `build/1g1/` | about 10 min after release 1.1's layout |
