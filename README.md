@@ -82,7 +82,8 @@ Closed in this release:
 
 - The derivative's sources, bench and vectors at four lanes, with every channel set
   derived from the lane count (D1, D2), its first synthesis (runs/r30), its outline,
-  bumps and early IR (runs/r31), its layouts (runs/r32) and its sign-off (runs/r33), and the ingress feed rates (runs/r34).
+  bumps and early IR (runs/r31), its layouts (runs/r32), its sign-off (runs/r33) and
+  the ingress feed rates of its bench (runs/r34).
 - The grid takes a bump only where its whole pad lies over the die (D3). Spare flops
   stay out of the scan chains and are protected only once the tree is built (D4,
   D5). The APB part of scan chain 0 no longer ends on a synchronizer's first stage,
