@@ -34,7 +34,8 @@ SLVT_LIMIT = 0.28
 # -----------------------------------------------------------------------------
 
 def read_lefs(paths):
-    """Size, class and output pins of every macro in the LEF files."""
+    """Size, class and signal pins, with their direction and use, of every
+    macro in the LEF files."""
     masters = {}
     for path in paths:
         name = pin = None
@@ -44,17 +45,25 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set()}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set(), "pins": {}}
             elif name and words[0] == "CLASS" and not masters[name]["class"]:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
                 pin = words[1]
-            elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
-                masters[name]["outputs"].add(pin)
-            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
+                masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin]["direction"] = words[1]
+                if words[1] == "OUTPUT":
+                    masters[name]["outputs"].add(pin)
+            elif name and pin and words[0] == "USE":
+                masters[name]["pins"][pin]["use"] = words[1]
+            elif name and words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
     return masters
 
 

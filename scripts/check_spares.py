@@ -10,6 +10,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from cell_kinds import Unparsed, read_nets, section_start, statements
+from check_floorplan import read_lefs
 from flow_settings import read_settings, tcl_list
 
 KEY = "fast_decoder_4lane_spare_grid"
@@ -19,79 +21,9 @@ FLOP = re.compile(r"^(DFF|SDF)")
 TREE_CELL = re.compile(r"^(BUF|INV)")
 
 
-class Unparsed(Exception):
-    pass
-
-
-# -----------------------------------------------------------------------------
-# LEF
-# -----------------------------------------------------------------------------
-
-def read_lefs(paths):
-    """Size, class and signal pins by direction of every LEF macro."""
-    masters = {}
-    for path in paths:
-        name = pin = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": None, "class": "", "pins": {}}
-            elif name and words[0] == "CLASS" and not masters[name]["class"]:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "SIZE":
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and words[0] == "PIN":
-                pin = words[1]
-                masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
-            elif name and pin and words[0] == "DIRECTION":
-                masters[name]["pins"][pin]["direction"] = words[1]
-            elif name and pin and words[0] == "USE":
-                masters[name]["pins"][pin]["use"] = words[1]
-            elif name and words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == name:
-                    name = None
-    return masters
-
-
 # -----------------------------------------------------------------------------
 # DEF
 # -----------------------------------------------------------------------------
-
-def statements(lines, section):
-    """Statements of a DEF section, each as (line number, text)."""
-    first = None
-    for number, line in enumerate(lines):
-        if re.fullmatch(rf"{section} \d+ ;", line.strip()):
-            first = number + 1
-            break
-    if first is None:
-        raise Unparsed(f"no {section} section")
-    found = []
-    text = ""
-    start = None
-    for number in range(first, len(lines)):
-        line = lines[number].strip()
-        if line == f"END {section}":
-            if text:
-                raise Unparsed(f"line {start}: statement without ';' before END {section}")
-            return found
-        if not line:
-            continue
-        if not text:
-            if not line.startswith("- "):
-                raise Unparsed(f"line {number + 1}: cannot read {line[:80]}")
-            start = number + 1
-        text += " " + line
-        if line.endswith(";"):
-            found.append((start, text.strip()))
-            text = ""
-    raise Unparsed(f"no END {section}")
-
 
 def read_def(path):
     lines = Path(path).read_text().splitlines()
@@ -104,8 +36,9 @@ def read_def(path):
     if units is None:
         raise Unparsed("no UNITS line")
 
+    first, declared = section_start(lines, "COMPONENTS")
     components = {}
-    for number, text in statements(lines, "COMPONENTS"):
+    for number, text in statements(lines, first, "COMPONENTS"):
         match = re.fullmatch(r"- (\S+) (\S+)(.*);", text)
         if not match:
             raise Unparsed(f"line {number}: cannot read {text[:80]}")
@@ -119,18 +52,9 @@ def read_def(path):
             status, x, y, orient = "UNPLACED", None, None, None
         components[name] = {"master": match.group(2), "status": status, "x": x, "y": y, "orient": orient}
 
-    net_of_pin = {}
-    pins_of_net = {}
-    for number, text in statements(lines, "NETS"):
-        head = text.split(" + ", 1)[0].rstrip(" ;")
-        match = re.fullmatch(r"- (\S+)((?: \( \S+ \S+ \))*)", head)
-        if not match:
-            raise Unparsed(f"line {number}: cannot read {text[:80]}")
-        net = match.group(1)
-        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
-        pins_of_net[net] = pins
-        for pin in pins:
-            net_of_pin[pin] = net
+    if len(components) != declared:
+        raise Unparsed(f"COMPONENTS declares {declared}, {len(components)} read")
+    pins_of_net, net_of_pin = read_nets(lines)
     return units, components, pins_of_net, net_of_pin
 
 
