@@ -99,9 +99,9 @@ Open:
   doc/interface.rst section 9.2). The ingress feeds these phases at 3.73 and 3.75
   fields a beat, where four lanes at 0.98 take 3.92, so no change behind the 128-bit
   ingress meets the bars (`make 4lane-ingress-bound`, runs/r34). The peak workload,
-  which the requirements hold to 0.98, reaches 0.9966. The two runs fail on the RTL and on both netlists, so coverage
-  and the mutant check, which need a passing bench, are not measured. These eight rows
-  are in [signoff/pending](signoff/pending).
+  which the requirements hold to 0.98, reaches 0.9966. The two runs fail on the RTL
+  and on both netlists, so coverage and the mutant check, which need a passing bench,
+  are not measured. These eight rows are in [signoff/pending](signoff/pending).
 - The release run `signoff run signoff/fast_decoder_4lane.toml --release` was not
   made: it admits nothing open, so with the pending rows above it cannot pass.
 
