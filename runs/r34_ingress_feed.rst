@@ -1,10 +1,10 @@
 .. =============================================================================
-.. r34_ingress_feed.rst : ingress feed rates at four lanes
+.. r34_ingress_feed.rst : ingress feed rates and a whole make signoff
 .. =============================================================================
 
-=========================================
-r34 Ingress Feed Rates at Four Lanes
-=========================================
+=========================================================
+r34 Ingress Feed Rates and a Whole Clean make signoff
+=========================================================
 
 1 Feed rates
 ============
@@ -50,7 +50,50 @@ of the two runs now give the feed rates, and design review D6, interface section
 the specification's open points and the README were corrected where they said that a
 start beat without the grant wait would meet the bar on short items.
 
-3 Not run
+3 Clean-checkout make signoff
+=============================
+
+A fresh clone of commit a719a27, beside the locked limits and with an empty build
+folder, ran ``make signoff`` from 03:55 UTC. It built release 1.0 to GDS, ran its
+sign-off beside the layouts of releases 1.1 and 1.2 and the derivative, then the
+derivative's sign-off, and last the sign-off of releases 1.1 and 1.2 side by side.
+CI ran in another fresh clone of commit 3472b1e during the first step (section 4).
+``make signoff`` exited 0 after 8,893 s (2 h 28 min), with no entry in any
+configuration's list of failed steps.
+
+The following table gives each configuration's results in that run.
+
+==================  =========================  ============  ===========  ==========  ========
+Configuration       Sign-off verdict           Final DEF     Equivalence  Own checks  Hand-off
+==================  =========================  ============  ===========  ==========  ========
+fast_decoder        SIGNOFF PASS, 28 passed    b9007d02bcef  passed       all passed  passed
+fast_decoder_4lane  SIGNOFF OPEN, 24 passed    a10d6c118163  passed       all passed  passed
+fast_decoder_eco    SIGNOFF PASS, 29 passed    e8c5e227efa1  passed       all passed  passed
+fast_decoder_1g1    SIGNOFF PASS, 29 passed    9b08dba82d7a  passed       all passed  passed
+==================  =========================  ============  ===========  ==========  ========
+
+All four final DEFs are those of runs/r33, so every sign-off figure of that run
+stands, and runs/signoff.csv was rewritten unchanged. The derivative's run ended::
+
+    SIGNOFF OPEN fast_decoder_4lane (not signed off): 24 passed; open: bench, coverage,
+    mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its open items are the eight rows of signoff/pending, each failing on the two runs of
+section 1::
+
+    fail run/test=long_packets: BENCH FAIL, after: [3803] mismatch:
+        fields_per_lane_cycle_1400_interleaved is 0.9397, below 0.980
+    fail run/test=short_messages: BENCH FAIL, after: [2718] mismatch:
+        fields_per_lane_cycle_3field_items is 0.7500, below 0.980
+
+4 CI
+====
+
+``.ci/run`` in a fresh clone of commit 3472b1e, with an empty HOME and at low
+priority beside the first step of the clean-checkout run, gave ``ci: 16 passed, 0
+failed`` in 726 s.
+
+5 Not run
 =========
 
 The feed rates are counted from the generator and not measured on a changed RTL. No

@@ -48,10 +48,11 @@ which need a passing bench. Every other check passed. The final netlist was prov
 equal to the derivative's RTL, every own check under `fast_decoder_4lane_` keys
 passed, and the hand-off with its spare list passed its view checks. In the same run
 releases 1.0, 1.1 and 1.2 gave `SIGNOFF PASS` again (28, 29 and 29 passed) on their
-unchanged final DEFs, with their equivalence and own checks. `make signoff` exited 2
-after 2 h 55 min, on release 1.0's hand-off: under `-j` its IR map was copied before
-the hand-off folder existed. Commit fd67650 makes the folder, and the hand-off then
-passed in the same clone (runs/r33).
+unchanged final DEFs, with their equivalence and own checks. That `make signoff`
+exited 2, because under `-j` release 1.0's IR map was copied before its hand-off
+folder existed (fixed in fd67650). A second clean-checkout `make signoff`, at commit
+a719a27, exited 0 after 2 h 28 min with the same four final DEFs, verdicts, own
+checks and hand-offs (runs/r34).
 
 The following table sets the derivative's targets against its sign-off run and own
 checks in the clean-checkout `make signoff` of runs/r33 (commit bee878b) and against
@@ -377,9 +378,9 @@ which installs the packages it needs and runs `make ci`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, the grade's lock, design and bench checks, and the derivative's lock, design and bench checks with `make 4lane-tests` and the spare check's bad inputs | 11 min alone, 15 min beside a clean-checkout `make signoff` (runs/r33, 16 steps) |
+| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, the grade's lock, design and bench checks, and the derivative's lock, design and bench checks with `make 4lane-tests` and the spare check's bad inputs | 11 min alone (runs/r33), 12 min beside a clean-checkout `make signoff` (runs/r34, 16 steps) |
 | `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture, the 1.1 GHz grade through its GDS and picture, and the four-lane derivative through its GDS and picture | about 40 min by its parts (runs/r31, r32) |
-| `make signoff` | rebuilds release 1.0 to GDS; runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist, the own checks and `make handoff check-handoff test-check-handoff`, beside the layouts of the ECO, the 1.1 GHz grade and the derivative and then the derivative's sign-off (`make signoff-4lane`); then the ECO's and the grade's side by side (`make signoff-eco`, `make signoff-grade`), so that at most two sign-off runs share the memory | 2 h 55 min from a clean checkout (runs/r33); that run exited 2 on release 1.0's hand-off, which a missing folder stopped under `-j` and which passed after the fix |
+| `make signoff` | rebuilds release 1.0 to GDS; runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist, the own checks and `make handoff check-handoff test-check-handoff`, beside the layouts of the ECO, the 1.1 GHz grade and the derivative and then the derivative's sign-off (`make signoff-4lane`); then the ECO's and the grade's side by side (`make signoff-eco`, `make signoff-grade`), so that at most two sign-off runs share the memory | 2 h 28 min from a clean checkout, exit 0 (runs/r34); the run of runs/r33 exited 2 on release 1.0's hand-off, which a missing folder stopped under `-j` before fd67650 |
 | `make 4lane-final` | the four-lane derivative: patched sources, synthesis at `LANES = 4`, floorplan on its own outline, spare cells, placement, scan, clock tree, repair, routing, ECO, fill, final views and GDS under `build/4lane/` (also `make 4lane-STAGE` for each stage) | about 7 min |
 | `make signoff-4lane` | the derivative's sign-off run with `--record`, the equivalence of its netlist with its RTL, its own checks under `fast_decoder_4lane_` keys with the spare grid (`make 4lane-checks`) and its hand-off with the spare list (`make 4lane-handoff`), whose model check also fails on a negative port slack | about 80 min (runs/r33) |
 | `make 4lane-tests`, `make 4lane-signoff-bench` | the derivative's model test, vector checks at four and three lanes, and its lock, design and bench checks | about 2 min, 1 min |
