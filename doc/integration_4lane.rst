@@ -283,7 +283,5 @@ derivative, the following were not checked:
   (interface datasheet, section 9.2). The bench runs ``long_packets`` and
   ``short_messages`` stay below their minima and stand as listed misses. The peak
   workload is not limited.
-* Hold correlation: no run measured how the derivative's hold slack in the layout
-  correlates with sign-off, so the release's margins were kept.
 * Spare cells in use: no fix has been made with the spares, and no fix has been
   timed, routed or checked with them.

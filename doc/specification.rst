@@ -1736,10 +1736,11 @@ M4 reserve          0.10      0.05       one gcell edge over at lane 3's templat
                                          with 0.10
 =================== ========= ========== ==================================================
 
-The release's margins are kept, 10 ps for setup and hold and 5 ps in the ECO, since no
-run has measured the correlation of the derivative's hold slack with sign-off. The
+The release's margins are kept, 10 ps for setup and hold and 5 ps in the ECO. The
 sign-off layout's final stage reports +16.6 ps of setup at SS, +9.7 ps of hold at FF
-and no routing violation (runs/r32, L5).
+and no routing violation (runs/r32, L5), and sign-off measured +20.2 ps and +9.2 ps
+on the same DEF. The hold margin therefore reaches sign-off nearly whole, and a
+smaller one would leave the chip's top less hold slack at the ports (runs/r34).
 
 The scan stitch gains one rule, for all builds. The APB part of chain 0 must not end
 on a synchronizer's first stage, because the lockup latch's D input loads that flop in

@@ -93,7 +93,31 @@ section 1::
 priority beside the first step of the clean-checkout run, gave ``ci: 16 passed, 0
 failed`` in 726 s.
 
-5 Not run
+5 Hold correlation
+==================
+
+The derivative keeps release 1.0's flow margins (10 ps of hold and setup in repair),
+since no earlier run had compared its layout slack with sign-off. The flow's final
+stage extracts the routed design and reports slack with one SPEF a corner. The
+following table sets that report (``reports/final_summary.rpt`` of each build in the
+clean-checkout run) against the sign-off figures of the same final DEFs.
+
+==================  ============  ============  ============  ============
+Configuration       Hold at FF    Hold at FF    Setup at SS   Setup at SS
+                    (flow)        (sign-off)    (flow)        (sign-off)
+==================  ============  ============  ============  ============
+fast_decoder        +9.7 ps       +9.7 ps       +54.6 ps      +57.5 ps
+fast_decoder_eco    +9.5 ps       +9.7 ps       +49.4 ps      +55.8 ps
+fast_decoder_4lane  +9.7 ps       +9.2 ps       +16.6 ps      +20.2 ps
+==================  ============  ============  ============  ============
+
+The flow's hold slack lies within 0.5 ps of sign-off's on the derivative and within
+0.2 ps on the releases, so the 10 ps repair margin arrives at sign-off nearly whole.
+A smaller margin would save hold cells (about 700 a picosecond on the scan hops,
+runs/r08), but it would hand the chip team less hold slack at the block's ports,
+where the top's own clock arrivals are added. The margins were therefore kept.
+
+6 Not run
 =========
 
 The feed rates are counted from the generator and not measured on a changed RTL. No

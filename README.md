@@ -353,8 +353,9 @@ measure a target, the project's own checks that the same run made (figures in
   them at four lanes because the 128-bit ingress bounds them (doc/design_review.rst
   D6). Coverage and mutants, which need a passing bench, are not measured on the
   derivative, so its RTL has no coverage or mutant figure of its own.
-- The derivative's hold at FF is +9.2 ps. It keeps release 1.0's flow margins, since
-  no run measured the correlation of its hold slack with sign-off; 16,023 of its
+- The derivative's hold at FF is +9.2 ps. It keeps release 1.0's flow margins: the
+  flow's final hold slack came within 0.5 ps of sign-off's (runs/r34), so a smaller
+  margin would reach the chip's top with less hold slack at the ports. 16,023 of its
   86,486 placed cells are hold cells, 13,537 of them on scan hops.
 - As in release 1.0, only the derivative's macros are placed by zone, and each lane's
   cells spread beyond their lane zone along the strip (runs/4lane_layout.png).
