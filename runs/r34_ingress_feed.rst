@@ -93,7 +93,21 @@ section 1::
 priority beside the first step of the clean-checkout run, gave ``ci: 16 passed, 0
 failed`` in 726 s.
 
-5 Hold correlation
+5 Release run of the derivative
+===============================
+
+``signoff run signoff/fast_decoder_4lane.toml --release -j 8`` on the clean-checkout
+build, with its own output folder, judged the same final DEF (a10d6c118163) in 2,180
+s and exited 1::
+
+    SIGNOFF FAIL fast_decoder_4lane (not signed off): 25 passed; failed: bench,
+    coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run admits no pending row, so the four checks that the ordinary run gave
+as open fail here, on the same two bench runs. Every other check passed, the record
+check too, which compares the run's figures with runs/signoff.csv.
+
+6 Hold correlation
 ==================
 
 The derivative keeps release 1.0's flow margins (10 ps of hold and setup in repair),
@@ -117,7 +131,7 @@ A smaller margin would save hold cells (about 700 a picosecond on the scan hops,
 runs/r08), but it would hand the chip team less hold slack at the block's ports,
 where the top's own clock arrivals are added. The margins were therefore kept.
 
-6 Not run
+7 Not run
 =========
 
 The feed rates are counted from the generator and not measured on a changed RTL. No

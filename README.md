@@ -103,8 +103,9 @@ Open:
   which the requirements hold to 0.98, reaches 0.9966. The two runs fail on the RTL
   and on both netlists, so coverage and the mutant check, which need a passing bench,
   are not measured. These eight rows are in [signoff/pending](signoff/pending).
-- The release run `signoff run signoff/fast_decoder_4lane.toml --release` was not
-  made: it admits nothing open, so with the pending rows above it cannot pass.
+- The release run `signoff run signoff/fast_decoder_4lane.toml --release` gave
+  `SIGNOFF FAIL` (25 passed; failed: bench, coverage, mutants, gatesim), since it
+  admits no pending row (runs/r34).
 
 ## Release 1.2: 1.1 GHz grade
 
