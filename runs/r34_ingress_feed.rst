@@ -91,7 +91,8 @@ section 1::
 
 ``.ci/run`` in a fresh clone of commit 3472b1e, with an empty HOME and at low
 priority beside the first step of the clean-checkout run, gave ``ci: 16 passed, 0
-failed`` in 726 s.
+failed`` in 726 s. A second run in a fresh clone of commit de79fba, alone on the
+machine, gave the same 16 passed in 678 s.
 
 5 Release run of the derivative
 ===============================
