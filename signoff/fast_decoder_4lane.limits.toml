@@ -84,4 +84,8 @@ min    = 0.98
 figure = "bench_latency_cycles"
 max    = 13
 
-# The outline joins as a die_area_um2 goal once the derivative freezes it.
+# Outline frozen after the first full layout: 451.98 x 75.33 um, 6:1, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 34047.5
+max    = 34048.0

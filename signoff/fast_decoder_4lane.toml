@@ -13,12 +13,7 @@ synth = "build/4lane/flow/synth/synth.v"
 def   = "build/4lane/flow/final/fast_decoder.def"
 gds   = "build/4lane/flow/final/fast_decoder.gds"
 
-# Outline frozen after the first full layout: 451.98 x 75.33 um, 6:1, 52%
-# utilization
-[[goal]]
-figure = "die_area_um2"
-min    = 34047.4
-max    = 34047.9
+# The outline, 451.98 x 75.33 um, is a die_area_um2 goal of the locked limits.
 
 # -----------------------------------------------------------------------------
 # Modes
