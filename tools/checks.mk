@@ -56,6 +56,13 @@ define run_simulation
 	-$(SIM_TOOL) sim -f $(1) --top $(2) $(4) > $(3) 2>&1
 endef
 
+# The same from another folder, for a bench that reads its data by a path
+# from where it runs. The file list holds absolute paths.
+# $(call run_simulation_in,FOLDER,FILE_LIST,TOP,LOG,PLUSARGS)
+define run_simulation_in
+	-cd $(1) && $(SIM_TOOL) sim -f $(abspath $(2)) --top $(3) $(5) > $(abspath $(4)) 2>&1
+endef
+
 # -----------------------------------------------------------------------------
 # Timing session
 # -----------------------------------------------------------------------------
