@@ -6,7 +6,7 @@
 # copy of the sources under build/4lane/src (make 4lane-sources).
 
 .PHONY: 4lane-vectors 4lane-check-vectors 4lane-check-three-lanes 4lane-model-test \
-        4lane-signoff-bench 4lane-ingress-bound 4lane-tests
+        4lane-signoff-bench 4lane-ingress-bound 4lane-test-unheld-bar 4lane-tests
 
 DERIV_VECTORS     := $(DERIV_SRC)/tb/vectors
 DERIV_GENERATOR   := $(DERIV_SRC)/ref/make_vectors.py
@@ -17,10 +17,15 @@ DERIV_TEST_CHECKS := $(DERIV_OWN)/tests
 # =============================================================================
 
 # The patched generator writes them beside the patched bench, which reads
-# them from there.
+# them from there. Its log gives each measured phase's bar with the bound
+# that sets it.
+DERIV_VECTORS_LOG := $(DERIV_OWN)/vectors.log
+
 $(DERIV_VECTORS)/.generated: $(DERIV_SRC)/bench.patched
 	@rm -rf $(DERIV_VECTORS)
-	$(PYTHON) $(DERIV_GENERATOR) --out $(DERIV_VECTORS)
+	@mkdir -p $(DERIV_OWN)
+	$(PYTHON) $(DERIV_GENERATOR) --out $(DERIV_VECTORS) > $(DERIV_VECTORS_LOG)
+	@cat $(DERIV_VECTORS_LOG)
 	@touch $@
 
 4lane-vectors: $(DERIV_VECTORS)/.generated
@@ -70,7 +75,8 @@ DERIV_MODEL_TEST := $(DERIV_TEST_CHECKS)/model_test
 # =============================================================================
 
 # The fields that the 128-bit ingress can bring a lane in each phase with a
-# bar, at three lanes and at four, from the derivative's generator.
+# bar, and the bar, at three lanes and at four, from the counts that the
+# derivative's generator keeps for its bars.
 DERIV_INGRESS_BOUND := $(DERIV_OWN)/ingress_bound.txt
 
 4lane-ingress-bound: $(DERIV_SRC)/bench.patched
@@ -80,8 +86,36 @@ DERIV_INGRESS_BOUND := $(DERIV_OWN)/ingress_bound.txt
 	        peak_workload long_packets short_messages || exit 1; done > $(DERIV_INGRESS_BOUND)
 	@cat $(DERIV_INGRESS_BOUND)
 
+# A bad input of the bench: the short_messages vectors with the start beat's
+# hold left out of every feed rate. The 55-byte phase's bar is then 0.98 x
+# 0.9375 = 0.919, above the 0.7500 that the ingress can feed, and the bench
+# on the RTL must fail that phase and nothing else. It runs in a folder of
+# its own, since the bench reads its vectors by a path from where it runs.
+DERIV_UNHELD      := $(DERIV_TEST_CHECKS)/unheld_bar
+DERIV_UNHELD_FAIL := fields_per_lane_cycle_3field_items is 0.7500, below 0.919
+
+4lane-test-unheld-bar: $(DERIV_SRC)/bench.patched $(DERIV_SRC)/rtl/patched
+	@rm -rf $(DERIV_UNHELD)
+	@mkdir -p $(DERIV_UNHELD)
+	$(PYTHON) $(DERIV_GENERATOR) --unheld-start-beats --out $(DERIV_UNHELD)/$(DERIV_VECTORS) \
+	    short_messages > $(DERIV_UNHELD)/vectors.log
+	$(PYTHON) -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+	    print("\n".join(os.path.abspath(f) for f in d["files"] + d["bench"]["files"]))' \
+	    $(DERIV_DESIGN) > $(DERIV_UNHELD)/files.f
+	$(call run_simulation_in,$(DERIV_UNHELD),$(DERIV_UNHELD)/files.f,fast_decoder_tb,\
+	    $(DERIV_UNHELD)/sim.log,+test=short_messages)
+	@grep -q "^bar of fields_per_lane_cycle_3field_items: 0.919" $(DERIV_UNHELD)/sim.log \
+	    || { echo "the unheld bar was not applied"; tail -n 20 $(DERIV_UNHELD)/sim.log; exit 1; }
+	@grep -q "^BENCH FAIL" $(DERIV_UNHELD)/sim.log \
+	    || { echo "the bench passed an unheld bar"; tail -n 20 $(DERIV_UNHELD)/sim.log; exit 1; }
+	@grep -q "$(DERIV_UNHELD_FAIL)" $(DERIV_UNHELD)/sim.log \
+	    || { echo "the bench failed for another reason"; tail -n 20 $(DERIV_UNHELD)/sim.log; exit 1; }
+	@if grep "mismatch:" $(DERIV_UNHELD)/sim.log | grep -v "fields_per_lane_cycle_3field_items.* below 0.919"; then \
+	    echo "the bench failed on more than the unheld bar"; exit 1; fi
+	@echo "the bench failed the unheld bar as expected: $$(grep -m 1 "$(DERIV_UNHELD_FAIL)" $(DERIV_UNHELD)/sim.log)"
+
 # =============================================================================
 # The quick ones
 # =============================================================================
 
-4lane-tests: 4lane-model-test 4lane-check-vectors 4lane-check-three-lanes
+4lane-tests: 4lane-model-test 4lane-check-vectors 4lane-check-three-lanes 4lane-test-unheld-bar

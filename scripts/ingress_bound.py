@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 # =============================================================================
-# ingress_bound.py : ingress bound of each measured throughput phase
+# ingress_bound.py : ingress feed rate and bar of each measured phase
 # =============================================================================
+#
+# Runs the derivative's vector generator at the lane count given and prints,
+# for each phase with a bar, the counts that the generator keeps for it (its
+# Bar records) and the bar that it writes into the vectors. The counting is
+# the generator's own, so that the bars and this table cannot differ.
 
 import argparse
 import importlib.util
-import math
 import sys
 from pathlib import Path
 
@@ -18,47 +22,17 @@ def load_generator(path):
     return module
 
 
-def phases_of(generator, make):
-    """Runs one scenario and cuts its packets into phases at each measure_stop.
-    A phase holds the packets issued since the previous measure_stop."""
-    phases = []
-    pending = {"beats": 0, "packets": 0, "fields": [0] * generator.LANES}
-    original_packet = generator.Run.packet
-    original_stop = generator.Run.measure_stop
-
-    def packet(run, channel, seq, payload, *args, **kwargs):
-        before = list(run.lane_fields)
-        result = original_packet(run, channel, seq, payload, *args, **kwargs)
-        pending["beats"] += max(1, math.ceil(len(payload) / 16))
-        pending["packets"] += 1
-        for lane in range(generator.LANES):
-            pending["fields"][lane] += run.lane_fields[lane] - before[lane]
-        return result
-
-    def measure_stop(run, figure, minimum=0.0, each_lane=False):
-        phases.append((figure, minimum, dict(pending, fields=list(pending["fields"]))))
-        pending.update(beats=0, packets=0, fields=[0] * generator.LANES)
-        return original_stop(run, figure, minimum, each_lane)
-
-    generator.Run.packet = packet
-    generator.Run.measure_stop = measure_stop
-    try:
-        make()
-    finally:
-        generator.Run.packet = original_packet
-        generator.Run.measure_stop = original_stop
-    return phases
-
-
 def main():
     parser = argparse.ArgumentParser(
-        description="upper bound that the 128-bit ingress sets on each measured phase")
+        description="feed rate that the 128-bit ingress gives each measured phase, and its bar")
     parser.add_argument("generator", type=Path, help="make_vectors.py to run")
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("runs", nargs="+", help="runs with measured phases")
     args = parser.parse_args()
 
     generator = load_generator(args.generator)
+    if not hasattr(generator, "Bar"):
+        sys.exit(f"ingress_bound: {args.generator} keeps no bar counts")
     generator.LANES = args.lanes
     scenarios = {make.__name__: make for make in generator.RUNS}
     unknown = [name for name in args.runs if name not in scenarios]
@@ -67,27 +41,22 @@ def main():
 
     print(f"lanes {args.lanes}")
     print("fields: the fewest that one lane decodes in the phase")
-    print("no grant: fields / beats, for an ingress that passes a beat every cycle")
-    print("grant: fields / (beats + packets), with the grant cycle of each start beat")
-    print(f"{'run':15s} {'figure':40s} {'bar':>6s} {'packets':>7s} {'beats':>6s} "
-          f"{'fields':>7s} {'no grant':>8s} {'grant':>7s}")
-    below = 0
+    print("unheld: fields / beats, for an ingress that passes a beat every cycle")
+    print("held: fields / (beats + packets), with the one-cycle hold of each start beat")
+    print(f"bar: {generator.RATE_BAR} x the lesser of the lane bound and the held feed rate")
+    print(f"{'run':15s} {'figure':40s} {'lane':>6s} {'packets':>7s} {'beats':>6s} "
+          f"{'fields':>7s} {'unheld':>7s} {'held':>7s} {'bar':>6s}")
+    fed_below = 0
     for name in args.runs:
-        phases = [phase for phase in phases_of(generator, scenarios[name]) if phase[1] > 0]
-        if not phases:
+        bars = scenarios[name]().bars
+        if not bars:
             sys.exit(f"ingress_bound: run {name} measures no phase with a bar")
-        for figure, minimum, counts in phases:
-            if counts["packets"] == 0:
-                sys.exit(f"ingress_bound: {name} {figure} has no packet")
-            # One beat a cycle at most, plus the grant cycle of each start
-            # beat. The lane with the fewest fields binds.
-            fields = min(counts["fields"])
-            beat_bound = fields / counts["beats"]
-            grant_bound = fields / (counts["beats"] + counts["packets"])
-            below += grant_bound < minimum
-            print(f"{name:15s} {figure:40s} {minimum:6.3f} {counts['packets']:7d} "
-                  f"{counts['beats']:6d} {fields:7d} {beat_bound:8.4f} {grant_bound:7.4f}")
-    print(f"{below} phases fed below their bar")
+        for bar in bars:
+            fed_below += bar.feed < bar.lane_bound
+            print(f"{name:15s} {bar.figure:40s} {bar.lane_bound:6.4f} {bar.packets:7d} "
+                  f"{bar.beats:6d} {bar.fields:7d} {bar.feed_unheld:7.4f} {bar.feed:7.4f} "
+                  f"{bar.bar:6.3f}")
+    print(f"{fed_below} phases fed below their lane bound")
 
 
 if __name__ == "__main__":
