@@ -6,7 +6,8 @@
 # copy of the sources under build/4lane/src (make 4lane-sources).
 
 .PHONY: 4lane-vectors 4lane-check-vectors 4lane-check-three-lanes 4lane-model-test \
-        4lane-signoff-bench 4lane-ingress-bound 4lane-test-unheld-bar 4lane-tests
+        4lane-signoff-bench 4lane-ingress-bound 4lane-test-unheld-bar 4lane-test-tokenizer-pairs \
+        4lane-mutant-proofs 4lane-mutant-units 4lane-tests
 
 DERIV_VECTORS     := $(DERIV_SRC)/tb/vectors
 DERIV_GENERATOR   := $(DERIV_SRC)/ref/make_vectors.py
@@ -115,7 +116,57 @@ DERIV_UNHELD_FAIL := fields_per_lane_cycle_3field_items is 0.7500, below 0.919
 	@echo "the bench failed the unheld bar as expected: $$(grep -m 1 "$(DERIV_UNHELD_FAIL)" $(DERIV_UNHELD)/sim.log)"
 
 # =============================================================================
+# Survivors of the mutant check on the derivative's RTL
+# =============================================================================
+
+# The sign-off mutant check on the derivative's RTL left six survivors
+# (runs/r35). Mutant 28 is caught by the bench's own case at four lanes (the
+# sequence run). Mutants 30, 98 and 100 are release 1.0's survivors 30, 95 and
+# 103 in the same unchanged files, whose proofs run again at four lanes.
+# Mutants 94 and 103 change where the tokenizer steps after two item ends:
+# the pairs bench passes on the RTL and must fail on each of them.
+DERIV_MUTANT_UNITS   := $(DERIV_TEST_CHECKS)/mutant_units
+TOKENIZER_PAIRS_TB   := tests/cases/tokenizer_pairs_unit_tb.sv
+DERIV_TOKENIZER_BAD  := four_lane_094_two_earlier four_lane_103_masked_stop
+
+# $(call tokenizer_pairs,OUT,TOKENIZER)
+define tokenizer_pairs
+	@mkdir -p $(1)
+	@printf '%s\n' $(abspath rtl/clock_gate.sv sim/ICGx1_ASAP7_75t_L.v $(2) $(TOKENIZER_PAIRS_TB)) > $(1)/files.f
+	$(call run_simulation,$(1)/files.f,tokenizer_pairs_unit_tb,$(1)/sim.log,)
+endef
+
+4lane-test-tokenizer-pairs: $(DERIV_SRC)/rtl/patched
+	@rm -rf $(DERIV_MUTANT_UNITS)/pairs
+	$(call tokenizer_pairs,$(DERIV_MUTANT_UNITS)/pairs/rtl,$(DERIV_SRC)/rtl/tokenizer.sv)
+	@grep "^PASS tokenizer_pairs" $(DERIV_MUTANT_UNITS)/pairs/rtl/sim.log \
+	    || { tail -n 20 $(DERIV_MUTANT_UNITS)/pairs/rtl/sim.log; exit 1; }
+	@for mutant in $(DERIV_TOKENIZER_BAD); do \
+	    mkdir -p $(DERIV_MUTANT_UNITS)/pairs/$$mutant/rtl; \
+	    cp $(DERIV_SRC)/rtl/tokenizer.sv $(DERIV_MUTANT_UNITS)/pairs/$$mutant/rtl/; \
+	    patch -p1 -s -d $(DERIV_MUTANT_UNITS)/pairs/$$mutant --no-backup-if-mismatch \
+	        < $(MUTANT_CASES)/$$mutant.patch || exit 1; \
+	done
+	$(call tokenizer_pairs,$(DERIV_MUTANT_UNITS)/pairs/four_lane_094_two_earlier,\
+	    $(DERIV_MUTANT_UNITS)/pairs/four_lane_094_two_earlier/rtl/tokenizer.sv)
+	$(call tokenizer_pairs,$(DERIV_MUTANT_UNITS)/pairs/four_lane_103_masked_stop,\
+	    $(DERIV_MUTANT_UNITS)/pairs/four_lane_103_masked_stop/rtl/tokenizer.sv)
+	@for mutant in $(DERIV_TOKENIZER_BAD); do \
+	    log=$(DERIV_MUTANT_UNITS)/pairs/$$mutant/sim.log; \
+	    if ! grep -q "^FAIL tokenizer_pairs: [1-9]" $$log; then \
+	        echo "the pairs bench passed mutant $$mutant"; tail -n 20 $$log; exit 1; fi; \
+	    echo "the pairs bench failed mutant $$mutant as expected: $$(grep -m 1 "mismatch:" $$log)"; \
+	done
+
+4lane-mutant-proofs: $(DERIV_SRC)/rtl/patched
+	@for file in tokenizer reseed_stage; do cmp rtl/$$file.sv $(DERIV_SRC)/rtl/$$file.sv || exit 1; done
+	$(MAKE) --no-print-directory mutant-proofs LANES=$(DERIV_LANES) MUTANT_OUT=$(DERIV_MUTANT_UNITS)/proofs
+
+4lane-mutant-units: 4lane-test-tokenizer-pairs 4lane-mutant-proofs
+
+# =============================================================================
 # The quick ones
 # =============================================================================
 
-4lane-tests: 4lane-model-test 4lane-check-vectors 4lane-check-three-lanes 4lane-test-unheld-bar
+4lane-tests: 4lane-model-test 4lane-check-vectors 4lane-check-three-lanes 4lane-test-unheld-bar \
+             4lane-test-tokenizer-pairs
