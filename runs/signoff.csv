@@ -53,7 +53,14 @@ fast_decoder_1g1,timed_endpoints,60930
 fast_decoder_1g1,wire_length_um,548895
 fast_decoder_4lane,bench_cycles,5170
 fast_decoder_4lane,bench_fields_per_lane_cycle,0.9966
+fast_decoder_4lane,bench_fields_per_lane_cycle_1400_interleaved,0.9397
+fast_decoder_4lane,bench_fields_per_lane_cycle_1400_whole,0.2712
+fast_decoder_4lane,bench_fields_per_lane_cycle_1field,0.5
+fast_decoder_4lane,bench_fields_per_lane_cycle_2field,1
+fast_decoder_4lane,bench_fields_per_lane_cycle_3field,1
+fast_decoder_4lane,bench_fields_per_lane_cycle_3field_items,0.75
 fast_decoder_4lane,bench_fields_per_lane_cycle_bursts,0.4623
+fast_decoder_4lane,bench_fields_per_lane_cycle_mixed,0.8
 fast_decoder_4lane,bench_latency_cycles,13
 fast_decoder_4lane,bench_peak_end_ns,1930
 fast_decoder_4lane,bench_peak_start_ns,1393
