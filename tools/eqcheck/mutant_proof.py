@@ -44,6 +44,9 @@ def main():
                         "(default: the block's resets)")
     parser.add_argument("--constant", action="append", default=[], help="INPUT=VALUE held in the proof")
     parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--unset-registers", choices=["fixed", "chosen_after_reset"],
+                        help="what registers that no reset sets may start as (eqcheck's default: fixed); "
+                             "chosen_after_reset claims less, and the verdict line says so")
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800, help="eqcheck budget in seconds")
@@ -144,6 +147,8 @@ def main():
     # Two unrelated clocks: glitches and crossings are not the question here.
     if len(clocks) > 1:
         job.append("control_rule: off")
+    if args.unset_registers:
+        job.append(f"unset_registers: {args.unset_registers}")
     if args.constant:
         constants = ", ".join(item.replace("=", ": ") for item in args.constant)
         job.append(f"constants: {{{constants}}}")
