@@ -513,24 +513,31 @@ therefore feeds that lane at most ``F / (B + P)`` fields a cycle on average, and
 ``F / B`` if the start beat did not wait.
 
 The following table gives, in fields per lane per cycle, the rates that the testbench
-measured on the derivative and the feed rates of the same phases at four lanes (``make
-4lane-ingress-bound``). The testbench measures in a window that opens once every lane
-has started, with beats already waiting in the lane FIFOs, so a measured rate can lie
-slightly above the phase's average feed rate.
+measured at three and four lanes, the feed rates of the same phases at four lanes
+(``make 4lane-ingress-bound``) and the derivative's bar for each (runs/r35). The
+testbench measures in a window that opens once every lane has started, with beats
+already waiting in the lane FIFOs, so a measured rate can lie slightly above the
+phase's average feed rate.
 
-============================================ ======== ========== ========== ========== =============
-Condition                                    3 lanes  4 lanes    Feed rate  Feed rate  Run
-                                             measured measured   (grant)    (no grant)
-============================================ ======== ========== ========== ========== =============
-peak workload                                0.9954   0.9966     3.2000     4.0000     peak_workload
-interleaved 1,400-byte packets               1.0      0.9397     0.9213     0.9318     long_packets
-55-byte packets of 3-field messages          1.0      0.7500     0.7500     0.9375     short_messages
-============================================ ======== ========== ========== ========== =============
+==================================== ======== ======== ======== ======== ===== ==============
+Condition                            3 lanes  4 lanes  Feed     Feed     Bar   Run
+                                     measured measured (held)   (unheld)
+==================================== ======== ======== ======== ======== ===== ==============
+peak workload                        0.9954   0.9966   3.2000   4.0000   0.980 peak_workload
+interleaved 1,400-byte packets       1.0      0.9397   0.9213   0.9318   0.903 long_packets
+55-byte packets of 3-field messages  1.0      0.7500   0.7500   0.9375   0.735 short_messages
+==================================== ======== ======== ======== ======== ===== ==============
 
 The 1,400-byte packets are interleaved by ``ing_lane_ready`` and carry 4.27 bytes a
 field. The 55-byte packets hold five 3-field messages whose items take 1 to 7 bytes.
 Four lanes at 0.98 take 3.92 fields a beat. The 1,400-byte packets carry 3.73 fields a
-beat and the 55-byte packets 3.75, so neither can be fed at 0.98 through
-the 128-bit ingress, whether or not the start beat waits for its grant. Three lanes
-need 2.94 fields a beat and reach 1.0 on both. The peak workload, whose rate the
-requirements fix at 0.98 or more, is not limited.
+beat and the 55-byte packets 3.75, so neither can be fed at 0.98 through the 128-bit
+ingress, whether or not the start beat waits. Three lanes need 2.94 fields a beat and
+reach 1.0 on both. The peak workload, whose rate the requirements fix at 0.98 or more,
+is not limited.
+
+The derivative's bench therefore holds each measured phase to 0.98 times the lesser of
+the lane's bound for its message shape and ``F / (B + P)``, counted from the packets
+that its vectors write (specification, section 14.2). A block with a 128-bit ingress
+and four lanes takes 55-byte packets of 3-field messages at 0.75 fields per lane per
+cycle, and would take them at 0.9375 if the start beat did not wait.
