@@ -1653,19 +1653,18 @@ and the rate that the bench measured on the RTL (runs/r35), in fields per lane p
 cycle. The lane bound of a phase of one- or two-field messages is the 1/3 or 2/3 of
 section 5.4 of the interface datasheet.
 
-============================================ ====== ======== ======== ===== ========
-Phase (run)                                  Lane   Feed     Feed     Bar   Measured
-                                             bound  (held)   (unheld)
-============================================ ====== ======== ======== ===== ========
-peak workload (``peak_workload``)            1      3.2000   4.0000   0.980 0.9966
-interleaved 1,400-byte packets               1      0.9213   0.9318   0.903 0.9397
-(``long_packets``)
-3-field messages (``short_messages``)        1      2.2500   3.0000   0.980 1.0000
-2-field messages                             2/3    2.0000   2.6667   0.653 1.0000
-1-field messages                             1/3    1.0500   1.3125   0.327 0.5000
-mixed 1- and 3-field messages                2/3    1.6000   2.0000   0.653 0.8000
-55-byte packets of 3-field items             1      0.7500   0.9375   0.735 0.7500
-============================================ ====== ======== ======== ===== ========
+=================================== ============== ===== ======== ======== ===== ========
+Phase                               Run            Lane  Feed     Feed     Bar   Measured
+                                                   bound (held)   (unheld)
+=================================== ============== ===== ======== ======== ===== ========
+peak workload                       peak_workload  1     3.2000   4.0000   0.980 0.9966
+interleaved 1,400-byte packets      long_packets   1     0.9213   0.9318   0.903 0.9397
+3-field messages                    short_messages 1     2.2500   3.0000   0.980 1.0000
+2-field messages                    short_messages 2/3   2.0000   2.6667   0.653 1.0000
+1-field messages                    short_messages 1/3   1.0500   1.3125   0.327 0.5000
+mixed 1- and 3-field messages       short_messages 2/3   1.6000   2.0000   0.653 0.8000
+55-byte packets of 3-field items    short_messages 1     0.7500   0.9375   0.735 0.7500
+=================================== ============== ===== ======== ======== ===== ========
 
 Only the two phases of finding D6 are fed below their lane bound, and only their bars
 change. At three lanes every phase is fed at 1.0 or more, so every bar is release
