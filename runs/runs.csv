@@ -60,3 +60,10 @@ r33_4lane_signoff,clean-checkout make signoff: fast_decoder_1g1 SIGNOFF PASS (29
 r34_ingress_feed,ingress feed rates at four lanes (long_packets 0.9213 with the grant cycle and 0.9318 without; short_messages 0.7500 and 0.9375; bar 0.98),,,,,,
 r34_ingress_feed,clean-checkout make signoff exit 0 (2 h 28 min): fast_decoder_4lane SIGNOFF OPEN (24 passed; bench; coverage; mutants; gatesim open),+20.2,0.0,+9.2,0,0,12946.2
 r34_ingress_feed,release run of fast_decoder_4lane: SIGNOFF FAIL (25 passed; bench; coverage; mutants; gatesim failed on the two ingress-bound runs),+20.2,0.0,+9.2,0,0,12946.2
+r35_4lane_release,derived bars at four lanes (long_packets 0.903 and short_messages 3-field items 0.735 against 0.9397 and 0.7500 measured; every other bar unchanged),,,,,,
+r35_4lane_release,make signoff-4lane with --record: fast_decoder_4lane SIGNOFF PASS (28 passed),+20.2,0.0,+9.2,0,0,12946.2
+r35_4lane_release,release run of fast_decoder_4lane: SIGNOFF PASS (29 passed),+20.2,0.0,+9.2,0,0,12946.2
+r35_4lane_release,clean-checkout make signoff exit 0 (1 h 23 min): fast_decoder SIGNOFF PASS (28 passed),+57.5,0.0,+9.7,0,0,10829.0
+r35_4lane_release,clean-checkout make signoff: fast_decoder_4lane SIGNOFF PASS (28 passed),+20.2,0.0,+9.2,0,0,12946.2
+r35_4lane_release,clean-checkout make signoff: fast_decoder_eco SIGNOFF PASS (29 passed),+55.8,0.0,+9.7,0,0,10883.9
+r35_4lane_release,clean-checkout make signoff: fast_decoder_1g1 SIGNOFF PASS (29 passed),+3.4,0.0,+9.7,0,0,10915.3

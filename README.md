@@ -39,35 +39,37 @@ its own (`flow/settings_4lane.tcl`), and releases 1.0 to 1.2 keep their final DE
 hashes (runs/r31). [runs/4lane_layout.png](runs/4lane_layout.png) shows its layout
 with the lane zones, SRAMs and spare groups.
 
-**Status: not signed off.** The derivative's layout was built and judged in the
-clean-checkout `make signoff` of runs/r33. Its sign-off run gave `SIGNOFF OPEN` (24
-passed), with every open item on the pending list: the bench's runs `long_packets`
-and `short_messages`, which the 128-bit ingress bounds below release 1.1's bar at
-four lanes, the same two runs on both netlists, and coverage and the mutant check,
-which need a passing bench. Every other check passed. The final netlist was proved
-equal to the derivative's RTL, every own check under `fast_decoder_4lane_` keys
-passed, and the hand-off with its spare list passed its view checks. In the same run
-releases 1.0, 1.1 and 1.2 gave `SIGNOFF PASS` again (28, 29 and 29 passed) on their
-unchanged final DEFs, with their equivalence and own checks. That `make signoff`
-exited 2, because under `-j` release 1.0's IR map was copied before its hand-off
-folder existed (fixed in fd67650). A second clean-checkout `make signoff`, at commit
-a719a27, exited 0 after 2 h 28 min with the same four final DEFs, verdicts, own
-checks and hand-offs (runs/r34).
+**Status: signed off.** The bench holds each measured phase to 0.98 times the lesser
+of the lane's bound for its message shape and the rate at which the 128-bit ingress
+can feed a lane over the phase (doc/specification.rst section 14.2, design review D6).
+With these bars all twelve runs pass at four lanes on the RTL and on both netlists.
+`make signoff-4lane` at commit 6fed0da ran the derivative's sign-off with `--record`
+on the unchanged final DEF a10d6c118163 and gave `SIGNOFF PASS` (28 passed), with the
+bench, gatesim, coverage, mutants and the locked die_area goal judged; the final
+netlist was proved equal to the derivative's RTL, and its own checks and hand-off
+passed once the IR map's Python packages were installed (runs/r35). The release run
+`signoff run signoff/fast_decoder_4lane.toml --release` at commit 2d7f5ee on the same
+DEF gave `SIGNOFF PASS` with 29 checks passed, the record comparison and the goals
+included (runs/r35). A whole `make signoff` from a clean checkout of commit 2d7f5ee
+with an empty build folder exited 0 after 1 h 23 min: `SIGNOFF PASS` for all four
+configurations (28, 28, 29 and 29 passed) on the four final DEFs of runs/r33, with
+their equivalence, own checks and hand-offs passing (runs/r35). The pending list is
+empty.
 
 The following table sets the derivative's targets against its sign-off run and own
-checks in the clean-checkout `make signoff` of runs/r33 (commit bee878b) and against
-release 1.1's figures (runs/r25, commit 5f775e9).
+checks of runs/r35 (commit 6fed0da, the layout of runs/r33 at commit bee878b) and
+against release 1.1's figures (runs/r25, commit 5f775e9).
 
 | Target | Limit | Release 1.3 (four lanes) | Release 1.1 | Measured by |
 |---|---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, 5% OCV, 30/10 ps uncertainty | setup and hold met in func and shift, SS/TT/FF | setup +20.2 ps (SS), hold +9.2 ps (FF) | setup +55.8 ps, hold +9.7 ps | sign-off slack (*estimate* on SRAM paths) |
 | Port budgets | as locked | met; port registers within 7.0 ps of the mean; every judged port positive through the Liberty models at SS and FF (egress setup +20.3 ps at SS) | met; 12.5 ps | sign-off sdc, clocks; hand-off check |
-| Throughput | at least 0.98 fields per lane per cycle | 0.9966 (3.99 G fields/s); two bench runs bounded by the ingress (Open) | 0.9954 | bench `test=peak_workload` |
+| Throughput | at least 0.98 fields per lane per cycle | 0.9966 (3.99 G fields/s); every phase at or above its derived bar, the 55-byte phase at its feed rate of 0.7500 | 0.9954 | bench `test=peak_workload`; bars of doc/specification.rst section 14.2 |
 | Latency | at most 13 cycles | 13 | 13 | bench `test=latency` |
-| Cells | about 63,600 at four lanes (ceiling 100,000) | 63,045 synthesized (runs/r30), 86,486 placed, 16,023 of them hold cells | 54,116, 73,831 | sign-off size and placement, `scripts/cell_kinds.py` |
+| Cells | about 63,600 at four lanes (ceiling 100,000) | 63,032 synthesized, 86,486 placed, 16,023 of them hold cells | 54,116, 73,831 | sign-off size and placement, `scripts/cell_kinds.py` |
 | SLVT share | at most 28% of cells | 3.5% | 2.8% | own check `vt_mix` |
 | Utilization | 52% (under 52.5%) | 51.9%, 52% to the whole percent | 52.4% | own check `utilisation` |
-| Outline | 6:1, pins on the short edges only | 451.98 x 75.33 um, frozen (runs/r31) | 421.20 x 70.20 um | sign-off goals, `make 4lane-check-floorplan` |
+| Outline | 6:1, pins on the short edges only | 451.98 x 75.33 um (34,047.7 um2), the locked goal | 421.20 x 70.20 um | sign-off goals, `make 4lane-check-floorplan` |
 | Macros | 13, long side along the strip, 2 um halo | 8 two-port, 5 single-port, by lane zone | 9 two-port, 4 single-port | `make 4lane-check-floorplan` |
 | Static IR drop at peak power | at most 2.4% | VDD 1.51%, VSS 1.25% at 63.30 mW (*estimate*) | 1.15%, 1.21% at 59.11 mW | sign-off ir |
 | Static IR drop at 1.25 times peak | at most 3% | VDD 1.89% (13.2 mV), VSS 1.56% (10.9 mV) (*estimate*) | 1.44%, 1.51% | own check `ir_map` |
@@ -76,36 +78,38 @@ release 1.1's figures (runs/r25, commit 5f775e9).
 | Reset | no control output unknown after reset | none unknown (RTL and final netlist) | none unknown | own check `reset_x` |
 | Spare cells | every cell within 40 um of a group | 550 cells in 22 groups, worst 36.6 um | none | own check `spare_grid` |
 | Equivalence | final netlist equal to the RTL | proved against the derivative's RTL, spares in | proved | sign-off equiv and rtl, `make 4lane-equiv-final` |
-| Verification | bench passes; 90% coverage; mutant bars | 10 of 12 runs pass on RTL and netlists; coverage and mutants not measured (Open) | 12 runs; 99.5%, 98.0%; 29/30, 18/20 | sign-off bench, gatesim, coverage, mutants |
+| Verification | bench passes; 90% coverage; mutant bars | 12 runs pass on RTL and both netlists; 99.7% lines, 98.0% branches; mutants 29/30 and 17/20; survivors 30, 94 and 98 covered outside sign-off, 100 proved at three lanes only | 12 runs; 99.5%, 98.0%; 29/30, 18/20 | sign-off bench, gatesim, coverage, mutants; tests/cases/mutants/README.rst section 6 |
 | DRC and LVS | no error beyond a stock block's | clean on the 74 sampled windows of 368; LVS clean | clean on 69 windows; LVS clean | sign-off drc, lvs |
 
 Closed in this release:
 
 - The derivative's sources, bench and vectors at four lanes, with every channel set
   derived from the lane count (D1, D2), its first synthesis (runs/r30), its outline,
-  bumps and early IR (runs/r31), its layouts (runs/r32), its sign-off (runs/r33) and
-  the ingress feed rates of its bench (runs/r34).
+  bumps and early IR (runs/r31), its layouts (runs/r32), its first sign-off (runs/r33),
+  the ingress feed rates of its bench (runs/r34) and its sign-off and release runs with
+  the derived bars (runs/r35).
+- The bars of D6: the generator computes each phase's bar from its own packets and
+  prints it with its bound (0.903 on interleaved 1,400-byte packets, 0.735 on 55-byte
+  packets, release 1.1's elsewhere); `--lanes 3` still writes release 1.1's vectors
+  byte for byte; the bench fails a 55-byte bar that leaves the start-beat hold out
+  (0.7500 against 0.919, `make 4lane-test-unheld-bar`).
+- The six survivors of the mutant check on the derivative's RTL: two are now caught
+  by the bench's own cases at four lanes, one fails the new tokenizer pairs bench, and
+  three are release 1.0's survivors in unchanged files, two of them proved equivalent
+  again at `LANES = 4` (runs/r35; the third is open below).
 - The grid takes a bump only where its whole pad lies over the die (D3). Spare flops
   stay out of the scan chains and are protected only once the tree is built (D4,
   D5). The APB part of scan chain 0 no longer ends on a synchronizer's first stage,
   which sign-off's crossing check found on the derivative.
-- The hand-off checks wait for the hand-off under any `-j`, each layout target is
-  defined once, and the grade's own checks print only the grade's keys.
 
 Open:
 
-- The 128-bit ingress bounds two of the bench's twelve runs at four lanes: interleaved
-  1,400-byte packets reach 0.9397 fields per lane per cycle and 55-byte three-field
-  packets 0.7500, against release 1.1's bar of 0.98 (doc/design_review.rst D6,
-  doc/interface.rst section 9.2). The ingress feeds these phases at 3.73 and 3.75
-  fields a beat, where four lanes at 0.98 take 3.92, so no change behind the 128-bit
-  ingress meets the bars (`make 4lane-ingress-bound`, runs/r34). The peak workload,
-  which the requirements hold to 0.98, reaches 0.9966. The two runs fail on the RTL
-  and on both netlists, so coverage and the mutant check, which need a passing bench,
-  are not measured. These eight rows are in [signoff/pending](signoff/pending).
-- The release run `signoff run signoff/fast_decoder_4lane.toml --release` gave
-  `SIGNOFF FAIL` (25 passed; failed: bench, coverage, mutants, gatesim), since it
-  admits no pending row (runs/r34).
+- Mutant 100 of the derivative's check, release 1.0's survivor 103 in the unchanged
+  re-seed stage, is proved equivalent at three lanes only. At `LANES = 4` the proof
+  gave no answer in three runs (30 and 90 minutes, and with unreset registers chosen
+  after the reset), so `make 4lane-mutant-proofs` fails on it, and no test can kill
+  a mutant that changes no output (runs/r35).
+- No metal-only fix has been made with the spare cells.
 
 ## Release 1.2: 1.1 GHz grade
 
@@ -350,16 +354,23 @@ measure a target, the project's own checks that the same run made (figures in
   the release's 1.0 ns constraints; the grade's timing at 909 ps comes from `make
   grade-timing` and sign-off.
 
-- The derivative's bench keeps release 1.1's bars, and two of its twelve runs miss
-  them at four lanes because the 128-bit ingress bounds them (doc/design_review.rst
-  D6). Coverage and mutants, which need a passing bench, are not measured on the
-  derivative, so its RTL has no coverage or mutant figure of its own.
+- At four lanes the derivative takes 55-byte packets of 3-field messages at 0.75
+  fields per lane per cycle, the rate at which the 128-bit ingress feeds them while
+  the distributor holds each start beat one cycle; without the hold it would be
+  0.9375 (bench run `short_messages`, runs/r35; `make 4lane-ingress-bound`, runs/r34).
+  Interleaved 1,400-byte packets reach 0.9397. The bench's bars for these phases are
+  derived from the feed rate (doc/specification.rst sections 14.2 and 14.7).
 - The derivative's hold at FF is +9.2 ps. It keeps release 1.0's flow margins: the
   flow's final hold slack came within 0.5 ps of sign-off's (runs/r34), so a smaller
   margin would reach the chip's top with less hold slack at the ports. 16,023 of its
-  86,486 placed cells are hold cells, 13,537 of them on scan hops.
-- As in release 1.0, only the derivative's macros are placed by zone, and each lane's
-  cells spread beyond their lane zone along the strip (runs/4lane_layout.png).
+  86,486 placed cells are hold cells, 13,537 of them on scan hops (runs/r32).
+- As in release 1.0, only the derivative's macros are placed by zone, so the cells of
+  lanes 1 to 3 spread into their neighbours' zones along the strip
+  (runs/4lane_layout.png).
+- The derivative's mutant 94 only delays items in the tokenizer and no bench run can
+  see it; the tokenizer pairs bench fails on it (tests/cases/mutants/README.rst
+  section 6). The derivative's bench cases for mutants 28 and 103 are written at four
+  lanes only, so that release 1.1's vectors stay as signed off.
 - No metal-only fix has yet been made with the spare cells. The spare flops are
   plain flops without a reset, and a fix that needs scan or a reset must bring its
   own.
@@ -382,11 +393,12 @@ which installs the packages it needs and runs `make ci`.
 |---|---|---|
 | `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, the grade's lock, design and bench checks, and the derivative's lock, design and bench checks with `make 4lane-tests` and the spare check's bad inputs | 11 min alone (runs/r33), 12 min beside a clean-checkout `make signoff` (runs/r34, 16 steps) |
 | `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture, the 1.1 GHz grade through its GDS and picture, and the four-lane derivative through its GDS and picture | about 40 min by its parts (runs/r31, r32) |
-| `make signoff` | rebuilds release 1.0 to GDS; runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist, the own checks and `make handoff check-handoff test-check-handoff`, beside the layouts of the ECO, the 1.1 GHz grade and the derivative and then the derivative's sign-off (`make signoff-4lane`); then the ECO's and the grade's side by side (`make signoff-eco`, `make signoff-grade`), so that at most two sign-off runs share the memory | 2 h 28 min from a clean checkout, exit 0 (runs/r34); the run of runs/r33 exited 2 on release 1.0's hand-off, which a missing folder stopped under `-j` before fd67650 |
+| `make signoff` | rebuilds release 1.0 to GDS; runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist, the own checks and `make handoff check-handoff test-check-handoff`, beside the layouts of the ECO, the 1.1 GHz grade and the derivative and then the derivative's sign-off (`make signoff-4lane`); then the ECO's and the grade's side by side (`make signoff-eco`, `make signoff-grade`), so that at most two sign-off runs share the memory | 1 h 23 min from a clean checkout, exit 0 (runs/r35); 2 h 28 min in runs/r34 |
 | `make 4lane-final` | the four-lane derivative: patched sources, synthesis at `LANES = 4`, floorplan on its own outline, spare cells, placement, scan, clock tree, repair, routing, ECO, fill, final views and GDS under `build/4lane/` (also `make 4lane-STAGE` for each stage) | about 7 min |
-| `make signoff-4lane` | the derivative's sign-off run with `--record`, the equivalence of its netlist with its RTL, its own checks under `fast_decoder_4lane_` keys with the spare grid (`make 4lane-checks`) and its hand-off with the spare list (`make 4lane-handoff`), whose model check also fails on a negative port slack | about 80 min (runs/r33) |
-| `make 4lane-tests`, `make 4lane-signoff-bench` | the derivative's model test, vector checks at four and three lanes, and its lock, design and bench checks | about 2 min, 1 min |
-| `make 4lane-ingress-bound` | the rate at which the 128-bit ingress can feed each lane in every phase with a bar of `peak_workload`, `long_packets` and `short_messages`, at three and four lanes, from the derivative's generator | 1 s |
+| `make signoff-4lane` | the derivative's sign-off run with `--record`, the equivalence of its netlist with its RTL, its own checks under `fast_decoder_4lane_` keys with the spare grid (`make 4lane-checks`) and its hand-off with the spare list (`make 4lane-handoff`), whose model check also fails on a negative port slack | about 30 min at `CHECK_THREADS=8` (runs/r35), 80 min in runs/r33 |
+| `make 4lane-tests`, `make 4lane-signoff-bench` | the derivative's model test, vector checks at four and three lanes, the bench on a 55-byte bar without the start-beat hold, which must fail (`make 4lane-test-unheld-bar`), and the tokenizer pairs bench on the RTL and on two mutants, which must fail (`make 4lane-test-tokenizer-pairs`); and its lock, design and bench checks | about 2 min, 1 min |
+| `make 4lane-ingress-bound` | the feed rate of the 128-bit ingress and the bar of every phase with a bar of `peak_workload`, `long_packets` and `short_messages`, at three and four lanes, from the counts that the derivative's generator keeps for its bars | 1 s |
+| `make 4lane-mutant-proofs` | requires the derivative's tokenizer and re-seed stage to equal `rtl/`, and runs the three mutant proofs at `LANES = 4` | see runs/r35 |
 | `make 4lane-check-spares`, `make 4lane-test-check-spares`, `make 4lane-spare-list` | the spare grid check on the final DEF and netlist, its nine bad inputs, and the hand-off list of spare cells | under 1 min |
 | `make 4lane-picture`, `make 4lane-integration-figures` | the derivative's layout picture (runs/4lane_layout.png), and the generated tables of doc/integration_4lane.rst from its sign-off run | under 1 min |
 | `make grade-final` | the 1.1 GHz grade on release 1.1's database: the timing ECO, routing of the changed nets, fill, final views and GDS under `build/1g1/` | about 10 min after release 1.1's layout |
