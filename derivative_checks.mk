@@ -7,7 +7,7 @@
 
 .PHONY: 4lane-vectors 4lane-check-vectors 4lane-check-three-lanes 4lane-model-test \
         4lane-signoff-bench 4lane-ingress-bound 4lane-test-unheld-bar 4lane-test-tokenizer-pairs \
-        4lane-mutant-proofs 4lane-mutant-units 4lane-tests
+        4lane-mutant-proofs 4lane-mutant-units 4lane-mutant-100-pdr 4lane-test-mutant-100-pdr 4lane-tests
 
 DERIV_VECTORS     := $(DERIV_SRC)/tb/vectors
 DERIV_GENERATOR   := $(DERIV_SRC)/ref/make_vectors.py
@@ -162,7 +162,55 @@ endef
 	@for file in tokenizer reseed_stage; do cmp rtl/$$file.sv $(DERIV_SRC)/rtl/$$file.sv || exit 1; done
 	$(MAKE) --no-print-directory mutant-proofs LANES=$(DERIV_LANES) MUTANT_OUT=$(DERIV_MUTANT_UNITS)/proofs
 
-4lane-mutant-units: 4lane-test-tokenizer-pairs 4lane-mutant-proofs
+4lane-mutant-units: 4lane-test-tokenizer-pairs 4lane-mutant-proofs 4lane-mutant-100-pdr
+
+# Mutant 100 by model checking. At LANES = 4 the equivalence checker gave no
+# answer on the re-seed harness, so the open model checker stands in: a miter
+# of the harness on the derivative's stage and on the mutated stage
+# (tests/cases/mutants/reseed_miter.sv), proved by property-directed
+# reachability. As in the sign-off mutant check's own proofs, registers start
+# at zero. The stage's simulation assertions are left out of both copies.
+# The bench-killed mutants of the re-seed stage must be found different.
+RESEED_PDR_BAD := killed_010_ready killed_rec_valid_early
+RESEED_PDR_FILES := clock_gate_formal.sv channel_lane.sv reseed_stage.sv reseed_stage_m.sv \
+                    reseed_observed.sv reseed_observed_m.sv reseed_miter.sv
+
+# $(call reseed_pdr,OUT,PATCH)
+define reseed_pdr
+	@rm -rf $(1)
+	@mkdir -p $(1)/mutated/rtl
+	cp $(DERIV_SRC)/rtl/channel_lane.sv $(MUTANT_CASES)/clock_gate_formal.sv $(MUTANT_CASES)/reseed_miter.sv \
+	    $(MUTANT_CASES)/reseed_observed.sv $(1)/
+	sed '/assert property/d' $(DERIV_SRC)/rtl/reseed_stage.sv > $(1)/reseed_stage.sv
+	cp $(DERIV_SRC)/rtl/reseed_stage.sv $(1)/mutated/rtl/
+	patch -p1 -s -d $(1)/mutated --no-backup-if-mismatch < $(2)
+	! cmp -s $(DERIV_SRC)/rtl/reseed_stage.sv $(1)/mutated/rtl/reseed_stage.sv
+	sed '/assert property/d; s/^module reseed_stage /module reseed_stage_m /' $(1)/mutated/rtl/reseed_stage.sv \
+	    > $(1)/reseed_stage_m.sv
+	sed 's/^module reseed_observed /module reseed_observed_m /; s/reseed_stage #(/reseed_stage_m #(/' \
+	    $(MUTANT_CASES)/reseed_observed.sv > $(1)/reseed_observed_m.sv
+	printf '%s\n' '[options]' 'mode prove' 'multiclock on' '' '[engines]' 'abc pdr' '' '[script]' \
+	    'read_slang $(RESEED_PDR_FILES) --top reseed_miter -G LANES=$(DERIV_LANES)' \
+	    'prep -top reseed_miter' 'setundef -zero -init' '' '[files]' $(RESEED_PDR_FILES) > $(1)/miter.sby
+	-cd $(1) && timeout 3600 sby -f miter.sby > sby.log 2>&1
+endef
+
+4lane-mutant-100-pdr: $(DERIV_SRC)/rtl/patched
+	$(call reseed_pdr,$(DERIV_MUTANT_UNITS)/reseed_pdr/survivor_103_rec_valid,$(MUTANT_CASES)/survivor_103_rec_valid.patch)
+	@grep -q "DONE (PASS, rc=0)" $(DERIV_MUTANT_UNITS)/reseed_pdr/survivor_103_rec_valid/sby.log \
+	    || { echo "FAIL mutant 100: not proved equal at LANES = $(DERIV_LANES)"; \
+	         tail -n 8 $(DERIV_MUTANT_UNITS)/reseed_pdr/survivor_103_rec_valid/sby.log; exit 1; }
+	@echo "PASS mutant 100: the re-seed harness on the mutated stage equals the RTL's at LANES = $(DERIV_LANES)"
+
+4lane-test-mutant-100-pdr: $(DERIV_SRC)/rtl/patched
+	$(call reseed_pdr,$(DERIV_MUTANT_UNITS)/reseed_pdr/killed_010_ready,$(MUTANT_CASES)/killed_010_ready.patch)
+	$(call reseed_pdr,$(DERIV_MUTANT_UNITS)/reseed_pdr/killed_rec_valid_early,$(MUTANT_CASES)/killed_rec_valid_early.patch)
+	@for mutant in $(RESEED_PDR_BAD); do \
+	    log=$(DERIV_MUTANT_UNITS)/reseed_pdr/$$mutant/sby.log; \
+	    if ! grep -q "DONE (FAIL, rc=2)" $$log; then \
+	        echo "the re-seed miter did not find $$mutant different"; tail -n 8 $$log; exit 1; fi; \
+	    echo "the re-seed miter found $$mutant different as expected: $$(grep -m 1 'failed assertion' $$log)"; \
+	done
 
 # =============================================================================
 # The quick ones
