@@ -1808,9 +1808,10 @@ test (tests/cases/mutants/README.rst, section 6). The bench's own cases at four 
 catch mutants 28 and 103: a decode error that poisons an entry as a present copy
 writes it, and three item ends late in the tokenizer's window. Mutants 30, 98 and 100
 are release 1.0's survivors 30, 95 and 103 in the same unchanged files. ``make
-4lane-mutant-proofs`` proves 30 and 98 equivalent again with ``LANES = 4``; the
-re-seed stage's proof of mutant 100 gave no answer at four lanes in three runs, so
-that mutant rests on its proof at three lanes (runs/r35). Mutant 94 makes
+4lane-mutant-proofs`` proves 30 and 98 equivalent again with ``LANES = 4``. Its
+re-seed proof of mutant 100 gave no answer at four lanes, and ``make
+4lane-mutant-100-pdr`` proves that mutant instead with the open model checker, on a
+miter of the same harness (runs/r35). Mutant 94 makes
 the tokenizer retire one item where a second ends at the first byte of the next beat,
 which delays items but changes none. The tokenizer pairs bench
 (tests/cases/tokenizer_pairs_unit_tb.sv, ``make 4lane-test-tokenizer-pairs``) checks

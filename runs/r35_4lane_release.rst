@@ -82,8 +82,8 @@ No.    Change                                    Answer and result
        ``two_earlier[16]`` inverted              (``ends at 14 and 16, has_second 0``)
 98     lane 1 tokenizer: ``low_valid`` stuck at  release 1.0's survivor 95; proved
        1 in ``offer_second``                     equivalent at ``LANES = 4`` (30 s)
-100    re-seed stage: ``rec_valid`` set, not     release 1.0's survivor 103; no answer
-       cleared, after the last record            at ``LANES = 4`` (below)
+100    re-seed stage: ``rec_valid`` set, not     release 1.0's survivor 103; proved by
+       cleared, after the last record            model checking at ``LANES = 4`` (below)
 103    lane 3 tokenizer: ``masked_stop[21]``     generator case in ``long_packets``: three
        lost from ``two_earlier``                 item ends late in the window; caught (the
                                                  run hangs); the pairs bench also fails
@@ -116,9 +116,20 @@ between the registers), and with ``--unset-registers chosen_after_reset``, which
 the stage's unreset registers start at any value chosen after the reset (exit 2 after
 21 minutes of a 60-minute budget, no relation found). At three lanes the same harness
 proves the mutant equivalent (tests/cases/mutants/README.rst, section 4), and the
-stage's RTL is the same file. At four lanes the mutant stays a survivor without a
-proof and without a test that could kill it, and ``make 4lane-mutant-proofs`` fails
-on it.
+stage's RTL is the same file. ``make 4lane-mutant-proofs`` therefore fails on
+mutant 100.
+
+The open model checker stood in for that step. ``make 4lane-mutant-100-pdr`` puts
+the harness on the derivative's stage and on the mutated stage into one miter
+(tests/cases/mutants/reseed_miter.sv), which asserts every output equal in every
+cycle after two cycles of reset, with every register starting at zero as in the
+sign-off mutant check's own proofs. A first run without the zero start found the
+outputs different at step 3, from record registers that no reset sets and that
+started differently in the two copies. With it, ABC's ``pdr`` proved the miter at
+``LANES = 4`` in 445 s (SymbiYosys, ``DONE (PASS, rc=0)``). ``make
+4lane-test-mutant-100-pdr`` put the bench-killed mutants ``killed_010_ready`` and
+``killed_rec_valid_early`` through the same miter, and the checker found each
+different, at ``rsd_tready`` in steps 7 and 23, in 6 s together.
 
 4 Sign-off with the record
 ==========================

@@ -78,7 +78,7 @@ against release 1.1's figures (runs/r25, commit 5f775e9).
 | Reset | no control output unknown after reset | none unknown (RTL and final netlist) | none unknown | own check `reset_x` |
 | Spare cells | every cell within 40 um of a group | 550 cells in 22 groups, worst 36.6 um | none | own check `spare_grid` |
 | Equivalence | final netlist equal to the RTL | proved against the derivative's RTL, spares in | proved | sign-off equiv and rtl, `make 4lane-equiv-final` |
-| Verification | bench passes; 90% coverage; mutant bars | 12 runs pass on RTL and both netlists; 99.7% lines, 98.0% branches; mutants 29/30 and 17/20; survivors 30, 94 and 98 covered outside sign-off, 100 proved at three lanes only | 12 runs; 99.5%, 98.0%; 29/30, 18/20 | sign-off bench, gatesim, coverage, mutants; tests/cases/mutants/README.rst section 6 |
+| Verification | bench passes; 90% coverage; mutant bars | 12 runs pass on RTL and both netlists; 99.7% lines, 98.0% branches; mutants 29/30 and 17/20; each survivor covered outside sign-off (30, 98 and 100 proved equivalent at four lanes, 94 by the pairs bench) | 12 runs; 99.5%, 98.0%; 29/30, 18/20 | sign-off bench, gatesim, coverage, mutants; tests/cases/mutants/README.rst section 6 |
 | DRC and LVS | no error beyond a stock block's | clean on the 74 sampled windows of 368; LVS clean | clean on 69 windows; LVS clean | sign-off drc, lvs |
 
 Closed in this release:
@@ -95,8 +95,10 @@ Closed in this release:
   (0.7500 against 0.919, `make 4lane-test-unheld-bar`).
 - The six survivors of the mutant check on the derivative's RTL: two are now caught
   by the bench's own cases at four lanes, one fails the new tokenizer pairs bench, and
-  three are release 1.0's survivors in unchanged files, two of them proved equivalent
-  again at `LANES = 4` (runs/r35; the third is open below).
+  three are release 1.0's survivors in unchanged files, proved equivalent again at
+  `LANES = 4`: two by the equivalence checker, and mutant 100, on which it gave no
+  answer, by the open model checker on a miter of the same harness (`make
+  4lane-mutant-100-pdr`, runs/r35).
 - The grid takes a bump only where its whole pad lies over the die (D3). Spare flops
   stay out of the scan chains and are protected only once the tree is built (D4,
   D5). The APB part of scan chain 0 no longer ends on a synchronizer's first stage,
@@ -104,11 +106,10 @@ Closed in this release:
 
 Open:
 
-- Mutant 100 of the derivative's check, release 1.0's survivor 103 in the unchanged
-  re-seed stage, is proved equivalent at three lanes only. At `LANES = 4` the proof
-  gave no answer in three runs (30 and 90 minutes, and with unreset registers chosen
-  after the reset), so `make 4lane-mutant-proofs` fails on it, and no test can kill
-  a mutant that changes no output (runs/r35).
+- `make 4lane-mutant-proofs` fails on mutant 100: the equivalence checker gave no
+  answer on the re-seed harness at `LANES = 4` in three runs. The mutant is proved
+  by `make 4lane-mutant-100-pdr` instead, whose model checker starts every register
+  at zero (runs/r35).
 - No metal-only fix has been made with the spare cells.
 
 ## Release 1.2: 1.1 GHz grade
@@ -383,7 +384,8 @@ The required tools are the sign-off command `signoff` (the project's sign-off;
 only `SIGNOFF PASS` is signed off), the ASAP7 platform under `$FLOW_HOME` and
 `$PDK_ROOT`, Python 3 with the packages in [requirements.txt](requirements.txt)
 (`python3 -m pip install -r requirements.txt`, for the pictures and the IR map),
-Verilator, OpenROAD and KLayout. The synthesis, layout, simulation and equivalence
+Verilator, OpenROAD, KLayout, and SymbiYosys with Yosys for `make
+4lane-mutant-100-pdr`. The synthesis, layout, simulation and equivalence
 tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). `build/` holds every product; make it a
 link to a cache folder if the checkout is small. The test command is `.ci/run`,
@@ -398,7 +400,8 @@ which installs the packages it needs and runs `make ci`.
 | `make signoff-4lane` | the derivative's sign-off run with `--record`, the equivalence of its netlist with its RTL, its own checks under `fast_decoder_4lane_` keys with the spare grid (`make 4lane-checks`) and its hand-off with the spare list (`make 4lane-handoff`), whose model check also fails on a negative port slack | about 30 min at `CHECK_THREADS=8` (runs/r35), 80 min in runs/r33 |
 | `make 4lane-tests`, `make 4lane-signoff-bench` | the derivative's model test, vector checks at four and three lanes, the bench on a 55-byte bar without the start-beat hold, which must fail (`make 4lane-test-unheld-bar`), and the tokenizer pairs bench on the RTL and on two mutants, which must fail (`make 4lane-test-tokenizer-pairs`); and its lock, design and bench checks | about 2 min, 1 min |
 | `make 4lane-ingress-bound` | the feed rate of the 128-bit ingress and the bar of every phase with a bar of `peak_workload`, `long_packets` and `short_messages`, at three and four lanes, from the counts that the derivative's generator keeps for its bars | 1 s |
-| `make 4lane-mutant-proofs` | requires the derivative's tokenizer and re-seed stage to equal `rtl/`, and runs the three mutant proofs at `LANES = 4` | see runs/r35 |
+| `make 4lane-mutant-proofs` | requires the derivative's tokenizer and re-seed stage to equal `rtl/`, and runs the three mutant proofs at `LANES = 4`; fails on mutant 100 (no answer) | about 20 min (runs/r35) |
+| `make 4lane-mutant-100-pdr`, `make 4lane-test-mutant-100-pdr` | mutant 100 of the derivative proved on a miter of the re-seed harness by the open model checker, and the same miter on two bench-killed mutants, which it must find different | about 8 min, 6 s |
 | `make 4lane-check-spares`, `make 4lane-test-check-spares`, `make 4lane-spare-list` | the spare grid check on the final DEF and netlist, its nine bad inputs, and the hand-off list of spare cells | under 1 min |
 | `make 4lane-picture`, `make 4lane-integration-figures` | the derivative's layout picture (runs/4lane_layout.png), and the generated tables of doc/integration_4lane.rst from its sign-off run | under 1 min |
 | `make grade-final` | the 1.1 GHz grade on release 1.1's database: the timing ECO, routing of the changed nets, fill, final views and GDS under `build/1g1/` | about 10 min after release 1.1's layout |
