@@ -198,6 +198,9 @@ machine's Python packages allowed once requirements.txt was installed.
 beside the clean-checkout run of section 6, gave ``ci: 16 passed, 0 failed`` in 378
 s. Its derivative step now also runs the bench on the unheld 55-byte bar, which
 failed as it must, and the tokenizer pairs bench on the RTL and on the two mutants.
+Alone on the machine, fresh clones of commits 135e4d3 and 330f06a gave the same 16
+passed in 357 s and 351 s. The model-checking targets of section 3 are not part of
+CI.
 
 8 Not run
 =========

@@ -393,7 +393,7 @@ which installs the packages it needs and runs `make ci`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, the grade's lock, design and bench checks, and the derivative's lock, design and bench checks with `make 4lane-tests` and the spare check's bad inputs | 11 min alone (runs/r33), 12 min beside a clean-checkout `make signoff` (runs/r34, 16 steps) |
+| `make ci` | the CI test: model self-test, vector check, sign-off function checks (lock, design, bench, mutants, coverage), the flow through placement with its floorplan and scan checks, equivalence of the placed netlist, the three mutant proofs with their bad mutants, the own scripts' bad inputs, the early sign-off run, the ECO's lock, design and bench checks with `make eco-tests`, the grade's lock, design and bench checks, and the derivative's lock, design and bench checks with `make 4lane-tests` and the spare check's bad inputs | 6 min alone, 6 min beside a clean-checkout `make signoff` (runs/r35, 16 steps) |
 | `make` | synthesis through the final layout, the timing views, the pictures, the clock tree report and the placement checks, then the ECO through its final views and picture, the 1.1 GHz grade through its GDS and picture, and the four-lane derivative through its GDS and picture | about 40 min by its parts (runs/r31, r32) |
 | `make signoff` | rebuilds release 1.0 to GDS; runs its whole sign-off with `--record` (writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it out), the equivalence of the final netlist, the own checks and `make handoff check-handoff test-check-handoff`, beside the layouts of the ECO, the 1.1 GHz grade and the derivative and then the derivative's sign-off (`make signoff-4lane`); then the ECO's and the grade's side by side (`make signoff-eco`, `make signoff-grade`), so that at most two sign-off runs share the memory | 1 h 23 min from a clean checkout, exit 0 (runs/r35); 2 h 28 min in runs/r34 |
 | `make 4lane-final` | the four-lane derivative: patched sources, synthesis at `LANES = 4`, floorplan on its own outline, spare cells, placement, scan, clock tree, repair, routing, ECO, fill, final views and GDS under `build/4lane/` (also `make 4lane-STAGE` for each stage) | about 7 min |
