@@ -178,8 +178,10 @@ after each reset (interface datasheet, section 8):
   packet boundary. Each channel's first packet is then a gap, and its fields are
   flagged until a snapshot restores the channel.
 * An APB access ends at once with ``apb_pslverr`` from at most 3 ``apb_clk`` cycles
-  after a core reset asserts until at most 3 cycles after it is released. A write that
-  ends so may already have taken effect. The core takes no new request until the
+  after a core reset asserts until at most 3 cycles after it is released. An access in
+  flight when the reset asserts ends with ``apb_pslverr``, unless the core has already
+  carried it out, in which case it can end normally within 3 ``apb_clk`` cycles of the
+  assertion. A write that ends with ``apb_pslverr`` may already have taken effect. The core takes no new request until the
   bridge's request has fallen, so the first access after the core reset is carried
   out whole.
 * During an APB reset ``apb_pready`` is low and an access in flight is abandoned. A

@@ -221,16 +221,20 @@ The following conditions stop a packet:
 * a template ID of 16 or more, or an invalid operator in a descriptor that is reached,
 * a packet that ends inside a message,
 * a start-of-packet beat for a lane whose previous packet has had no last beat, which
-  is an error of the previous packet even at a message boundary.
+  is an error of the previous packet even at a message boundary. A duplicate's start
+  beat also ends that packet, but it never reaches the lane, so the error is then found
+  at the lane's next start beat of a decoded packet or at the records of an accepted
+  snapshot.
 
-The rest of the packet is discarded, and fields already sent stay sent (the message
-then has no last field). At the point of the error the lane poisons all 8 entries of the
-channel, without marking them restarted, counts the error, and reports the channel to
-the sequence table. The report takes a slot of its own, in which awaiting is set, ``A``
-becomes ``E - 1`` and a restart becomes pending. The channel's entries are restarted at
-the next packet or snapshot of the channel that takes a slot after the report, so a
-snapshot for ``A`` restores the channel whenever it arrives. Packets between the error
-and that point decode flagged.
+The rest of the packet is discarded, and fields already sent stay sent (the message then
+has no last field). A message that an error stops sends its fields up to, not including,
+the first one whose item is missing or too long or whose descriptor is invalid. At the
+point of the error the lane poisons all 8 entries of the channel, without marking them
+restarted, counts the error, and reports the channel to the sequence table. The report
+takes a slot of its own, in which awaiting is set, ``A`` becomes ``E - 1`` and a restart
+becomes pending. The channel's entries are restarted at the next packet or snapshot of
+the channel that takes a slot after the report, so a snapshot for ``A`` restores the
+channel whenever it arrives. Packets between the error and that point decode flagged.
 
 4.5 Snapshots
 -------------
@@ -382,7 +386,7 @@ Address           Name           Type Description
 0x2000 + 16c      EXPECTED       RW   channel c, expected sequence ``E``
 0x2004 + 16c      AWAITED        RW   channel c, awaited sequence ``A``
 0x2008 + 16c      CHANNEL_STATE  RO   channel c, [0] known, [1] awaiting,
-                                      [2] restart pending
+                                      [2] restart pending, [31:3] 0
 ================= ============== ==== ==================================================
 
 POISON_COUNT exists from release 1.1, and in release 1.0 its address is unmapped. At
@@ -406,16 +410,18 @@ has never been written.
 7 Shared Resources
 ==================
 
-Requests can meet on one address or resource in the following places. The table gives
-the outcome of each, or states that the order is free.
+Requests can meet on one address or resource in the following places. The sequence
+table starts one request every 3 cycles and takes those waiting in the order error
+reports (lowest lane first), snapshot headers, APB accesses and packet checks. The
+table gives the outcome of each meeting, or states that the order is free.
 
 =============================================== ========================================
 Meeting                                         Outcome
 =============================================== ========================================
 packet checks, snapshot headers, error reports  one sequence-table slot each, never
-and APB accesses on one channel                 overlapping; each sees the result of
-                                                every earlier slot; the order between
-                                                requests that arrive together is free
+and APB accesses on one channel                 overlapping, in the order given above;
+                                                each sees the result of every earlier
+                                                slot
 snapshot header and packets of its channel      the records apply at the header's place
                                                 in slot order (section 4.5)
 snapshot records and decodes of one entry       applied in lane order; each operation
@@ -448,9 +454,10 @@ A core reset alone has the following effects, from the second ``core_clk`` edge 
   cleared, and the counters are cleared;
 * the template stores keep their contents;
 * an APB access ends at once with ``apb_pslverr`` from at most 3 ``apb_clk`` cycles after
-  the reset asserts until at most 3 cycles after it is released. An access that is in
-  flight when the reset asserts ends with ``apb_pslverr``. A write that ends so may
-  already have taken effect.
+  the reset asserts until at most 3 cycles after it is released. An access in flight
+  when the reset asserts ends with ``apb_pslverr``, unless the core has already carried
+  it out, in which case it can end normally within 3 ``apb_clk`` cycles of the
+  assertion. A write that ends with ``apb_pslverr`` may already have taken effect.
 
 After a core reset, ingress discards beats until a start-of-packet beat for each lane,
 and re-seed discards beats until a header.

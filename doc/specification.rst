@@ -320,13 +320,23 @@ six 3-field messages to one 1-field message    0.8       0.653   ``short_message
 ``egr_tready`` high 8 cycles in 16             0.4951    none    ``backpressure``
 ============================================== ========= ======= ======================
 
-The peak-workload figure is ``FIGURE fields_per_lane_cycle``. The minima of the
-short-message runs follow from the 3 cycles that section 5.4 of the interface
-datasheet states for a message of one or two fields. The lane does better. A 2-field
-message takes 2 cycles, and so does a 1-field message, because its field and the next
-message's two header items must all be in the item queue to issue back to back, and
-the tokenizer delivers two items a cycle. Packets sent whole are taken at the lower
-rate because a packet for a full lane blocks the ingress until the lane drains.
+The peak-workload figure is ``FIGURE fields_per_lane_cycle``. The minima of the runs
+of 2-field and 1-field messages are 0.98 times 2/3 and 1/3, the rates that the 3
+cycles of section 5.4 of the interface datasheet give for a message of two fields and
+of one. The minimum of the mixed run, 0.653, is the testbench's 0.98 times 2/3
+(ref/make_vectors.py, ``short_messages``) and is not the lane's bound for the mix: by
+section 5.4 the six 3-field messages and the 1-field message take at most 21 cycles
+for 19 fields, which gives 0.98 times 19/21 = 0.887 when the ingress keeps up. The run
+sends its 216-byte packets whole, which the ingress takes at a lower rate (section 5.4
+of the interface datasheet), and measures 0.8.
+
+A 1-field message, and a 2-field message with one field absent, as in the runs above,
+take 2 cycles. Each has three items, and its fields and the next message's two header
+items must all be in the item queue to issue back to back, and the tokenizer delivers
+two items a cycle. A 2-field message with both fields present has four items and can
+take more than 2 cycles, within the 3 of section 5.4. Packets sent whole are taken at
+the lower rate because a packet for a full lane blocks the ingress until the lane
+drains.
 
 A new packet can start every 3 cycles at most, one gap-table slot each (section 4.1).
 At line rate both feeds together bring a packet about every 13 cycles, so the margin
@@ -1650,8 +1660,10 @@ bar with its bound in its log (build/4lane/checks/vectors.log), and ``make
 
 The following table gives each measured phase at four lanes with its bounds, its bar
 and the rate that the bench measured on the RTL (runs/r35), in fields per lane per
-cycle. The lane bound of a phase of one- or two-field messages is the 1/3 or 2/3 of
-section 5.4 of the interface datasheet.
+cycle. The lane bound of the phases of 2-field and 1-field messages is the 2/3 and 1/3
+of section 5.4 of the interface datasheet. For the mixed phase the generator takes
+release 1.1's minimum, 2/3, which lies below the mix's own bound of 19/21 (section
+3.3).
 
 =================================== ============== ===== ======== ======== ===== ========
 Phase                               Run            Lane  Feed     Feed     Bar   Measured
